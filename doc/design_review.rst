@@ -1,0 +1,208 @@
+======================
+Loksa-BF design review
+======================
+
+The plan of Loksa-BF was reviewed before design work against the requirements
+alone. Each finding was shown with a concrete case worked through the plan,
+and the plan was fixed as stated before the RTL was written. DR-1 to DR-11
+come from the first review. R2-1 to R2-5 come from a second review of the
+fixed plan. The fixes are part of *Loksa-BF specification* and
+*Loksa-BF interface*.
+
+A row reads "planned" until its run or check has passed. The runs named here
+belong to the top-level testbench.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Coefficient reads ran five cycles ahead of the corner-turn read, but
+       the sequencer paused only on the corner-turn side. At every window
+       boundary and credit pause the phasors of channels 0 to 4 of the next
+       step were issued into the bubble and lost, so beams 0, 16 and 32 of
+       bin 0 were wrong in each window. A lane clock gate that closed with
+       the last issue froze the last step's products.
+     - serious
+     - Every decision is taken at the coefficient issue. The corner-turn read
+       is the issue stream delayed by the lead with a valid bit, and the
+       phase path, the multiply-accumulate and the lane clock gates follow
+       the valid bits.
+     - planned: run dr1, planned: run workload
+   * - DR-2
+     - A port register loaded from last cycle's ``east_tready`` repeats a
+       beam bin (tready 0, 1, 1) or loses one (tready 1, 0). ``hreadyout``
+       must fall in the first data-phase cycle, which needs ``hsel``,
+       ``htrans[1]`` and ``hready`` from the address phase.
+     - serious
+     - ``east_tready`` drives the east port register and queue pop enables
+       directly (6.7 ns budget). ``hsel``, ``htrans[1]`` and ``hready`` pass
+       one level of decode into the ``hreadyout`` flop. Only ``west_tready``
+       comes from a flop, and all outputs come from flops.
+     - planned: run backpressure, planned: run ahb
+   * - DR-3
+     - Each lane scaled and truncated its own result before the register
+       ahead of the east port. Accumulators 24 and 16 at SCALE 4 both became
+       0x0001, so rev B rounding could not tell 1.5 from 1.0, and +40,000 at
+       SCALE 0 looked negative. Guard, sticky and overflow bits in each lane
+       came to about 350 cells against the 200-cell ECO limit.
+     - serious
+     - Raw 30-bit I and Q are registered per lane in ``east_tx`` and held raw
+       in the queue. One lane select, scale and truncate feeds the east port
+       register, so each ECO changes one copy (about 150 cells for rounding,
+       70 for the flag).
+     - planned: run scale
+   * - DR-4
+     - After a core reset alone or one lost sample, the writer restarted at
+       position 0 while the FFT was in mid-window (for example at channel 10,
+       bin 20). Each later window kept that offset, with channels and zones
+       mislabelled, and SEQ_ERR had no other effect.
+     - serious
+     - Each sample is placed by its tuser. After reset or FLUSH the writer
+       drops samples until channel 0, bin 0, which always starts a window. A
+       sample ahead skips positions, one behind is dropped, and each case
+       sets SEQ_ERR. Writer and sequencer share one window count and
+       rotation.
+     - planned: run faults, planned: run resets
+   * - DR-5
+     - The request toggle was reset by ``hresetn`` and the acknowledge by
+       ``rst_n``. A core reset during an access gave OKAY for a write that
+       never happened, an access answered with ERROR during core reset was
+       performed after it, and a short ``hresetn`` let the next access see a
+       stale acknowledge.
+     - serious
+     - Both halves of the handshake are reset by ``hresetn`` (the core half
+       through its own synchronizer) and not by ``rst_n``. During core
+       reset the core half acknowledges at once with an error and performs
+       nothing.
+     - planned: run resets
+   * - DR-6
+     - A two-flop synchronizer on ``hresetn`` held the slave in reset for two
+       ``hclk`` edges after the fabric released it. The master's first
+       NONSEQ transfer was ignored and completed with OKAY (a read returned
+       0), and the second was missed too.
+     - serious
+     - ``hresetn`` drives the AHB domain directly, since the fabric releases
+       it synchronously. Its release is timed as an AHB input with recovery
+       and removal against ``hclk``.
+     - planned: run resets
+   * - DR-7
+     - Choosing ``LANES`` by the cell estimate could give 2 lanes (49,152
+       cycles per window against 34,816) or 4 (an eighth macro, and the
+       fourth lane leaves the east port at cycle 12 against 11). Counted to
+       the transfer edge with serialization, 3 lanes leave at exactly 11, so
+       the plan's spare cycle did not exist.
+     - serious
+     - ``LANES`` is 3. Cell counts for 2, 3 and 4 lanes are recorded at the
+       first synthesis, and a planned size that is off is corrected without
+       padding. Latency is counted to the transfer edge with serialization,
+       and no stage may be added.
+     - planned: synthesis cell-count record, planned: latency assertion
+   * - DR-8
+     - Only ``addr1[1:0]``, ``clk1`` and ``dout1`` are on a bank's top edge.
+       ``addr1[6:2]`` sit low on the right edge and ``addr1[8:7]`` on the
+       bottom edge. The 0.04 ns slew limit on the address and mask pins is met
+       at ss only by an ``inv_8``-class inverter within about 10 um, and a
+       buffered route from the sequencer fails it on all 154 pins.
+     - serious
+     - The pin description is corrected. The floorplan script reserves
+       inverter driver sites beside each limited pin group, and slew repair
+       may use inverters. A pin is excepted only with a layout's figure that
+       shows the limit cannot be met.
+     - planned: floorplan check script, planned: slew on the placed layout
+   * - DR-9
+     - Bank writes were refused only while RUN was 1. A coefficient write
+       about 8 cycles after RUN cleared in mid-step met the sequencer's port 1
+       read of the same word, and the writer kept using corner-turn port 0
+       with RUN at 0.
+     - minor
+     - Clearing RUN stops the writer at its next window boundary, and the
+       sequencer finishes the written windows. BUSY falls when both have
+       stopped, and bank writes and corner-turn accesses are refused while
+       BUSY is 1.
+     - planned: run ahb
+   * - DR-10
+     - "curvature x invR modulo 2^16" had no binary point. With invR as a
+       fraction the focus term vanished, and with integers its rounding error
+       reached about 11 degrees at bin 63.
+     - minor
+     - invR is unsigned Q0.16 and the curvature term signed 16-bit, and bits
+       [31:16] of their product are added to the delay, in the specification
+       and the model alike.
+     - *Loksa-BF specification*, section Number formats, planned: reference
+       model
+   * - DR-11
+     - The first outline (a 3,220 x 1,610 um die) gave 48% utilization even
+       without a core margin, and the stack of channels, rows and band left
+       7 um of the die for both margins.
+     - minor
+     - The first estimate is a core of about 3,290 x 1,645 um with a band of
+       about 690 um, and the die adds its margins outside it. The outline is
+       recomputed at RTL freeze.
+     - *Loksa-BF specification*, section Floorplan (outline derivation),
+       planned: outline recomputed at RTL freeze
+   * - R2-1
+     - A repeated sample was taken as a new position. A repeat of channel 0,
+       bin 0 closed the window that it had just opened. A repeat of
+       channel 31, bin 63 skipped a whole window and then waited until the
+       previous window was freed, holding ``west_tready`` low for about a
+       window.
+     - serious
+     - Before any other rule the writer compares the tuser with the last
+       accepted one and drops a repeat with SEQ_ERR. The record is kept
+       across windows and cleared by reset and FLUSH.
+     - planned: run faults
+   * - R2-2
+     - A reset asserted asynchronously in one domain changed flops while the
+       other domain read them. ``hresetn`` clearing the held bus or the
+       request toggle during a transfer could land a CTRL or ZONE write half
+       old and half new, or show the cleared toggle as a new request before
+       the core half was reset. An asynchronous ``rst_n`` reached the
+       registers feeding the bridge at any point of the ``clk`` cycle.
+     - serious
+     - Both core-clock resets are asserted and released synchronously to
+       ``clk``. The held bus has no reset. The request passes three stages
+       into the core half, one more than the bridge's reset.
+     - planned: run resets
+   * - R2-3
+     - FLUSH put the writer in sync state but left the open window open. With
+       the FFT stopped after position 1000, clearing RUN and setting FLUSH
+       left BUSY at 1, so each coefficient write got ERROR until the FFT
+       resumed or the core was reset.
+     - serious
+     - FLUSH closes the open window at once (its missing positions count as
+       written), clears the last-accepted record and enters sync state.
+     - planned: run faults
+   * - R2-4
+     - A window took its zone from its channel 0, bin 0 sample. When that
+       sample was lost, the window opened at a later sample with the previous
+       window's zone, and all its beam bins were focused with the wrong
+       invR.
+     - serious
+     - The first sample written into a window gives its zone, kept in a
+       two-entry store indexed by window parity.
+     - planned: run zone
+   * - R2-5
+     - Bins were freed at the coefficient issue, five cycles before their last
+       corner-turn read. With the writer waiting on sample 32b + 31 (31
+       samples lost) when bin b was freed, that sample overwrote channel 31 of
+       bin b before its last read, and BUSY could fall before that read.
+     - serious
+     - The freed-bin count advances, in a register, when the delayed
+       corner-turn read of step 15, channel 31 enters the macro, and BUSY is
+       computed from it.
+     - planned: run faults
+
+The first review also worked through the following and found them sound: the
+address rotation (each read finds its written address, and the j-th write of
+window k+1 reuses the j-th read location of window k at least 28 cycles after
+it), the absence of deadlock at window handover, the 30-bit accumulator, the
+half-cycle capture of SRAM read data (about 4 ns of slack at ss, an estimate
+from the typical macro model), the port budgets, one-cycle wires of up to
+3 mm, static IR drop with straps under 1 mm apart, and the one-period bound on
+the clock crossing.

@@ -1,0 +1,1020 @@
+======================
+Loksa-BF specification
+======================
+
+Loksa-BF is the frequency-domain beamformer of the sonar SoC. It takes one
+window of FFT bins at a time from the 32 hydrophone channels of an 8 x 4
+planar array, stores it in a corner-turn buffer, and forms 48 steered and
+focused beams for each of the 64 bins. The steering phase of each channel is
+computed per bin from a far-field delay and a curvature term scaled by the
+inverse range of the window's zone, so the focus follows the range window by
+window.
+
+The block is one flat level in sky130hd (``sky130_fd_sc_hd``) with seven
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and about 36,000 cells
+(estimate), closed at 85 MHz at the slow corner. The top module is
+``loksa_bf`` with the parameter ``LANES`` = 3. Ports, protocols and registers
+are specified bit by bit in *Loksa-BF interface*, which you should read
+together with this document.
+
+
+Function and data flow
+======================
+
+The FFT block sends each window on the west stream as 2,048 samples
+(32 channels by 64 bins) in channel order. The writer places each sample by
+the channel and bin in its tuser and stores it in the corner-turn buffer,
+four banks of 512 words. The sequencer reads the buffer back in bin order.
+For each bin it runs 16 beam steps, and in each step it reads the 32 channels
+of the bin on 32 consecutive cycles. Each read is broadcast to all lanes.
+Lane L forms beam 16L + m at beam step m, so three lanes form the 48 beams.
+A lane computes the steering phasor of each channel from its own coefficient
+bank and the window's inverse range, multiplies the sample by it and
+accumulates over the 32 channels. The east transmitter sends the three results
+of a step one after another on the east stream. The control port on the AHB
+clock holds the mode, the status, the range-zone table and access to all
+banks.
+
+The macros have a read-only port 1 beside the read-write port 0. The sequencer
+reads on port 1 while the writer fills the next window on port 0, and the next
+window overwrites each location in place once its last read is done.
+
+.. list-table:: Units of the design
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Unit
+     - Module
+     - Contents
+   * - West receiver
+     - ``west_rx``
+     - Two-entry skid register, ``west_tready`` flop
+   * - Corner-turn writer
+     - ``turn_writer``
+     - Sample placement by tuser, write position and window count, address
+       rotation, free check, sequence errors, zone store
+   * - Corner-turn buffer
+     - ``turn_buffer``
+     - Four banks, a capture register per bank, bank select and broadcast
+       register
+   * - Sequencer
+     - ``beam_sequencer``
+     - Bin, beam step and channel loops, coefficient issue and delayed
+       corner-turn read, window handover, freed-bin count, output credits
+   * - Beam lane (``LANES`` copies)
+     - ``beam_lane``
+     - ``coef_bank``, ``phase_unit``, ``phasor_table``, ``complex_mac`` and
+       the lane's clock gate
+   * - East transmitter
+     - ``east_tx``
+     - Two-slot queue of raw results, lane select, scaling and truncation
+       into the east port register
+   * - Control
+     - ``ahb_port`` (hclk), ``cdc_bridge`` and ``control_regs`` (clk)
+     - AHB-Lite protocol, request and acknowledge handshake between the
+       clocks, registers, range-zone table, bank access
+   * - Wrappers
+     - ``sram_512x32``, ``clock_gate``, ``sync_2ff``, ``reset_sync``
+     - The only modules that name kit cells or macros
+
+
+Pipeline and latency
+====================
+
+Edges are numbered from the rising edge of ``clk`` at which a corner-turn read
+address enters its macro (edge 0). The sequencer issues the coefficient reads
+of all lanes five cycles earlier (edge -5). The corner-turn read is the same
+issue stream delayed by a five-stage shift register with a valid bit, so a
+pause leaves one aligned bubble in both paths. The phase path, the
+multiply-accumulate and each lane's clock gate follow these valid bits.
+
+.. list-table:: Pipeline
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Register loaded at the edge
+   * - -5
+     - Coefficient address enters each coefficient macro (port 1)
+   * - -4
+     - Coefficient capture register at the macro pins
+   * - -3 to 2
+     - Phase pipeline, in order: focus multiply, tau add, bin multiply,
+       quadrant and index, table, sign
+   * - 0
+     - Corner-turn address enters the macro (port 1, only the addressed bank
+       enabled)
+   * - 1
+     - Bank capture register at each bank (24 bits)
+   * - 2
+     - Bank select and broadcast register (sample, valid, first, last)
+   * - 3
+     - Lane input register and phasor register
+   * - 4
+     - Partial products xI C, xQ S, xI S and xQ C
+   * - 5
+     - Sums yI and yQ
+   * - 6
+     - Accumulator (the first channel loads y, later channels add y, and it
+       holds when not valid)
+   * - 7
+     - Raw 30-bit I and Q of each lane into an east queue slot
+   * - 8
+     - Lane select, scaling and truncation into the east port register
+       (lane 0)
+   * - 9, 10, 11
+     - Transfer of lanes 0, 1 and 2 with ``east_tready`` high
+
+The macros drive read data after the falling edge of their clock, so each
+read is captured at the next rising edge by a register placed at the macro
+pins. The kit models the macro at the typical corner only, so the half-cycle
+margin of these captures at ss (about 4 ns) is an estimate.
+
+The requirement allows 11 cycles from the corner-turn read of a beam bin's last
+channel to its transfer at the east port, without output contention. The count
+starts at the edge at which the read of channel 31 enters the macro and ends at
+the edge at which the beam bin is transferred (``east_tvalid`` and
+``east_tready`` both high). It includes the serialization of the lanes through
+the one east port. The last of three lanes is transferred at edge 11, so the
+bound is met with no cycle to spare. No stage may be added to this path, while
+merging bank select and broadcast into one cycle is welcome where timing
+allows. The coefficient lead costs no latency because it runs ahead of edge 0.
+An assertion in ``loksa_bf`` checks the bound in each simulation. With
+``east_tready`` high and no result waiting in the queue, the last lane's beam
+bin must be transferred at edge 11 after the read of channel 31 entered the
+macro.
+
+
+Window handling and corner-turn addressing
+==========================================
+
+Address rotation
+----------------
+
+In this section rotl11(v, s) rotates the 11-bit value v left by s bits.
+Window k is written with rotation rw(k) = 6k mod 11 and read with rotation
+rr(k) = 6(k+1) mod 11. The writer stores position j = {channel[4:0], bin[5:0]}
+(j = 64 channel + bin) at address rotl11(j, rw(k)). The sequencer reads index
+r = {bin[5:0], channel[4:0]} at address rotl11(r, rr(k)). Address bits [10:9]
+select the bank and bits [8:0] the word. The writer and the sequencer each
+keep a rotation counter modulo 11. After reset rw = 0 and rr = 6, and each
+counter advances by 6 modulo 11 at the end of its window.
+
+Index r is j rotated left by 5, and 5 + 6 = 11, so each read finds the
+location that its sample was written to. The write of position j of window
+k+1 lands on the location of read index j of window k. A location is
+therefore rewritten in place once its last read of window k is done. The
+pattern repeats every 11 windows.
+
+Freed bins and the free check
+-----------------------------
+
+Each location is read 16 times in a window, once per beam step. The freed-bin
+counter FB (8 bits, modulo 256, reset to 0) counts bins whose last read is
+done. It advances by one, in a register, when the corner-turn read of beam
+step 15, channel 31 of a bin enters the macro. It follows the delayed read
+stream and not the coefficient issue, which runs five cycles ahead. Because FB
+is registered, a write never enters a macro at the same edge as the last read
+of its location.
+
+Position p of writer window kw reuses the location of read index p of the
+previous window, which belongs to bin p[10:5]. The writer forms
+need = {kw[1:0], p[10:5]} (8 bits), and position p is free when
+(need - FB) mod 256 < 64. After reset kw = 0 and FB = 0, so the whole buffer
+counts as free.
+
+Writer rules
+------------
+
+The writer keeps its window count kw (2 bits), the expected position j
+(11 bits, 0 to 2047), a flag ``open`` for a window that has received its first
+sample, a sync state, and the tuser of the last sample written (the
+last-accepted record). It applies the rules below to the sample at the head of
+the west skid register, whose position is p = {channel, bin}. The first rule
+that matches decides. A sample that waits stays at the head, and
+``west_tready`` falls once the two-entry skid is full.
+
+.. list-table:: Writer rules, in order of priority
+   :header-rows: 1
+   :widths: 6 34 48 12
+
+   * - Rule
+     - Sample at the head
+     - Action
+     - SEQ_ERR
+   * - 1
+     - RUN = 0 and no window open
+     - Waits
+     - no
+   * - 2
+     - A last-accepted record exists and this tuser equals it in all
+       15 bits
+     - Dropped
+     - yes
+   * - 3
+     - Sync state and p > 0
+     - Dropped
+     - yes
+   * - 4
+     - p = 0 and a window is open (j > 0)
+     - Window kw is closed: positions j to 2047 count as written, j = 0,
+       kw advances, open = 0. The sample is then handled again from rule 1
+       as the first sample of the next window.
+     - yes
+   * - 5
+     - p = 0 and no window open
+     - Leaves sync state. Written when free as the first sample of window
+       kw, j = 1.
+     - no
+   * - 6
+     - p > 0 and p = j
+     - Written when free, j advances by one.
+     - no
+   * - 7
+     - p > j
+     - Positions j to p - 1 count as written, p is written when free,
+       j = p + 1.
+     - yes
+   * - 8
+     - p < j
+     - Dropped
+     - yes
+
+The following also apply.
+
+* ``west_tlast`` must be 1 exactly when p = 2047. A mismatch sets SEQ_ERR and
+  changes nothing else. It is checked for each sample that leaves the skid.
+* When position 2047 has been written or counted as written, the window is
+  complete: j = 0, kw advances and open = 0.
+* The first sample written into a window opens it (open = 1) and gives the
+  window its zone (the tuser zone field). The zone goes into a two-entry zone
+  store indexed by the window's parity, so the next window's zone cannot
+  replace the one that the sequencer is still using. When channel 0, bin 0 of
+  a window is lost, the first sample written after it gives the zone.
+* Positions that count as written keep stale data and need no free check.
+  Writer and sequencer therefore always share one window count and one
+  rotation.
+* The last-accepted record is cleared by reset and by FLUSH and kept across
+  windows. A dropped sample does not change it.
+* The writer can take one sample per cycle while its locations are free.
+
+FLUSH
+-----
+
+Writing 1 to CTRL.FLUSH closes the open window at once, if there is one. Its
+missing positions count as written, j = 0, kw advances and open = 0. FLUSH also
+clears the last-accepted record and puts the writer in sync state. Samples
+already in the skid then follow the sync rule. FLUSH sets no SEQ_ERR itself,
+while the samples that the sync state drops afterwards do. The closed window is
+read and sent like any other, with stale data in its missing positions.
+
+RUN
+---
+
+With RUN = 1 the writer takes samples. Clearing RUN takes effect at the next
+window boundary. A window that is open when RUN clears is completed by further
+samples or closed by FLUSH, and samples then wait by rule 1. The sequencer does
+not look at RUN. It reads all windows that have been written, so clearing RUN
+does not cut a window's output short. Setting RUN takes effect at once.
+
+Sequencer
+---------
+
+The sequencer keeps its window count kr (2 bits), bin b, beam step m and
+channel c. Bin b of window kr is written when (kw - kr) mod 4 >= 1, or when
+kw = kr and j >= 1985 + b (position 1984 + b, channel 31 of bin b, has been
+written or counted as written). Before channel 0 of each step it checks that
+the bin is written and that it holds at least ``LANES`` output credits. When
+both hold, it issues the 32 channels of the step on 32 consecutive cycles.
+Otherwise it waits. At the first issue of a window (bin 0, step 0, channel 0)
+it latches invR = ZONE[zone] for the zone in store entry kr[0] and keeps it for
+the whole window. A ZONE write performed before that cycle is used.
+
+Output credits start at 2 x ``LANES``, drop by ``LANES`` at each step start and
+return one at a time as ``east_tx`` moves a result from its queue into the east
+port register. A step starts only when the queue has room for it and for the
+step still in the pipeline. The multiply-accumulate pipeline therefore does not
+stall, full rate is kept with ``east_tready`` high, and back-pressure pauses
+the sequencer only at a step boundary.
+
+Each issue sends the coefficient address {m, c} to port 1 of each lane's bank
+together with the bin, invR and a valid bit. The corner-turn read address is
+rotated at issue time and carried along the five-stage delay.
+
+BUSY
+----
+
+BUSY = RUN or open or (FB != {kw, 6'b0}). It is 0 when the writer has stopped
+at a window boundary and all bins of the written windows have had their last
+corner-turn read. BUSY falls only after that final read has entered the macro.
+Corner-turn bank accesses and coefficient bank writes are refused
+while BUSY is 1, so port 0 never meets a port 1 read of the same word. Results
+still in the lanes or the east queue when BUSY falls are sent normally.
+
+
+Number formats
+==============
+
+The formats below are bit exact, and the reference model and the RTL must
+agree on each one. Phase is counted in units of 2^-16 turn. The delay, the
+focus term and tau are phase steps per bin in that unit.
+
+.. list-table:: Formats and arithmetic
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Quantity
+     - Definition
+   * - Sample x
+     - xI = ``west_tdata[11:0]``, xQ = ``west_tdata[27:16]``, two's
+       complement 12-bit
+   * - Corner-turn word
+     - The writer stores {4'b0, Q[11:0], 4'b0, I[11:0]}. AHB writes store all
+       32 bits. The datapath reads I = word[11:0] and Q = word[27:16].
+   * - Coefficient word
+     - Bank of lane L, word {m[3:0], c[4:0]} for beam step m and channel c.
+       curv = word[31:16], signed 16-bit. delay = word[15:0], unsigned modulo
+       2^16.
+   * - invR
+     - ZONE[zone][15:0], unsigned Q0.16
+   * - Focus term
+     - prod = signed(curv) x unsigned(invR), exact, 33-bit signed.
+       focus = prod[31:16], the bits 31 to 16 of the two's-complement product.
+       Because the product is smaller than 2^31 in magnitude, focus equals
+       floor(prod / 2^16) as a signed 16-bit value.
+   * - tau
+     - (delay + focus) mod 2^16
+   * - phase
+     - (bin x tau) mod 2^16, bin 0 to 63 unsigned
+   * - Table index
+     - Quadrant q = phase[15:14], index i = phase[13:6]. phase[5:0] is not
+       used.
+   * - Quarter-wave table
+     - T[n] = round(4095 sin((n + 0.5) pi / 512)) for n = 0 to 255, unsigned
+       12-bit (T[0] = 13, T[255] = 4095). No entry lies near a rounding tie.
+   * - Phasor
+     - C and S, signed 13-bit, from T by the quadrant table below. C + jS is
+       4095 exp(j 2 pi phase / 2^16) to within the table's resolution.
+   * - Product
+     - y = x (C + jS): yI = xI C - xQ S, yQ = xI S + xQ C, exact, fits 26 bits
+       signed.
+   * - Accumulator
+     - 30-bit signed for each of I and Q. acc is the exact sum of y over
+       channels 0 to 31. It cannot overflow because
+       32 x 2048 sqrt(2) x 4095 (about 3.8 x 10^8) is below 2^29.
+   * - Output (rev A)
+     - out = (acc >>> SCALE)[15:0], an arithmetic shift right by CTRL.SCALE
+       (0 to 15) keeping the low 16 bits, which wraps.
+       ``east_tdata`` = {outQ, outI}.
+
+.. list-table:: Phasor by quadrant
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - q
+     - C
+     - S
+   * - 0
+     - T[255 - i]
+     - T[i]
+   * - 1
+     - -T[i]
+     - T[255 - i]
+   * - 2
+     - -T[255 - i]
+     - -T[i]
+   * - 3
+     - T[i]
+     - -T[255 - i]
+
+The beam of lane L at step m is 16L + m, and ``east_tuser`` = {beam[5:0],
+bin[5:0]}. Within a window the results leave in bin order 0 to 63, within a
+bin in step order 0 to 15, and within a step in lane order 0 to
+``LANES`` - 1. ``east_tlast`` is 1 on beam 47 of bin 63.
+
+
+Throughput
+==========
+
+One window needs 64 bins x 16 steps x 32 channels = 32,768 issue cycles, with
+no bubble inside a step. The requirement allows 34,816 core cycles per window,
+the length of a 128-sample window at 312.5 kS/s per channel with the core
+clock at 272 times the ADC rate. The sequencer may therefore lose at most
+2,048 cycles per window to window handover and output credits, and it loses
+none to credits while the east stream keeps up. At the FFT's own rate of one
+sample every 17 cycles a window arrives in 34,816 cycles, and the sequencer
+waits at each window boundary until position 1984 of the next window has been
+written. The sustained-workload run measures the core cycles per window
+(figure ``bench_window_cycles``). The specification's limit is 34,816.
+
+``LANES`` = 3 is the only lane count that the targets allow. Two lanes need
+48 x 64 x 32 / 2 = 49,152 cycles per window. Four lanes need an eighth macro,
+and the fourth lane's beam bin would leave the east port at edge 12.
+
+
+Registers
+=========
+
+The control port is an AHB-Lite slave with word accesses only. Field layouts,
+access types, reset values and responses are given in *Loksa-BF interface*,
+sections Register map and Bank windows.
+
+.. list-table:: Register summary
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - Offset
+     - Register
+     - Contents
+   * - 0x0000
+     - ID
+     - Identification, revision, ``LANES``
+   * - 0x0004
+     - CTRL
+     - RUN, FLUSH, SCALE
+   * - 0x0008
+     - STATUS
+     - BUSY, SEQ_ERR, OVERFLOW (reserved in rev A), WINDOWS
+   * - 0x0040 to 0x007C
+     - ZONE[0] to ZONE[15]
+     - invR of each range zone
+   * - 0x4000 to 0x5FFC
+     - Corner-turn banks 0 to 3
+     - Read and write while BUSY is 0
+   * - 0x8000 to 0x97FC
+     - Coefficient banks 0 to 2
+     - Read at any time, write while BUSY is 0
+
+
+Clocking
+========
+
+Clocks and modes
+----------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 16 24 20 20 20
+
+   * - Clock
+     - Use
+     - Period in func
+     - Period in shift
+     - Uncertainty, setup and hold
+   * - ``clk``
+     - Core, both ports of each macro
+     - 11.764 ns (85.003 MHz)
+     - 40.0 ns
+     - 0.35 ns and 0.05 ns
+   * - ``hclk``
+     - AHB fabric
+     - 20.0 ns
+     - 40.0 ns
+     - 0.6 ns and 0.05 ns
+
+The constraint clock names equal the port names. ``clk`` and ``hclk`` are
+asynchronous in both modes. The block has two modes, set by case analysis:
+
+* ``func``, with ``scan_en`` = 0 and ``test_mode`` = 0.
+* ``shift``, with ``scan_en`` = 1 and ``test_mode`` = 1, every flop shifting
+  at 25 MHz on both clocks.
+
+Setup is checked at ss, 1.60 V and 100 C with OCV, and hold at ss and ff, in
+both modes.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the port registers. Every output
+comes straight from a flop, and each data input goes straight into one. The
+handshake inputs pass only their enable logic. ``east_tready`` drives the load
+enable of the east port register and the queue pop directly, which leaves
+11.764 - 4.7 - 0.35 = 6.7 ns before derates. ``hsel``, ``htrans[1]`` and
+``hready`` pass one level of decode into the ``hreadyout`` flop.
+
+.. list-table:: Port budgets (the specification's limits)
+   :header-rows: 1
+   :widths: 36 10 14 14 26
+
+   * - Ports
+     - Mode
+     - Input delay
+     - Output delay
+     - Driver and load
+   * - ``west_*``
+     - func
+     - 4.1 ns
+     - 4.1 ns
+     - ``buf_4``, 10 fF
+   * - ``east_*``
+     - func
+     - 4.7 ns
+     - 4.7 ns
+     - ``buf_4``, 10 fF
+   * - AHB ports and ``hresetn``
+     - func
+     - 10 ns
+     - 9 ns
+     - ``buf_4``, 20 fF
+   * - ``rst_n`` and the test ports
+     - func
+     - 40% of the period
+     - 40% of the period
+     - ``buf_4``, 10 fF
+   * - Every port
+     - shift
+     - 16 ns
+     - 16 ns
+     - ``buf_4``, 10 fF
+   * - ``clk``, ``hclk``
+     - both
+     - clock roots
+     -
+     - ``clkbuf_8``
+
+Clock trees and gating
+----------------------
+
+There is one tree per clock, and the core tree also clocks both ports of
+each macro. A macro's port 1 clock must arrive no later than the capture
+registers at its pins, because the read data already uses half of the cycle.
+You should measure that skew on each routed layout.
+
+``clock_gate`` wraps ``sky130_fd_sc_hd__sdlclkp_4`` with its test enable on
+``scan_en``. Gated clocks serve each lane's pipeline (enabled by the issue
+valid bit or any valid bit inside the lane, so a lane keeps its clock until
+its last product has left), each ZONE entry, the CTRL register and each east
+queue slot.
+
+Clock crossing
+--------------
+
+Only the control bridge crosses between ``clk`` and ``hclk``. The AHB side
+loads the held request bus (address and write flag at the address phase,
+write data at the end of the first data-phase cycle) and flips the request
+toggle at the last of these edges. The toggle reaches the core half through
+three stages. The core half loads its held response (error bit and read data)
+and flips the acknowledge toggle at the same edge, and that toggle reaches the
+AHB side through two stages. Each held bus stays stable until the other side has
+used it.
+
+These paths, and ``hresetn`` into the first stage of the bridge's reset
+synchronizer, are the only timing exceptions between the clocks. Each has a
+maximum delay of one core period (11.764 ns in func) with clock latency ignored
+(``set_max_delay -ignore_clock_latency``) and no hold check
+(``set_false_path -hold``). The bound is one core period because a held bus is
+used no earlier than two core periods (core side) or one hclk period of 20 ns
+(AHB side) after the first synchronizer stage can have captured its toggle.
+Each bus therefore settles at its receiving flops before it is used, with at
+least one core period to spare on the core side and 8.2 ns on the AHB side,
+even when the toggle is captured at the first edge after it flips.
+
+
+Resets
+======
+
+Each clock domain has its own active-low reset, and both may be asserted
+together. ``reset_sync`` is two plain flops without a reset pin, clocked by
+``clk``, that sample the raw reset. Its output is the second flop, or the raw
+reset when ``test_mode`` is 1 so that the tester drives the reset directly.
+Both assertion and release of a reset from ``reset_sync`` are therefore
+synchronous to ``clk``. The flops that it resets use their asynchronous clear,
+timed by recovery and removal, and ``clk`` must run during reset.
+
+Core reset
+----------
+
+``rst_n`` drives ``core_reset_n`` through a ``reset_sync``. It resets
+``west_rx``, ``turn_writer``, ``beam_sequencer``, the lanes, ``east_tx`` and
+``control_regs`` (CTRL, STATUS and the ZONE table). ``rst_n`` alone has these
+effects:
+
+* ``west_tready`` and ``east_tvalid`` are 0 from the second ``clk`` edge after
+  ``rst_n`` falls until after release.
+* The macros keep their contents.
+* After release RUN is 0, the writer is in sync state, the whole corner-turn
+  buffer counts as free and the window counts are 0.
+* The bridge's core half is not reset. An AHB request that reaches it while
+  ``core_reset_n`` is low is answered with ERROR and does nothing. An access
+  in flight inside ``control_regs`` when ``core_reset_n`` falls also gets
+  ERROR, and a bank write among these may or may not have reached its macro.
+* An access whose address phase is sampled at or after the rising edge of
+  ``rst_n`` is served normally, because its request passes three synchronizer
+  stages after that edge while ``core_reset_n`` is released at the second.
+
+``rst_n`` must stay low for at least 4 ``clk`` cycles with ``clk`` running.
+``core_reset_n`` follows ``rst_n`` two edges later and stays low as long, one
+cycle less when ``rst_n`` is asynchronous and its first edge is lost in the
+synchronizer. Each core flop with a reset, including the valid bits of the
+issue stream, the read delay, the lanes and the east queue and the registered
+macro enables, is cleared in the first of these cycles. Pipeline flops without
+a reset hold only data behind a cleared valid bit. The bridge's core half
+samples ``core_reset_n`` as an ordinary input and needs one edge of it to
+answer the access in flight. The clock gates close at the next low phase of
+``clk`` after their enables clear. Three cycles of ``core_reset_n`` cover all
+of this.
+
+AHB reset
+---------
+
+``hresetn`` is the asynchronous clear of the AHB-domain flops. It is used
+without a synchronizer because the fabric releases it synchronously to
+``hclk``, and a synchronizer would make the slave miss the master's first
+transfers. Its release is timed as an AHB input by recovery and removal against
+``hclk``. The held request bus (address, write flag and write data) has no
+reset, so a reset cannot change it while the core half may be reading it.
+The bridge's core half is reset by ``bridge_reset_n``, from a second
+``reset_sync`` on ``hresetn``, and not by ``rst_n``.
+
+``hresetn`` alone resets ``ahb_port`` and ``cdc_bridge``. The core registers,
+the beamformer and both streams are untouched. An access in progress may or may
+not take effect and gets no response, since the master is in reset as well. A
+CTRL or ZONE write in flight leaves its register with the old or the new value,
+whole. In reset ``hreadyout`` = 1, ``hresp`` = 0 and ``hrdata`` = 0. The first
+access after release is served.
+
+When ``hresetn`` clears the AHB-side request toggle, the change passes three
+stages into the core half, one more than the two of ``bridge_reset_n``. The
+core half is therefore in reset before the change can reach it, and the change
+is not taken as a request. The acknowledge toggle into the AHB side passes a
+``sync_2ff`` reset by ``hresetn``.
+
+``hresetn`` must stay low for at least 3 ``hclk`` cycles (60 ns) with both
+clocks running. The AHB side clears at once. 60 ns spans at least five ``clk``
+edges, of which the synchronizer may lose the first, so ``bridge_reset_n``
+asserts within three ``clk`` cycles (35.3 ns), while ``hresetn`` is still low,
+and stays low for at least four cycles. One cycle clears the core half (toggle
+stages, acknowledge toggle and held response). A shorter ``hresetn`` could
+release the AHB side before the core half has been reset, and the next access
+would then see a stale acknowledge. After release a request toggle that flips
+while ``bridge_reset_n`` is still low is a level, so it is taken as soon as the
+core half leaves reset.
+
+
+Size
+====
+
+The planned size is about 36,000 cells with ``LANES`` = 3. The specification's
+ceiling is 72,000 cells. The first synthesis counts cells with scan flops and
+kept registers for ``LANES`` = 2, 3 and 4 (2 and 4 only elaborate for this
+count). If the 3-lane count differs from the estimate, the planned size and
+the outline below are corrected to it. The design is neither padded nor cut.
+
+Measured cell counts
+--------------------
+
+This table is filled in from the first synthesis. Until then no figure in it
+exists.
+
+.. list-table:: Cell counts from the first synthesis
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - ``LANES``
+     - Cells, with scan flops and kept registers
+     - Cell area
+   * - 2
+     - not yet measured
+     - not yet measured
+   * - 3
+     - not yet measured
+     - not yet measured
+   * - 4
+     - not yet measured
+     - not yet measured
+
+
+Floorplan
+=========
+
+The die is a rectangle of about 2:1 with its long side west to east. The
+outline below is an estimate. It is recomputed from the measured cell area and
+fixed at RTL freeze.
+
+Outline
+-------
+
+.. list-table:: Outline estimate
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - Item
+     - Value
+     - Derivation
+   * - Macro
+     - 683.1 x 416.54 um
+     - Kit abstract, 0.28454 mm2
+   * - Seven macros
+     - 1.992 mm2
+     - 7 x 0.28454 mm2
+   * - Cells
+     - about 0.45 mm2
+     - 36,000 cells at about 12.5 um2 (estimate)
+   * - Taps
+     - about 0.05 mm2
+     - Estimate
+   * - Core area
+     - 5.417 mm2
+     - 2.492 mm2 at 46% starting utilization (cells, taps and macros over the
+       core)
+   * - Core
+     - 3,291.30 x 1,645.60 um
+     - 2:1 rectangle of that area, rounded to 605 rows of 2.72 um and
+       7,155 sites of 0.46 um
+   * - Die margin
+     - 10 um on each side
+     - Pins and their access to the outer rows. No core ring is needed,
+       because the supply comes from met5 onto the met4 straps.
+   * - Die
+     - 3,311.30 x 1,665.60 um
+     - Core plus margins
+   * - Utilization
+     - 46.0%
+     - 2.492 / 5.416 mm2
+
+Regions
+-------
+
+The core is a vertical stack of five regions. Each read port faces the band
+where its data is used, and each write port faces the outer channel that its
+writes come from. The corner-turn broadcast runs along the band and does not
+cross a macro row.
+
+.. list-table:: Vertical stack (die coordinates)
+   :header-rows: 1
+   :widths: 22 14 14 12 38
+
+   * - Region
+     - From y (um)
+     - To y (um)
+     - Height (um)
+     - Contents
+   * - South channel
+     - 10.00
+     - 74.16
+     - 64.16
+     - Corner-turn write bus from the writer, port 0 pins of the corner-turn
+       banks, ``clk`` and test pins
+   * - Corner-turn row, R0
+     - 74.16
+     - 490.70
+     - 416.54
+     - Corner-turn banks 0 to 3, read ports facing north
+   * - Middle band
+     - 490.70
+     - 1,178.16
+     - 687.46
+     - Bank capture registers along the south row, broadcast at its centre,
+       lanes 0 to 2 west to east under their coefficient banks, ``east_tx`` at
+       the east end, ``west_rx`` and ``turn_writer`` at the west end
+   * - Coefficient row, MX
+     - 1,178.16
+     - 1,594.70
+     - 416.54
+     - Coefficient banks 0 to 2, read ports facing south onto their lanes
+   * - North channel
+     - 1,594.70
+     - 1,655.60
+     - 60.90
+     - AHB port and bridge at the centre, coefficient write bus
+
+Macros sit on the manufacturing grid with their top edges 0.8 um above a
+multiple of 6.9 um in die coordinates. The corner-turn row's top edge is
+71 x 6.9 + 0.8 = 490.70 um, the lowest such value that leaves the south
+channel at least 60 um. The coefficient row's top edge is
+231 x 6.9 + 0.8 = 1,594.70 um, the highest that leaves the north channel at
+least 60 um. The band gets the remaining 687.46 um.
+
+Each row is centred on the core's centre line (x = 1,655.65 um) with 60 um
+gaps. The corner-turn row is 4 x 683.1 + 3 x 60 = 2,912.40 um wide and leaves
+189.45 um at each end. The coefficient row is 3 x 683.1 + 2 x 60 = 2,169.30 um
+wide and leaves 561.00 um at each end. Lane 1, the broadcast register and the
+gap between corner-turn banks 1 and 2 share the centre line.
+
+.. list-table:: Macro placement (lower-left corner, die coordinates)
+   :header-rows: 1
+   :widths: 34 18 24 24
+
+   * - Macro
+     - Orientation
+     - x (um)
+     - y (um)
+   * - Corner-turn bank 0
+     - R0
+     - 199.45
+     - 74.16
+   * - Corner-turn bank 1
+     - R0
+     - 942.55
+     - 74.16
+   * - Corner-turn bank 2
+     - R0
+     - 1,685.65
+     - 74.16
+   * - Corner-turn bank 3
+     - R0
+     - 2,428.75
+     - 74.16
+   * - Coefficient bank 0 (lane 0)
+     - MX
+     - 571.00
+     - 1,178.16
+   * - Coefficient bank 1 (lane 1)
+     - MX
+     - 1,314.10
+     - 1,178.16
+   * - Coefficient bank 2 (lane 2)
+     - MX
+     - 2,057.20
+     - 1,178.16
+
+The channels and gaps are wide enough for rows with taps (14 um or more) and
+are kept as soft blockages, so that global placement does not fill them with
+logic. A window of 320 um at the centre of the north channel, above
+coefficient bank 1, is left open for the AHB port and the bridge. Each macro
+blocks met1 to met4 over its whole area, so no signal crosses a macro.
+
+Macro pins and driver sites
+---------------------------
+
+In R0, port 0 sits on the bottom edge (``din0``, ``dout0``, ``wmask0``,
+``addr0[1:0]``) and low on the left edge (``csb0``, ``web0``, ``clk0``,
+``addr0[8:2]``). Port 1 has ``dout1``, ``addr1[1:0]`` and ``clk1`` on the top
+edge, ``addr1[6:2]`` low on the right edge, ``csb1`` high on the right edge and
+``addr1[8:7]`` on the bottom edge near the right corner. The read address
+therefore reaches each bank from the band, through the gap on its right and
+from the outer channel. MX mirrors the coefficient banks top to bottom, so a
+pin at height h in R0 sits at 416.54 - h.
+
+The address, mask and chip-select inputs are held to a 0.04 ns slew limit.
+The kit's model sets it on the address and mask pins, and the chip selects are
+held to it as well. At ss only an inverter of ``inv_8`` size or larger within
+about 10 um of the pin meets it (estimate from the typical model). The
+floorplan script reserves such driver sites beside each limited pin group, and
+slew repair may use inverters. A pin is listed under the macro-pin exceptions
+only where a layout shows that the limit cannot be met, with the figure.
+
+.. list-table:: Slew-limited pin groups (from the lower-left corner in R0)
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - Pins
+     - Position in R0
+     - Drivers, corner-turn row
+     - Drivers, coefficient row
+   * - ``addr0[1:0]``, ``wmask0[3:0]``
+     - Bottom edge, x 80 to 110 um
+     - South channel
+     - North channel
+   * - ``csb0``
+     - Left edge, y 40 um (376 um in MX)
+     - Gap to the west, or the side area for bank 0
+     - Gap to the west, or the side area for bank 0
+   * - ``addr0[8:2]``
+     - Left edge, y 140 to 185 um (231 to 276 um in MX)
+     - Gap to the west, or the side area for bank 0
+     - Gap to the west, or the side area for bank 0
+   * - ``addr1[1:0]``
+     - Top edge, x 592 to 599 um
+     - Middle band
+     - Middle band
+   * - ``addr1[6:2]``
+     - Right edge, y 68 to 97 um (319 to 349 um in MX)
+     - Gap to the east, or the side area for bank 3
+     - Gap to the east, or the side area for bank 2
+   * - ``csb1``
+     - Right edge, y 396 um (20 um in MX)
+     - Gap to the east, or the side area for bank 3
+     - Gap to the east, or the side area for bank 2
+   * - ``addr1[8:7]``
+     - Bottom edge, x 616 to 617 um
+     - South channel
+     - North channel
+
+``wmask0`` is tied high in the wrapper, so its pins need a tie cell beside
+them rather than an inverter.
+
+Pins
+----
+
+.. list-table:: Pin sides
+   :header-rows: 1
+   :widths: 20 38 10 32
+
+   * - Interface
+     - Ports
+     - Edge
+     - Position
+   * - West stream
+     - ``west_*`` (50 pins)
+     - West
+     - Within the height of the middle band
+   * - East stream
+     - ``east_*`` (47 pins)
+     - East
+     - Within the height of the middle band
+   * - AHB-Lite
+     - ``hclk``, ``hresetn``, ``hsel``, ``haddr``, ``htrans``, ``hwrite``,
+       ``hsize``, ``hwdata``, ``hready``, ``hreadyout``, ``hresp``,
+       ``hrdata`` (92 pins)
+     - North
+     - Centred
+   * - Core clock and reset
+     - ``clk``, ``rst_n``
+     - South
+     - Middle, in front of the gap between corner-turn banks 1 and 2
+   * - Test
+     - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - South
+     - East of ``clk`` and ``rst_n``
+
+Recomputed outline
+------------------
+
+This table is filled in from the first synthesis and fixed at RTL freeze,
+when the outline joins the specification's limits. Until then the estimate
+above applies.
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Measured cell area, ``LANES`` = 3
+     - not yet measured
+   * - Core
+     - not yet computed
+   * - Die
+     - not yet computed
+   * - Middle band height
+     - not yet computed
+   * - Utilization
+     - not yet computed
+
+
+Power grid
+==========
+
+The supply nets are ``VDD`` and ``VSS``, and the macros' ``vccd1`` and
+``vssd1`` connect to them. The block's grid has met1 followpins along every row
+and vertical met4 straps. The straps are the block's supply pins, onto which
+the SoC's met5 grid drops. Signals use met1 to met4 and the block has no met5.
+Met4 straps cannot cross a macro, so they run in segments through the band,
+the gaps, the channels and the side areas.
+
+Each macro's supply rings lie on met3 and met4 inside its outline and are
+closed to the side on both layers, so they can only be reached from met5. The
+met4 sides of each ring are exported as supply pins too, so that your met5
+straps drop onto them as onto the block's straps. Each macro therefore needs
+met5 straps of both nets crossing it. This is checked at the first floorplan
+with the grid and macro checks. If sign-off cannot accept it, the item is
+recorded with what was seen and met5 is kept out of the block.
+
+Static IR drop is limited to 3% per rail (the specification's limit), analysed
+with 4 mW for each macro and the cell activity of the sustained workload. The
+limit covers the drop inside the block, from the met4 pins to the cells and
+the macro rings. The drop in your met5 grid adds to it and needs its own share
+of the SoC's budget.
+
+
+Scan
+====
+
+The block has full scan in eight chains. Chains 0 to 6 hold the core domain,
+balanced by length, and chain 7 holds the AHB domain. Chain n runs from
+``scan_in[n]`` to ``scan_out[n]``. No chain mixes clocks, so no lockup latch
+is needed. No chain ends on a synchronizer's first stage, so no ``scan_out``
+pin is driven by a flop that can be metastable in functional mode. Flops are
+swapped to scan flops after the floorplan and stitched by location after
+global placement, and ``scan_out`` is tied to 0 in the RTL until then.
+
+In shift mode ``scan_en`` = 1 selects the scan inputs and enables each clock
+gate through its test enable. ``test_mode`` = 1 passes the raw resets straight
+to the flops, so you must hold ``rst_n`` and ``hresetn`` high while shifting.
+
+
+Rev B changes
+=============
+
+Rev A ships without the two changes below. Each is an ECO of at most 200 cells
+on the frozen rev A database, with macros, power grid and clock tree unchanged.
+New flops join existing clock leaves and scan chains, and each ECO is proved
+equivalent to its patched RTL.
+
+* Rounding. The path into the east port register rounds acc / 2^SCALE to the
+  nearest integer, ties to even, and saturates it to -32,768 to 32,767. The
+  change waits on the detector's approval, because its CFAR thresholds were
+  tuned on truncated data.
+* Overflow flag. STATUS.OVERFLOW (bit 2) is set when a result enters the east
+  port register and its scaled value for I or Q lies outside -32,768 to
+  32,767. The scaled value is acc >>> SCALE without the rounding change and the
+  rounded value with it. The flag is sticky and cleared by writing 1.
+
+Rev A prepares for both. The output format is made in one place, after the
+lane select and from raw 30-bit values, so each ECO changes one copy of the
+logic (about 150 cells for rounding and saturation, about 70 for the flag).
+STATUS bit 2 is reserved and reads 0. The path into the east port register
+keeps at least 3 ns of setup slack at ss, and free placement sites are left
+beside ``east_tx`` and ``control_regs``. The ID revision field reads 0x0B in
+rev B.
