@@ -1,0 +1,65 @@
+# Loksa-BF flow settings
+
+# Design and inputs
+set design_top loksa_bf
+set project_dir [file normalize [file join [file dirname [info script]] ..]]
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "$project_dir/build/flow"}]
+set netlist [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "$project_dir/build/synth/loksa_bf.v"}]
+set sdc_file $project_dir/constraints/loksa_bf.sdc
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
+
+# Kit views
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set kit_dir $::env(PDK_ROOT)/sky130A/libs.ref
+set macro_master sky130_sram_2kbyte_1rw1r_32x512_8
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set macro_lef $kit_dir/sky130_sram_macros/lef/$macro_master.lef
+set slow_lib $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+# Run-time copy of the SRAM view without its 0.04 ns pin limit, which stops slew repair at ss.
+# The placement stage drives those pins itself and checks them against 0.04 ns.
+set macro_lib $build_dir/lib/${macro_master}_TT_1p8V_25C.lib
+set dont_use_cells {*probe* *lpflow*}
+set site_name unithd
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+
+# Floorplan
+set outer_channel 60.0
+set middle_band 690.0
+set bank_gap 60.0
+set core_margin 10.0
+set die_aspect 2.0
+set macro_edge_pitch 6.9
+set macro_edge_offset 0.8
+set macro_halo {3.0 2.72}
+set ahb_window 320.0
+set driver_site_depth 40.0
+set driver_site_reach 6.0
+set slew_limited_pins {addr0* addr1* wmask0*}
+set row_min_width 14.0
+
+# Pins
+set pin_hor_layers met3
+set pin_ver_layers met2
+set pin_spread 300.0
+
+# Power grid
+set rail_width 0.48
+set strap_width 1.6
+set strap_pitch 54.28
+set strap_offset 13.57
+
+# Taps
+set tap_distance 14
+
+# Global placement
+set place_density 0.5
+set place_seed 1
+set routing_layers met1-met4
+
+# Detailed placement
+set port_buffer_cell sky130_fd_sc_hd__buf_4
+set repair_slew_margin 20
+set repair_cap_margin 20
+set pin_driver_chain {sky130_fd_sc_hd__inv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16}
+set detail_max_displacement 200
