@@ -1,5 +1,6 @@
 # Loksa-BF floorplan
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] stage_checks.tcl]
 set_thread_count $threads
 
 # Read the design
@@ -30,21 +31,109 @@ proc on_grid {value} {
   expr {round($value * $dbu / $grid) * $grid / double($dbu)}
 }
 
-# Size the core from the macro rows and the channels between them
+# Sum the cell area as it will be after the scan swap
+# The swap's own plan gives each flop its scan twin, so the core is sized for the cells that
+# global placement will see.
+set scan_plan_only 1
+source [file join [file dirname [info script]] scan_replace.tcl]
+unset scan_plan_only
+set twin_of [dict create]
+foreach entry $scan_plan {
+  dict set twin_of [lindex $entry 0] [lindex $entry 1]
+}
 set master [$db findMaster $macro_master]
 set macro_width [expr {double([$master getWidth]) / $dbu}]
 set macro_height [expr {double([$master getHeight]) / $dbu}]
-set core_height [snap [expr {2 * $outer_channel + 2 * $macro_height + $middle_band}] $row_height]
+set cell_area 0.0
+set cell_count 0
+set netlist_area 0.0
+set macro_area 0.0
+set macro_count 0
+foreach inst [$block getInsts] {
+  set cell [$inst getMaster]
+  set area [expr {double([$cell getWidth]) * [$cell getHeight] / ($dbu * $dbu)}]
+  if {[$cell isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    incr macro_count
+    continue
+  }
+  set netlist_area [expr {$netlist_area + $area}]
+  if {[dict exists $twin_of $inst]} {
+    set cell [dict get $twin_of $inst]
+    set area [expr {double([$cell getWidth]) * [$cell getHeight] / ($dbu * $dbu)}]
+  }
+  set cell_area [expr {$cell_area + $area}]
+  incr cell_count
+}
+
+# Estimate the taps from the rows left beside the macros
+# Taps stand every two tap distances along each row, and the rows are cut around each macro and
+# its halo, rounded out to whole rows.
+set tap [$db findMaster $tap_master]
+set tap_area [expr {double([$tap getWidth]) * [$tap getHeight] / ($dbu * $dbu)}]
+set tap_density [expr {$tap_area / (2.0 * $tap_distance * $row_height)}]
+lassign $macro_halo halo_x halo_y
+set blocked_area [expr {$macro_count * ($macro_width + 2 * $halo_x) * ($macro_height + 2 * $halo_y + $row_height)}]
+
+# Size the core for the starting utilization
+# core = cells + macros + taps over the utilization, with the taps a density of the rows.
+set core_area [expr {($cell_area + $macro_area - $tap_density * $blocked_area) / ($core_utilization - $tap_density)}]
+set tap_estimate [expr {$tap_density * ($core_area - $blocked_area)}]
+
+# Shape a 2:1 die around it, with the core on whole rows and sites
 set margin_y [snap $core_margin $row_height]
 set margin_x [snap $core_margin $site_width]
+# The core height h solves aspect x h^2 + (2 aspect margin_y - 2 margin_x) h = core area.
+set linear [expr {2 * $die_aspect * $margin_y - 2 * $margin_x}]
+set height_exact [expr {(-$linear + sqrt($linear * $linear + 4 * $die_aspect * $core_area)) / (2 * $die_aspect)}]
+set rows [expr {round($height_exact / $row_height)}]
+set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-set core_width [snap [expr {$die_aspect * $die_height - 2 * $margin_x}] $site_width]
+set sites [expr {round(($die_aspect * $die_height - 2 * $margin_x) / $site_width)}]
+set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set core_x0 $margin_x
 set core_y0 $margin_y
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
-puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
+set utilization [expr {($cell_area + $tap_estimate + $macro_area) / ($core_width * $core_height)}]
+
+# Stack the rows and channels
+# Macro top edges stand 0.8 um above a multiple of 6.9 um: the corner-turn row takes the lowest
+# that leaves the south channel, the coefficient row the highest that leaves the north channel.
+set south_top [expr {ceil(($core_y0 + $outer_channel + $macro_height - $macro_edge_offset) / $macro_edge_pitch - 1e-9) * $macro_edge_pitch + $macro_edge_offset}]
+set north_top [expr {floor(($core_y1 - $outer_channel - $macro_edge_offset) / $macro_edge_pitch + 1e-9) * $macro_edge_pitch + $macro_edge_offset}]
+set south_y [on_grid [expr {$south_top - $macro_height}]]
+set north_y [on_grid [expr {$north_top - $macro_height}]]
+set band_y0 [expr {$south_y + $macro_height}]
+set band_y1 $north_y
+
+# Print the derivation
+puts "floorplan: outline derivation"
+puts [format "floorplan:   cells             %10.1f um2  %d cells of the netlist, %.1f um2 before the scan swap of %d flops" \
+  $cell_area $cell_count $netlist_area [llength $scan_plan]]
+puts [format "floorplan:   macros            %10.1f um2  %d x %.2f x %.2f um" $macro_area $macro_count $macro_width $macro_height]
+puts [format "floorplan:   tap density       %10.5f      %.4f um2 a tap every %.1f um of %.2f um rows" \
+  $tap_density $tap_area [expr {2.0 * $tap_distance}] $row_height]
+puts [format "floorplan:   rows lost         %10.1f um2  macros with halos %.2f x %.2f um, one row of rounding" \
+  $blocked_area $halo_x $halo_y]
+puts [format "floorplan:   core area         %10.1f um2  (cells + macros - density x rows lost) / (%.2f - density)" \
+  $core_area $core_utilization]
+puts [format "floorplan:   taps              %10.1f um2  about %d taps" $tap_estimate [expr {round($tap_estimate / $tap_area)}]]
+puts [format "floorplan:   core height       %10.2f um   %.2f um exact, %d rows of %.2f um" $core_height $height_exact $rows $row_height]
+puts [format "floorplan:   core width        %10.2f um   %d sites of %.2f um, die %.1f:1" $core_width $sites $site_width $die_aspect]
+puts [format "floorplan:   margins           %10.2f x %.2f um (x, y)" $margin_x $margin_y]
+puts [format "floorplan:   die               %10.2f x %.2f um" $die_width $die_height]
+puts [format "floorplan:   south channel     %10.2f um   core %.2f to row %.2f" [expr {$south_y - $core_y0}] $core_y0 $south_y]
+puts [format "floorplan:   corner-turn row   %10.2f um   %.2f to %.2f, top %d x %.1f + %.1f" $macro_height $south_y $band_y0 \
+  [expr {round(($south_top - $macro_edge_offset) / $macro_edge_pitch)}] $macro_edge_pitch $macro_edge_offset]
+puts [format "floorplan:   middle band       %10.2f um   %.2f to %.2f" [expr {$band_y1 - $band_y0}] $band_y0 $band_y1]
+puts [format "floorplan:   coefficient row   %10.2f um   %.2f to %.2f, top %d x %.1f + %.1f" $macro_height $north_y $north_top \
+  [expr {round(($north_top - $macro_edge_offset) / $macro_edge_pitch)}] $macro_edge_pitch $macro_edge_offset]
+puts [format "floorplan:   north channel     %10.2f um   %.2f to core %.2f" [expr {$core_y1 - $north_top}] $north_top $core_y1]
+puts [format "floorplan:   utilization       %10.2f %%    (%.1f + %.1f + %.1f) / %.1f um2" [expr {100 * $utilization}] \
+  $cell_area $tap_estimate $macro_area [expr {$core_width * $core_height}]]
+
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
@@ -67,31 +156,30 @@ if {[llength $turn_banks] != 4 || [llength $coef_banks] != 3} {
   error "expected 4 corner-turn and 3 coefficient macros, found [llength $turn_banks] and [llength $coef_banks]"
 }
 
-# Align the macro top edges 0.8 um above a multiple of 6.9 um, where their pins route cleanly
-proc macro_bottom {top_wanted} {
-  global macro_edge_pitch macro_edge_offset macro_height
-  set top [expr {round(($top_wanted - $macro_edge_offset) / $macro_edge_pitch) * $macro_edge_pitch + $macro_edge_offset}]
-  on_grid [expr {$top - $macro_height}]
+# Centre each row on the core with the bank gaps
+proc row_start {count} {
+  global core_x0 core_width macro_width bank_gap site_width
+  set span [expr {$count * $macro_width + ($count - 1) * $bank_gap}]
+  expr {$core_x0 + round(($core_width - $span) / 2 / $site_width) * $site_width}
 }
-set row_span [expr {4 * $macro_width + 3 * $bank_gap}]
-set row_x0 [expr {$core_x0 + [snap [expr {($core_width - $row_span) / 2}] $site_width]}]
-set south_y [macro_bottom [expr {$core_y0 + $outer_channel + $macro_height}]]
-set north_y [macro_bottom [expr {$core_y1 - $outer_channel}]]
+set south_x0 [row_start [llength $turn_banks]]
+set north_x0 [row_start [llength $coef_banks]]
+set south_x1 [expr {$south_x0 + [llength $turn_banks] * ($macro_width + $bank_gap) - $bank_gap}]
+set north_x1 [expr {$north_x0 + [llength $coef_banks] * ($macro_width + $bank_gap) - $bank_gap}]
 
 # Place corner-turn banks in the south row, read ports facing north
 set index 0
 foreach inst $turn_banks {
-  set x [on_grid [expr {$row_x0 + $index * ($macro_width + $bank_gap)}]]
+  set x [on_grid [expr {$south_x0 + $index * ($macro_width + $bank_gap)}]]
   place_macro -macro_name [$inst getName] -location [list $x $south_y] -orientation R0 -exact
   $inst setPlacementStatus FIRM
   incr index
 }
 
 # Place coefficient banks in the north row over their lanes, read ports facing south
-set lane_width [expr {$row_span / 3}]
 set index 0
 foreach inst $coef_banks {
-  set x [on_grid [expr {$row_x0 + ($index + 0.5) * $lane_width - $macro_width / 2}]]
+  set x [on_grid [expr {$north_x0 + $index * ($macro_width + $bank_gap)}]]
   place_macro -macro_name [$inst getName] -location [list $x $north_y] -orientation MX -exact
   $inst setPlacementStatus FIRM
   incr index
@@ -101,8 +189,6 @@ foreach inst [concat $turn_banks $coef_banks] {
   puts [format "floorplan: %s %s at %.3f %.3f, top %.3f" [$inst getName] [$inst getOrient] \
     [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
 }
-set band_y0 [expr {$south_y + $macro_height}]
-set band_y1 $north_y
 
 # Cut rows around the macros with their halos
 cut_rows -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1] -row_min_width $row_min_width
@@ -118,21 +204,25 @@ proc soft_blockage {x0 y0 x1 y1} {
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
   $blockage setSoft
 }
-set row_x1 [expr {$row_x0 + $row_span}]
-soft_blockage $row_x0 $core_y0 $row_x1 $south_y
-for {set gap 1} {$gap < 4} {incr gap} {
-  set x0 [expr {$row_x0 + $gap * $macro_width + ($gap - 1) * $bank_gap}]
+soft_blockage $south_x0 $core_y0 $south_x1 $south_y
+for {set gap 1} {$gap < [llength $turn_banks]} {incr gap} {
+  set x0 [expr {$south_x0 + $gap * $macro_width + ($gap - 1) * $bank_gap}]
   soft_blockage $x0 $south_y [expr {$x0 + $bank_gap}] $band_y0
 }
+for {set gap 1} {$gap < [llength $coef_banks]} {incr gap} {
+  set x0 [expr {$north_x0 + $gap * $macro_width + ($gap - 1) * $bank_gap}]
+  soft_blockage $x0 $north_y [expr {$x0 + $bank_gap}] $north_top
+}
+
+# Leave the AHB window open at the centre of the north channel
 set ahb_x0 [expr {($core_x0 + $core_x1 - $ahb_window) / 2}]
 set ahb_x1 [expr {$ahb_x0 + $ahb_window}]
-set north_top [expr {$north_y + $macro_height}]
-soft_blockage $row_x0 $north_top $ahb_x0 $core_y1
-soft_blockage $ahb_x1 $north_top $row_x1 $core_y1
+soft_blockage $north_x0 $north_top $ahb_x0 $core_y1
+soft_blockage $ahb_x1 $north_top $north_x1 $core_y1
 
 # Reserve driver sites beside the slew-limited SRAM pins
 # Each group of limited pins on one macro edge gets a hard blockage just outside the halo, which
-# global placement leaves empty; the next stage lifts it so that repair can put drivers there.
+# global placement leaves empty; detailed placement lifts it and puts the drivers there.
 set driver_sites 0
 foreach inst [concat $turn_banks $coef_banks] {
   set box [$inst getBBox]
@@ -212,10 +302,11 @@ set east_ports [ports_matching east_*]
 set ahb_ports [ports_matching {hclk hresetn hsel hready hwrite haddr* htrans* hsize* hwdata* hreadyout hresp hrdata*}]
 set clock_ports [ports_matching {clk rst_n}]
 set test_ports [ports_matching {scan_en test_mode scan_in* scan_out*}]
+set band_spread [expr {min($pin_spread, ($band_y1 - $band_y0) / 2 - 10)}]
 set_io_pin_constraint -pin_names $west_ports \
-  -region left:[expr {$band_middle - $pin_spread}]-[expr {$band_middle + $pin_spread}]
+  -region left:[expr {$band_middle - $band_spread}]-[expr {$band_middle + $band_spread}]
 set_io_pin_constraint -pin_names $east_ports \
-  -region right:[expr {$band_middle - $pin_spread}]-[expr {$band_middle + $pin_spread}]
+  -region right:[expr {$band_middle - $band_spread}]-[expr {$band_middle + $band_spread}]
 set_io_pin_constraint -pin_names $ahb_ports \
   -region top:[expr {$die_middle - $pin_spread / 2}]-[expr {$die_middle + $pin_spread / 2}]
 set_io_pin_constraint -pin_names $clock_ports \
@@ -228,6 +319,19 @@ puts "floorplan: placed [llength [get_ports *]] pins"
 # Give every tied input its own tie cell
 repair_tie_fanout
 
-# Save
-write_db $build_dir/1_floorplan.odb
-puts "floorplan: wrote $build_dir/1_floorplan.odb"
+# Connect supply pins
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VPWR$} -power
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VPB$}
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^vccd1$}
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VGND$} -ground
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VNB$}
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^vssd1$}
+global_connect
+
+# Check and save
+check_unconstrained floorplan
+check_macros floorplan
+check_supplies floorplan
+finish_stage floorplan
+write_db $build_dir/1_1_floorplan.odb
+puts "floorplan: wrote $build_dir/1_1_floorplan.odb"

@@ -1,21 +1,18 @@
 # Loksa-BF power grid
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] stage_checks.tcl]
 set_thread_count $threads
 
 # Read the taps
 read_liberty $slow_lib
 read_liberty $macro_lib
 read_db $build_dir/2_taps.odb
+set ::SIGNOFF_MODE func
+read_sdc $sdc_file
 puts "pdn: read $build_dir/2_taps.odb"
 set block [ord::get_db_block]
 
 # Connect supply pins
-add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VPWR$} -power
-add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VPB$}
-add_global_connection -net VDD -inst_pattern .* -pin_pattern {^vccd1$}
-add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VGND$} -ground
-add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VNB$}
-add_global_connection -net VSS -inst_pattern .* -pin_pattern {^vssd1$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
@@ -57,11 +54,12 @@ foreach inst [$block getInsts] {
 }
 puts "pdn: exported $ring_pins SRAM ring sides as supply pins"
 
-# Check the grid
-foreach net {VDD VSS} {
-  check_power_grid -net $net -floorplanning -fed_at_ports
-}
-
-# Save
+# Check and save
+# The DEF of this stage is the starting floorplan that the floorplan check measures.
+check_unconstrained pdn
+check_macros pdn
+check_supplies pdn floorplan
+finish_stage pdn
 write_db $build_dir/3_pdn.odb
-puts "pdn: wrote $build_dir/3_pdn.odb"
+write_def $build_dir/3_pdn.def
+puts "pdn: wrote $build_dir/3_pdn.odb and .def"

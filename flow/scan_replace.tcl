@@ -96,6 +96,11 @@ if {[llength $scan_failed] > 0} {
 }
 puts "scan_replace: [llength $scan_plan] flops found, $already_scan already scan flops"
 
+# Stop here when only the plan is wanted
+if {[scan_setting scan_plan_only 0]} {
+  return
+}
+
 # Find the scan enable net
 set enable_bterm [$scan_block findBTerm $scan_enable_port]
 if {$enable_bterm eq "NULL"} {

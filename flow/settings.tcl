@@ -24,8 +24,10 @@ set site_name unithd
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 
 # Floorplan
+# The core is sized for this starting utilization of cells after the scan swap, taps and macros;
+# the middle band takes the height that is left between the macro rows.
+set core_utilization 0.46
 set outer_channel 60.0
-set middle_band 690.0
 set bank_gap 60.0
 set core_margin 10.0
 set die_aspect 2.0
@@ -35,6 +37,8 @@ set macro_halo {3.0 2.72}
 set ahb_window 320.0
 set driver_site_depth 40.0
 set driver_site_reach 6.0
+# The kit's SRAM view limits the slew of these pins only (0.04 ns); the chip selects carry the
+# block's ordinary limit.
 set slew_limited_pins {addr0* addr1* wmask0*}
 set row_min_width 14.0
 
@@ -43,23 +47,33 @@ set pin_hor_layers met3
 set pin_ver_layers met2
 set pin_spread 300.0
 
+# Scan swap
+set scan_enable_port scan_en
+
+# Taps
+set tap_distance 14
+
 # Power grid
 set rail_width 0.48
 set strap_width 1.6
 set strap_pitch 54.28
 set strap_offset 13.57
 
-# Taps
-set tap_distance 14
-
 # Global placement
 set place_density 0.5
 set place_seed 1
 set routing_layers met1-met4
+
+# Scan stitch
+set scan_clock_chains {clk 7 hclk 1}
 
 # Detailed placement
 set port_buffer_cell sky130_fd_sc_hd__buf_4
 set repair_slew_margin 20
 set repair_cap_margin 20
 set pin_driver_chain {sky130_fd_sc_hd__inv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16}
+set pin_driver_distance 10.0
+set pin_slew_limit 0.04
 set detail_max_displacement 200
+set east_port_margin 3.0
+set east_port_repair_margin 3.25

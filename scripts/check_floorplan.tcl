@@ -18,9 +18,9 @@ set settings_file [input_path settings_file CHECK_SETTINGS $project_dir/flow/set
 set settings_overrides [input_path settings_overrides CHECK_OVERRIDES ""]
 
 # Set the floorplan targets
-# No tolerance is given for utilization or the aspect ratio, so these two are assumed.
+# No tolerance is given for the aspect ratio, so it is assumed.
 set target_utilization 46.0
-set utilization_tolerance 3.0
+set utilization_tolerance 1.0
 set target_aspect 2.0
 set aspect_tolerance 0.02
 set target_bank_gap 60.0
@@ -201,6 +201,7 @@ if {$have_settings} {
   set build_dir $::settings::build_dir
 }
 set def_file [input_path def_file CHECK_DEF $build_dir/5_detail_place.def]
+set floorplan_file [input_path floorplan_file CHECK_FLOORPLAN $build_dir/3_pdn.def]
 set chain_file [input_path chain_file CHECK_CHAINS $build_dir/scan_chains.txt]
 
 # Read the kit views and the layout
@@ -229,6 +230,25 @@ if {$have_lef && [file readable $def_file]} {
   }
 } elseif {$have_lef} {
   puts "check_floorplan: no layout at $def_file"
+}
+
+# Read the starting floorplan into a database of its own
+set have_floorplan 0
+if {$have_lef && [file readable $floorplan_file]} {
+  puts "check_floorplan: floorplan $floorplan_file"
+  if {[catch {
+    set floorplan_db [odb::dbDatabase_create]
+    odb::read_lef $floorplan_db $::settings::tech_lef
+    odb::read_lef $floorplan_db $::settings::cell_lef
+    odb::read_lef $floorplan_db $::settings::macro_lef
+    set floorplan_block [[odb::read_def [$floorplan_db getTech] $floorplan_file] getBlock]
+  } message]} {
+    puts "check_floorplan: floorplan fails to load: $message"
+  } else {
+    set have_floorplan 1
+  }
+} elseif {$have_lef} {
+  puts "check_floorplan: no floorplan at $floorplan_file"
 }
 
 # Read the chain list
@@ -266,14 +286,14 @@ if {[file readable $chain_file]} {
 # Check the inputs
 check inputs {} {
   set missing {}
-  foreach {input path} [list settings $settings_file layout $def_file "chain list" $chain_file] {
-    set flag [dict get {settings have_settings layout have_layout "chain list" have_chains} $input]
+  foreach {input path} [list settings $settings_file floorplan $floorplan_file layout $def_file "chain list" $chain_file] {
+    set flag [dict get {settings have_settings floorplan have_floorplan layout have_layout "chain list" have_chains} $input]
     if {![set ::$flag]} {
       lappend missing "$input ($path)"
     }
   }
   if {[llength $missing] == 0} {
-    list 1 "settings, layout and chain list read"
+    list 1 "settings, floorplan, layout and chain list read"
   } else {
     list 0 "missing or unreadable: [join $missing {, }]"
   }
@@ -339,6 +359,9 @@ check settings {settings} {
   if {![near [set ${s}::ahb_window] $target_ahb_window 1e-6]} {
     lappend problems "AHB window [set ${s}::ahb_window] not $target_ahb_window"
   }
+  if {![near [expr {100 * [set ${s}::core_utilization]}] $target_utilization 1e-6]} {
+    lappend problems "starting utilization [set ${s}::core_utilization] not [expr {$target_utilization / 100}]"
+  }
   if {![near [set ${s}::core_margin] $target_margin 1e-6]} {
     lappend problems "margin [set ${s}::core_margin] not $target_margin"
   }
@@ -350,8 +373,8 @@ check settings {settings} {
   if {$tap_room < 14.0} {
     lappend problems "only [format %.2f $tap_room] um of rows left beside a macro"
   }
-  set figure [format "bank gap %.1f, channels %.1f, edge grid %.1f + %.1f, AHB window %.1f, margin %.1f, aspect %.2f, tap room %.2f um" \
-    [set ${s}::bank_gap] [set ${s}::outer_channel] [set ${s}::macro_edge_pitch] [set ${s}::macro_edge_offset] \
+  set figure [format "utilization %.2f, bank gap %.1f, channels %.1f, edge grid %.1f + %.1f, AHB window %.1f, margin %.1f, aspect %.2f, tap room %.2f um" \
+    [set ${s}::core_utilization] [set ${s}::bank_gap] [set ${s}::outer_channel] [set ${s}::macro_edge_pitch] [set ${s}::macro_edge_offset] \
     [set ${s}::ahb_window] [set ${s}::core_margin] [set ${s}::die_aspect] $tap_room]
   if {[llength $problems] > 0} {
     append figure "; [join $problems {; }]"
@@ -359,13 +382,14 @@ check settings {settings} {
   list [expr {[llength $problems] == 0}] $figure
 }
 
-# Measure utilization
-check utilization {settings layout} {
+# Sum the cell, tap and macro areas of a layout over its core
+proc area_figures {layout} {
+  set dbu [$layout getDbUnitsPerMicron]
   set cell_area 0.0
   set tap_area 0.0
   set macro_area 0.0
   set cells 0
-  foreach inst [$block getInsts] {
+  foreach inst [$layout getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
     if {[$master isBlock]} {
@@ -377,12 +401,23 @@ check utilization {settings layout} {
       incr cells
     }
   }
-  set core_area [expr {[um [expr {$core_x1 - $core_x0}]] * [um [expr {$core_y1 - $core_y0}]]}]
+  set core [$layout getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
   set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
+  list $utilization [format "%.2f%% (cells %.4f mm2 in %d, taps %.4f, macros %.4f, over core %.4f mm2)" \
+    $utilization [expr {$cell_area / 1e6}] $cells [expr {$tap_area / 1e6}] [expr {$macro_area / 1e6}] [expr {$core_area / 1e6}]]
+}
+
+# Measure the starting utilization on the floorplan
+check utilization {settings floorplan} {
+  lassign [area_figures $floorplan_block] utilization figure
   list [near $utilization $target_utilization $utilization_tolerance] \
-    [format "%.1f%% (cells %.3f mm2 in %d, taps %.3f, macros %.3f, over core %.3f mm2), target %.1f +-%.1f points (tolerance assumed)" \
-      $utilization [expr {$cell_area / 1e6}] $cells [expr {$tap_area / 1e6}] [expr {$macro_area / 1e6}] \
-      [expr {$core_area / 1e6}] $target_utilization $utilization_tolerance]
+    [format "%s at the floorplan, target %.1f +-%.1f points" $figure $target_utilization $utilization_tolerance]
+}
+
+# Report the placed utilization
+if {$have_layout && $have_settings} {
+  puts [format "INFO %-22s %s after placement, for information" utilization.placed [lindex [area_figures $block] 1]]
 }
 
 # Check the outline
@@ -403,13 +438,13 @@ check outline {settings layout} {
     lappend problems "long side not west-east"
   }
 
-  # Derive the outline from the settings, allowing one row or site of rounding
+  # Check that the core stands on whole rows and sites
   set site [um $site_width]
   set rows [um $row_height]
-  set macro_height [um [[[ord::get_db] findMaster $::settings::macro_master] getHeight]]
-  set stack [expr {2 * $::settings::outer_channel + 2 * $macro_height + $::settings::middle_band}]
-  if {$core_height < $stack - 1e-6 || $core_height >= $stack + $rows} {
-    lappend problems [format "core height %.2f is not the stack %.2f rounded to rows" $core_height $stack]
+  set row_count [expr {$core_height / $rows}]
+  set site_count [expr {$core_width / $site}]
+  if {abs($row_count - round($row_count)) > 1e-6 || abs($site_count - round($site_count)) > 1e-6} {
+    lappend problems [format "core %.2f x %.2f um is not whole sites and rows" $core_width $core_height]
   }
   set margins [list [um [expr {$core_x0 - $die_x0}]] [um [expr {$die_x1 - $core_x1}]] \
     [um [expr {$core_y0 - $die_y0}]] [um [expr {$die_y1 - $core_y1}]]]
@@ -421,8 +456,9 @@ check outline {settings layout} {
   if {abs($die_width - $::settings::die_aspect * $die_height) > 2 * $site} {
     lappend problems [format "die width %.2f is not %.2f x height" $die_width $::settings::die_aspect]
   }
-  set figure [format "die %.2f x %.2f um (%.3f:1), core %.2f x %.2f um (%.3f:1), margins %.2f %.2f %.2f %.2f um, tolerance +-%.0f%% (assumed)" \
-    $die_width $die_height $die_aspect $core_width $core_height $core_aspect {*}$margins [expr {100 * $aspect_tolerance}]]
+  set figure [format "die %.2f x %.2f um (%.3f:1), core %.2f x %.2f um (%.3f:1, %d sites, %d rows), margins %.2f %.2f %.2f %.2f um, tolerance +-%.0f%% (assumed)" \
+    $die_width $die_height $die_aspect $core_width $core_height $core_aspect [expr {round($site_count)}] [expr {round($row_count)}] \
+    {*}$margins [expr {100 * $aspect_tolerance}]]
   if {[llength $problems] > 0} {
     append figure "; [join $problems {; }]"
   }
@@ -822,9 +858,6 @@ if {$have_layout && $have_settings} {
       }
       if {!$limited} continue
       regexp {^([a-z]+[0-9]*)} $name -> group
-      if {[string match csb* $group]} {
-        set group csb
-      }
       dict lappend driver_pins $group $iterm
     }
   }
@@ -897,8 +930,31 @@ proc check_drivers {group} {
   list [expr {[llength $failed] == 0}] $figure
 }
 
+# Compare the limited pins of the settings with the kit's SRAM view
+check drivers.pins {settings} {
+  set view $::settings::kit_dir/sky130_sram_macros/lib/$::settings::macro_master\_TT_1p8V_25C.lib
+  set handle [open $view r]
+  set limited {}
+  set current ""
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*(?:bus|pin)\(([A-Za-z_0-9]+)\)} $line -> name]} {
+      set current $name
+    } elseif {[regexp {^\s*max_transition\s*:\s*([0-9.]+)} $line -> value] && $current ne ""} {
+      lappend limited "$current $value"
+    }
+  }
+  close $handle
+  set kit {}
+  foreach entry [lsort -unique $limited] {
+    lappend kit "[lindex $entry 0]*"
+  }
+  set listed [lsort $::settings::slew_limited_pins]
+  list [expr {[lsort $kit] eq $listed}] \
+    "kit view limits [join [lsort -unique $limited] {, }] ns; settings list [join $listed { }]"
+}
+
 # Check the drivers of each pin group
-foreach group {addr0 addr1 wmask0 csb} {
+foreach group {addr0 addr1 wmask0} {
   check drivers.$group {settings layout} [list check_drivers $group]
 }
 

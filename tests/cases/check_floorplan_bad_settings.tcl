@@ -5,3 +5,6 @@ set routing_layers met1-met5
 
 # Raise the macro top edges to 1.5 um above the 6.9 um grid
 set macro_edge_offset 1.5
+
+# Size the core for 40% instead of 46%
+set core_utilization 0.40
