@@ -1,21 +1,58 @@
-# Tool commands for synthesis and layout
+# Tool commands for synthesis, layout and equivalence
 
 # Threads and the processors they are pinned to
 SYNTH_THREADS ?= 4
 SYNTH_CPUS ?= 0-3
 PNR_THREADS ?= 4
 PNR_CPUS ?= 4-7
+EQCHECK_THREADS ?= 4
+EQCHECK_CPUS ?= 0-3
 
 # Synthesis (gatesyn) and place and route (laypnr)
 SYNTH ?= taskset -c $(SYNTH_CPUS) gatesyn
 PNR ?= taskset -c $(PNR_CPUS) laypnr -exit
 SYNTH_SCRIPT ?= tools/synth.tcl
 
+# Messages of a constraint that matches nothing or is dropped
+SYNTH_SDC_UNMATCHED := \[SDC-002\].*(nothing is named|names nothing|is dropped|other direction)
+PNR_SDC_UNMATCHED := \[WARNING STA-[0-9]+\].*(not found|does nothing|is left out|matched nothing)
+
+# Fail a step whose log holds such a message: $(call sdc_log_check,LOG,PATTERN)
+sdc_log_check = if grep -E '$(2)' $(1); then echo "$(1): a constraint matches nothing"; exit 1; fi
+
 # Synthesize: $(call synth_run,TOP,NETLIST,REPORT_DIR,SDC,RTL_FILES)
 synth_run = mkdir -p $(3) && $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(3) $(4) $(SYNTH_THREADS) $(5) > $(3)/synth.log 2>&1 \
-	|| { tail -20 $(3)/synth.log; exit 1; }
+	|| { tail -20 $(3)/synth.log; exit 1; }; \
+	$(call sdc_log_check,$(3)/synth.log,$(SYNTH_SDC_UNMATCHED))
 
 # Run one layout stage script: $(call pnr_run,SCRIPT,BUILD_DIR,NETLIST,LOG)
 pnr_run = mkdir -p $(2) && FLOW_BUILD=$(2) FLOW_NETLIST=$(3) FLOW_THREADS=$(PNR_THREADS) \
 	REPORTS_DIR=$(2) RESULTS_DIR=$(2) $(PNR) $(1) > $(4) 2>&1 \
-	|| { tail -20 $(4); exit 1; }
+	|| { grep -E ': (check|failed)' $(4); tail -20 $(4); exit 1; }; \
+	grep -E '^[a-z_]+: (check|known open item|all checks)' $(4) || true; \
+	$(call sdc_log_check,$(4),$(PNR_SDC_UNMATCHED))
+
+# Equivalence of the placed netlist with the RTL (eqcheck)
+# The checker refuses inputs through a symbolic link or in its working folder, so it runs in the
+# real path of its folder with the inputs one folder below. The scan outputs are taken off both
+# sides, since the RTL ties them low until the chains are stitched.
+EQCHECK ?= taskset -c $(EQCHECK_CPUS) eqcheck
+EQCHECK_JOB := tools/eqcheck_job.yaml
+EQUIVALENCE_DIR ?= build/eqcheck
+EQUIVALENCE_INPUTS := $(EQCHECK_JOB) tools/tools.mk
+EQUIVALENCE_COMMAND = $(EQCHECK) $(EQCHECK_THREADS)
+EQCHECK_REF = taskset -c $(EQCHECK_CPUS) gatesyn ref --top $(1) $(foreach lib,$(2),--lib $(lib)) \
+	--remove-port scan_out --findings $(4).findings -o $(4) $(3)
+
+# Prove: $(call equivalence_run,TOP,LIBS,RTL_FILES,NETLIST,DIR)
+equivalence_run = rm -rf $(5) && mkdir -p $(5)/in && \
+	$(call EQCHECK_REF,$(1),$(2),$(3),$(5)/in/reference.v) > $(5)/reference.log 2>&1 \
+	|| { tail -20 $(5)/reference.log; exit 1; }; \
+	sed -e '/^module $(1) (/,/);/{/^ *scan_out,$$/d;}' -e 's/^ *output \[7:0\] scan_out;/ wire [7:0] scan_out;/' \
+	$(4) > $(5)/in/netlist.v && \
+	if grep -q 'output.*scan_out' $(5)/in/netlist.v; then echo "eqcheck: scan_out is still a port"; exit 1; fi; \
+	sed -e 's|@TOP@|$(1)|g' -e 's|@THREADS@|$(EQCHECK_THREADS)|g' \
+	-e "s|@LIBS@|$(foreach lib,$(2),'$(abspath $(lib))',)|" -e "s|,\]|]|" $(EQCHECK_JOB) > $(5)/job.yaml && \
+	cd $$(realpath $(5)) && start=$$(date +%s) && { $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; }; \
+	grep -E 'Verdict' eqcheck.log; echo "eqcheck: exit $$status after $$(( $$(date +%s) - start )) s"; \
+	if [ $$status -ne 0 ]; then tail -20 eqcheck.log; exit 1; fi
