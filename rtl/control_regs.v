@@ -76,11 +76,13 @@ module control_regs #(
   assign bank_allowed = (select_turn & ~busy) | (select_coef & ~(request_write & busy));
 
   // CTRL behind its own clock gate
+  // The gates of CTRL and the ZONE entries also open while the core reset is asserted, so that a
+  // register behind a closed gate is cleared by an edge as well as by the level.
   assign ctrl_load = write_request & select_ctrl;
 
   clock_gate u_ctrl_gate (
     .clk         (clk),
-    .enable      (ctrl_load),
+    .enable      (ctrl_load | ~reset_n),
     .test_enable (scan_en),
     .gated_clk   (ctrl_clock)
   );
@@ -116,7 +118,7 @@ module control_regs #(
 
       clock_gate u_zone_gate (
         .clk         (clk),
-        .enable      (zone_load[zone_number]),
+        .enable      (zone_load[zone_number] | ~reset_n),
         .test_enable (scan_en),
         .gated_clk   (entry_clock)
       );

@@ -357,16 +357,20 @@ module loksa_bf #(
   // Check that both corner-turn ports never meet on one address
   wire [3:0] turn_enable = bank_enable[3:0];
 
+  // The checks run only while rst_n and the synchronized reset are both high, so that the
+  // random state before the first reset has acted is never judged.
+  wire checks_live = rst_n & core_reset_n;
+
   always @(posedge clk) begin
-    if (core_reset_n & read_valid & write_valid)
+    if (checks_live & read_valid & write_valid)
       assert (write_address != read_address);
-    if (core_reset_n & read_valid & bank_write & turn_enable[read_address[10:9]])
+    if (checks_live & read_valid & bank_write & turn_enable[read_address[10:9]])
       assert (bank_address != read_address[8:0]);
   end
 
   // Check that the lanes run in step
   always @(posedge clk) begin
-    if (core_reset_n)
+    if (checks_live)
       assert (result_valid == {LANES{result_valid[0]}});
   end
 
@@ -376,19 +380,19 @@ module loksa_bf #(
   // the last of them.
   // verilator lint_off TICKCOUNT
   always @(posedge clk) begin
-    if ($past(core_reset_n & read_valid & read_last & east_tready & ~credit_return, LAST_LANE_EDGE)
+    if ($past(checks_live & read_valid & read_last & east_tready & ~credit_return, LAST_LANE_EDGE)
         & $past(east_tready, LAST_LANE_EDGE + 1)
-        & core_reset_n & east_tready
-        & $past(core_reset_n & east_tready, 1)
-        & $past(core_reset_n & east_tready, 2)
-        & $past(core_reset_n & east_tready, 3)
-        & $past(core_reset_n & east_tready, 4)
-        & $past(core_reset_n & east_tready, 5)
-        & $past(core_reset_n & east_tready, 6)
-        & $past(core_reset_n & east_tready, 7)
-        & $past(core_reset_n & east_tready, 8)
-        & $past(core_reset_n & east_tready, 9)
-        & $past(core_reset_n & east_tready, 10))
+        & checks_live & east_tready
+        & $past(checks_live & east_tready, 1)
+        & $past(checks_live & east_tready, 2)
+        & $past(checks_live & east_tready, 3)
+        & $past(checks_live & east_tready, 4)
+        & $past(checks_live & east_tready, 5)
+        & $past(checks_live & east_tready, 6)
+        & $past(checks_live & east_tready, 7)
+        & $past(checks_live & east_tready, 8)
+        & $past(checks_live & east_tready, 9)
+        & $past(checks_live & east_tready, 10))
       assert (east_tvalid & (east_tuser == {LAST_LANE_BEAM + {2'd0, step_beam}, step_bin}) & (east_tlast == step_window_last));
   end
   // verilator lint_on TICKCOUNT
