@@ -56,3 +56,11 @@ equivalence_run = rm -rf $(5) && mkdir -p $(5)/in && \
 	cd $$(realpath $(5)) && start=$$(date +%s) && { $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; }; \
 	grep -E 'Verdict' eqcheck.log; echo "eqcheck: exit $$status after $$(( $$(date +%s) - start )) s"; \
 	if [ $$status -ne 0 ]; then tail -20 eqcheck.log; exit 1; fi
+
+# Simulation of the testbench (Poppy, four-state)
+SIM_THREADS ?= 1
+SIM ?= poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+SIM_RANDOM_START = --two-state=random:$(1) --two-state-module loksa_bf
+
+# Run one test: $(call sim_run,TEST,OPTIONS,LOG)
+sim_run = $(SIM) -f tb/files.f --top loksa_bf_tb --seed 1 $(2) +test=$(1) +period_ns=11.764 > $(3) 2>&1
