@@ -9,8 +9,9 @@ come from the first review. R2-1 to R2-5 come from a second review of the
 fixed plan. The fixes are part of *Loksa-BF specification* and
 *Loksa-BF interface*.
 
-A row reads "planned" until its run or check has passed. The runs named here
-belong to the top-level testbench.
+A row names the run or check that covers it once that run has passed, and
+reads "planned" until then. The runs named here belong to the top-level
+testbench, and each passes in its last recorded run.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -33,7 +34,7 @@ belong to the top-level testbench.
        is the issue stream delayed by the lead with a valid bit, and the
        phase path, the multiply-accumulate and the lane clock gates follow
        the valid bits.
-     - planned: run dr1, planned: run workload
+     - runs dr1 and workload (bin 0 beams of every window, bit-exact)
    * - DR-2
      - A port register loaded from last cycle's ``east_tready`` repeats a
        beam bin (tready 0, 1, 1) or loses one (tready 1, 0). ``hreadyout``
@@ -44,7 +45,8 @@ belong to the top-level testbench.
        directly (6.7 ns budget). ``hsel``, ``htrans[1]`` and ``hready`` pass
        one level of decode into the ``hreadyout`` flop. Only ``west_tready``
        comes from a flop, and all outputs come from flops.
-     - planned: run backpressure, planned: run ahb
+     - runs backpressure (tready 0, 1, 1 and 1, 0) and ahb (hreadyout in
+       the first data-phase cycle, checked on every transfer of every run)
    * - DR-3
      - Each lane scaled and truncated its own result before the register
        ahead of the east port. Accumulators 24 and 16 at SCALE 4 both became
@@ -56,7 +58,7 @@ belong to the top-level testbench.
        in the queue. One lane select, scale and truncate feeds the east port
        register, so each ECO changes one copy (about 150 cells for rounding,
        70 for the flag).
-     - planned: run scale
+     - run scale (the review's values, checked as literals)
    * - DR-4
      - After a core reset alone or one lost sample, the writer restarted at
        position 0 while the FFT was in mid-window (for example at channel 10,
@@ -68,7 +70,8 @@ belong to the top-level testbench.
        sample ahead skips positions, one behind is dropped, and each case
        sets SEQ_ERR. Writer and sequencer share one window count and
        rotation.
-     - planned: run faults, planned: run resets
+     - runs faults and resets (placement by tuser, realignment after a core
+       reset)
    * - DR-5
      - The request toggle was reset by ``hresetn`` and the acknowledge by
        ``rst_n``. A core reset during an access gave OKAY for a write that
@@ -80,7 +83,7 @@ belong to the top-level testbench.
        through its own synchronizer) and not by ``rst_n``. During core
        reset the core half acknowledges at once with an error and performs
        nothing.
-     - planned: run resets
+     - run resets
    * - DR-6
      - A two-flop synchronizer on ``hresetn`` held the slave in reset for two
        ``hclk`` edges after the fabric released it. The master's first
@@ -90,7 +93,7 @@ belong to the top-level testbench.
      - ``hresetn`` drives the AHB domain directly, since the fabric releases
        it synchronously. Its release is timed as an AHB input with recovery
        and removal against ``hclk``.
-     - planned: run resets
+     - run resets
    * - DR-7
      - Choosing ``LANES`` by the cell estimate could give 2 lanes (49,152
        cycles per window against 34,816) or 4 (an eighth macro, and the
@@ -102,7 +105,8 @@ belong to the top-level testbench.
        first synthesis, and a planned size that is off is corrected without
        padding. Latency is counted to the transfer edge with serialization,
        and no stage may be added.
-     - planned: synthesis cell-count record, planned: latency assertion
+     - sizing record of the first synthesis (runs/), and the RTL's latency
+       assertion, active in every run
    * - DR-8
      - Only ``addr1[1:0]``, ``clk1`` and ``dout1`` are on a bank's top edge.
        ``addr1[6:2]`` sit low on the right edge and ``addr1[8:7]`` on the
@@ -114,7 +118,8 @@ belong to the top-level testbench.
        inverter driver sites beside each limited pin group, and slew repair
        may use inverters. A pin is excepted only with a layout's figure that
        shows the limit cannot be met.
-     - planned: floorplan check script, planned: slew on the placed layout
+     - floorplan check (driver lines) and the placed slew, 0.038 ns at worst;
+       planned: slew on the routed layout at sign-off
    * - DR-9
      - Bank writes were refused only while RUN was 1. A coefficient write
        about 8 cycles after RUN cleared in mid-step met the sequencer's port 1
@@ -125,7 +130,7 @@ belong to the top-level testbench.
        sequencer finishes the written windows. BUSY falls when both have
        stopped, and bank writes and corner-turn accesses are refused while
        BUSY is 1.
-     - planned: run ahb
+     - run ahb
    * - DR-10
      - "curvature x invR modulo 2^16" had no binary point. With invR as a
        fraction the focus term vanished, and with integers its rounding error
@@ -134,8 +139,8 @@ belong to the top-level testbench.
      - invR is unsigned Q0.16 and the curvature term signed 16-bit, and bits
        [31:16] of their product are added to the delay, in the specification
        and the model alike.
-     - *Loksa-BF specification*, section Number formats, planned: reference
-       model
+     - *Loksa-BF specification*, section Number formats, and the reference
+       model, which every run compares bit for bit
    * - DR-11
      - The first outline (a 3,220 x 1,610 um die) gave 48% utilization even
        without a core margin, and the stack of channels, rows and band left
@@ -144,8 +149,9 @@ belong to the top-level testbench.
      - The first estimate is a core of about 3,290 x 1,645 um with a band of
        about 690 um, and the die adds its margins outside it. The outline is
        recomputed at RTL freeze.
-     - *Loksa-BF specification*, section Floorplan (outline derivation),
-       planned: outline recomputed at RTL freeze
+     - *Loksa-BF specification*, section Floorplan (outline derivation);
+       the outline is recomputed from the measured area (46.09% at the first
+       placement) and fixed at RTL freeze
    * - R2-1
      - A repeated sample was taken as a new position. A repeat of channel 0,
        bin 0 closed the window that it had just opened. A repeat of
@@ -156,7 +162,7 @@ belong to the top-level testbench.
      - Before any other rule the writer compares the tuser with the last
        accepted one and drops a repeat with SEQ_ERR. The record is kept
        across windows and cleared by reset and FLUSH.
-     - planned: run faults
+     - run faults
    * - R2-2
      - A reset asserted asynchronously in one domain changed flops while the
        other domain read them. ``hresetn`` clearing the held bus or the
@@ -168,7 +174,7 @@ belong to the top-level testbench.
      - Both core-clock resets are asserted and released synchronously to
        ``clk``. The held bus has no reset. The request passes three stages
        into the core half, one more than the bridge's reset.
-     - planned: run resets
+     - run resets
    * - R2-3
      - FLUSH put the writer in sync state but left the open window open. With
        the FFT stopped after position 1000, clearing RUN and setting FLUSH
@@ -177,7 +183,7 @@ belong to the top-level testbench.
      - serious
      - FLUSH closes the open window at once (its missing positions count as
        written), clears the last-accepted record and enters sync state.
-     - planned: run faults
+     - run faults
    * - R2-4
      - A window took its zone from its channel 0, bin 0 sample. When that
        sample was lost, the window opened at a later sample with the previous
@@ -186,7 +192,7 @@ belong to the top-level testbench.
      - serious
      - The first sample written into a window gives its zone, kept in a
        two-entry store indexed by window parity.
-     - planned: run zone
+     - runs zone and faults
    * - R2-5
      - Bins were freed at the coefficient issue, five cycles before their last
        corner-turn read. With the writer waiting on sample 32b + 31 (31
@@ -196,7 +202,7 @@ belong to the top-level testbench.
      - The freed-bin count advances, in a register, when the delayed
        corner-turn read of step 15, channel 31 enters the macro, and BUSY is
        computed from it.
-     - planned: run faults
+     - run faults
 
 The first review also worked through the following and found them sound: the
 address rotation (each read finds its written address, and the j-th write of
