@@ -11,8 +11,9 @@ inverse range of the window's zone, so the focus follows the range window by
 window.
 
 The block is one flat level in sky130hd (``sky130_fd_sc_hd``) with seven
-``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and about 36,000 cells
-(estimate), closed at 85 MHz at the slow corner. The top module is
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and about 15,800 cells, and it
+targets 85 MHz at the slow corner. The cell count was measured at the first
+synthesis and replaced the plan's estimate of about 36,000. The top module is
 ``loksa_bf`` with the parameter ``LANES`` = 3. Ports, protocols and registers
 are specified bit by bit in *Loksa-BF interface*, which you should read
 together with this document.
@@ -127,8 +128,12 @@ multiply-accumulate and each lane's clock gate follow these valid bits.
 
 The macros drive read data after the falling edge of their clock, so each
 read is captured at the next rising edge by a register placed at the macro
-pins. The kit models the macro at the typical corner only, so the half-cycle
-margin of these captures at ss (about 4 ns) is an estimate.
+pins. A bank read for the control port is captured in the same way by the
+response register in ``control_regs``. The kit models the macro at the typical
+corner only, so the half-cycle margins of these captures at ss are estimates.
+At the first placement, with ideal clocks, they were 3.475 ns for the
+corner-turn captures, 4.181 ns for the coefficient captures and 1.242 ns for
+the control port's bank reads.
 
 The requirement allows 11 cycles from the corner-turn read of a beam bin's last
 channel to its transfer at the east port, without output contention. The count
@@ -654,83 +659,121 @@ core half leaves reset.
 Size
 ====
 
-The planned size is about 36,000 cells with ``LANES`` = 3. The specification's
-ceiling is 72,000 cells. The first synthesis counts cells with scan flops and
-kept registers for ``LANES`` = 2, 3 and 4 (2 and 4 only elaborate for this
-count). If the 3-lane count differs from the estimate, the planned size and
-the outline below are corrected to it. The design is neither padded nor cut.
+The planned size is about 15,800 cells with ``LANES`` = 3, macros included.
+It is the count of the first synthesis, which replaced the plan's estimate of
+about 36,000 cells (the measured count is 44% of it). The specification's
+ceiling of 72,000 cells is unchanged. The design is neither padded nor cut.
 
 Measured cell counts
 --------------------
 
-This table is filled in from the first synthesis. Until then no figure in it
-exists.
+The first synthesis counted cells for ``LANES`` = 2, 3 and 4 with registers
+kept, at the slow corner and with the functional constraints. Only the 3-lane
+design is built further, and 2 and 4 lanes were elaborated for this count
+alone. The counts include the macros. The scan swap replaces each flop by one
+scan flop, so the counts hold with scan flops.
 
 .. list-table:: Cell counts from the first synthesis
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 12 16 12 12 14 34
 
    * - ``LANES``
-     - Cells, with scan flops and kept registers
-     - Cell area
+     - Cells
+     - Macros
+     - Flops
+     - Clock gates
+     - Standard-cell area, before the scan swap
    * - 2
-     - not yet measured
-     - not yet measured
+     - 11,564
+     - 6
+     - 2,307
+     - 21
+     - 119,805 um2
    * - 3
-     - not yet measured
-     - not yet measured
+     - 15,768
+     - 7
+     - 2,946
+     - 22
+     - 160,318 um2
    * - 4
-     - not yet measured
-     - not yet measured
+     - 20,178
+     - 8
+     - 3,586
+     - 23
+     - 200,964 um2
+
+The counts leave ``LANES`` at 3, for the reasons given in section Throughput.
 
 
 Floorplan
 =========
 
-The die is a rectangle of about 2:1 with its long side west to east. The
-outline below is an estimate. It is recomputed from the measured cell area and
-fixed at RTL freeze.
+The die is a rectangle of 2:1 with its long side west to east. The floorplan
+stage derives the outline below from the netlist of the first synthesis at a
+starting utilization of 46%. The outline is fixed at RTL freeze, when it joins
+the specification's limits.
 
 Outline
 -------
 
-.. list-table:: Outline estimate
+The core is sized to hold the cells after the scan swap, the taps and the
+macros at the starting utilization. Taps are counted as a density over the
+rows that are left beside the macros, so the core area is solved for together
+with them. The die adds its margins outside the core.
+
+.. list-table:: Outline derivation (first synthesis, ``LANES`` = 3)
    :header-rows: 1
-   :widths: 24 26 50
+   :widths: 20 26 54
 
    * - Item
      - Value
      - Derivation
    * - Macro
-     - 683.1 x 416.54 um
+     - 683.10 x 416.54 um
      - Kit abstract, 0.28454 mm2
    * - Seven macros
-     - 1.992 mm2
-     - 7 x 0.28454 mm2
+     - 1,991,769 um2
+     - 7 x 683.10 x 416.54 um
    * - Cells
-     - about 0.45 mm2
-     - 36,000 cells at about 12.5 um2 (estimate)
-   * - Taps
-     - about 0.05 mm2
-     - Estimate
+     - 178,753 um2
+     - The 15,761 standard cells of the netlist, with each of the 2,946 flops
+       replaced by its scan flop (160,318 um2 before the swap)
+   * - Tap density
+     - 0.01643
+     - One 1.2512 um2 tap every 28 um of each 2.72 um row, twice the tap
+       distance of 14 um
+   * - Rows lost
+     - 2,048,625 um2
+     - 7 x (683.10 + 2 x 3.00) x (416.54 + 2 x 2.72 + 2.72) um, the macros
+       with their halos and one row of rounding
    * - Core area
-     - 5.417 mm2
-     - 2.492 mm2 at 46% starting utilization (cells, taps and macros over the
-       core)
-   * - Core
-     - 3,291.30 x 1,645.60 um
-     - 2:1 rectangle of that area, rounded to 605 rows of 2.72 um and
-       7,155 sites of 0.46 um
+     - 4,817,411 um2
+     - (cells + macros - density x rows lost) / (0.46 - density)
+   * - Taps
+     - 45,487 um2
+     - density x (core area - rows lost), about 36,355 taps
    * - Die margin
-     - 10 um on each side
-     - Pins and their access to the outer rows. No core ring is needed,
-       because the supply comes from met5 onto the met4 straps.
+     - 10.12 um (x), 10.88 um (y)
+     - 10 um rounded up to 22 sites of 0.46 um and to 4 rows of 2.72 um.
+       Pins and their access to the outer rows need it. No core ring is
+       needed, because the supply comes from met5 onto the met4 straps.
+   * - Core height
+     - 1,544.96 um
+     - The height at which the core of a 2:1 die with these margins has the
+       core area (1,546.19 um), rounded to 568 rows of 2.72 um
+   * - Core width
+     - 3,113.28 um
+     - Twice the die height less both x margins, rounded to 6,768 sites of
+       0.46 um
+   * - Core
+     - 3,113.28 x 1,544.96 um
+     - 4,809,893 um2, from (10.12, 10.88) to (3,123.40, 1,555.84) um
    * - Die
-     - 3,311.30 x 1,665.60 um
-     - Core plus margins
+     - 3,133.52 x 1,566.72 um
+     - Core plus margins, 2.000:1
    * - Utilization
-     - 46.0%
-     - 2.492 / 5.416 mm2
+     - 46.07%
+     - (178,753 + 45,487 + 1,991,769) / 4,809,893 um2
 
 Regions
 -------
@@ -750,9 +793,9 @@ cross a macro row.
      - Height (um)
      - Contents
    * - South channel
-     - 10.00
+     - 10.88
      - 74.16
-     - 64.16
+     - 63.28
      - Corner-turn write bus from the writer, port 0 pins of the corner-turn
        banks, ``clk`` and test pins
    * - Corner-turn row, R0
@@ -762,34 +805,36 @@ cross a macro row.
      - Corner-turn banks 0 to 3, read ports facing north
    * - Middle band
      - 490.70
-     - 1,178.16
-     - 687.46
+     - 1,074.66
+     - 583.96
      - Bank capture registers along the south row, broadcast at its centre,
        lanes 0 to 2 west to east under their coefficient banks, ``east_tx`` at
        the east end, ``west_rx`` and ``turn_writer`` at the west end
    * - Coefficient row, MX
-     - 1,178.16
-     - 1,594.70
+     - 1,074.66
+     - 1,491.20
      - 416.54
      - Coefficient banks 0 to 2, read ports facing south onto their lanes
    * - North channel
-     - 1,594.70
-     - 1,655.60
-     - 60.90
+     - 1,491.20
+     - 1,555.84
+     - 64.64
      - AHB port and bridge at the centre, coefficient write bus
 
 Macros sit on the manufacturing grid with their top edges 0.8 um above a
 multiple of 6.9 um in die coordinates. The corner-turn row's top edge is
 71 x 6.9 + 0.8 = 490.70 um, the lowest such value that leaves the south
 channel at least 60 um. The coefficient row's top edge is
-231 x 6.9 + 0.8 = 1,594.70 um, the highest that leaves the north channel at
-least 60 um. The band gets the remaining 687.46 um.
+216 x 6.9 + 0.8 = 1,491.20 um, the highest that leaves the north channel at
+least 60 um. The band gets the remaining 583.96 um.
 
-Each row is centred on the core's centre line (x = 1,655.65 um) with 60 um
-gaps. The corner-turn row is 4 x 683.1 + 3 x 60 = 2,912.40 um wide and leaves
-189.45 um at each end. The coefficient row is 3 x 683.1 + 2 x 60 = 2,169.30 um
-wide and leaves 561.00 um at each end. Lane 1, the broadcast register and the
-gap between corner-turn banks 1 and 2 share the centre line.
+Each row is centred on the core's centre line (x = 1,566.76 um) with 60 um
+gaps, and its west end is rounded to a site. The corner-turn row is
+4 x 683.10 + 3 x 60 = 2,912.40 um wide and leaves 100.28 um of core at its
+west end and 100.60 um at its east end. The coefficient row is
+3 x 683.10 + 2 x 60 = 2,169.30 um wide and leaves 471.96 um and 472.02 um.
+Lane 1, the broadcast register and the gap between corner-turn banks 1 and 2
+share the centre line.
 
 .. list-table:: Macro placement (lower-left corner, die coordinates)
    :header-rows: 1
@@ -801,38 +846,39 @@ gap between corner-turn banks 1 and 2 share the centre line.
      - y (um)
    * - Corner-turn bank 0
      - R0
-     - 199.45
+     - 110.40
      - 74.16
    * - Corner-turn bank 1
      - R0
-     - 942.55
+     - 853.50
      - 74.16
    * - Corner-turn bank 2
      - R0
-     - 1,685.65
+     - 1,596.60
      - 74.16
    * - Corner-turn bank 3
      - R0
-     - 2,428.75
+     - 2,339.70
      - 74.16
    * - Coefficient bank 0 (lane 0)
      - MX
-     - 571.00
-     - 1,178.16
+     - 482.08
+     - 1,074.66
    * - Coefficient bank 1 (lane 1)
      - MX
-     - 1,314.10
-     - 1,178.16
+     - 1,225.18
+     - 1,074.66
    * - Coefficient bank 2 (lane 2)
      - MX
-     - 2,057.20
-     - 1,178.16
+     - 1,968.28
+     - 1,074.66
 
 The channels and gaps are wide enough for rows with taps (14 um or more) and
 are kept as soft blockages, so that global placement does not fill them with
-logic. A window of 320 um at the centre of the north channel, above
-coefficient bank 1, is left open for the AHB port and the bridge. Each macro
-blocks met1 to met4 over its whole area, so no signal crosses a macro.
+logic. A window of 320 um at the centre of the north channel
+(x 1,406.76 to 1,726.76 um), above coefficient bank 1, is left open for the
+AHB port and the bridge. Each macro blocks met1 to met4 over its whole area,
+so no signal crosses a macro.
 
 Macro pins and driver sites
 ---------------------------
@@ -846,13 +892,27 @@ therefore reaches each bank from the band, through the gap on its right and
 from the outer channel. MX mirrors the coefficient banks top to bottom, so a
 pin at height h in R0 sits at 416.54 - h.
 
-The address, mask and chip-select inputs are held to a 0.04 ns slew limit.
-The kit's model sets it on the address and mask pins, and the chip selects are
-held to it as well. At ss only an inverter of ``inv_8`` size or larger within
-about 10 um of the pin meets it (estimate from the typical model). The
-floorplan script reserves such driver sites beside each limited pin group, and
-slew repair may use inverters. A pin is listed under the macro-pin exceptions
-only where a layout shows that the limit cannot be met, with the figure.
+The kit's macro view limits the slew at ``addr0``, ``addr1`` and ``wmask0`` to
+0.04 ns. The chip selects carry no limit of their own in the view and are held
+to the block's ordinary limit. This gives 22 limited pins on each macro and
+154 in all. ``wmask0`` is tied high in the wrapper, so its pins are driven by
+a tie cell beside them and never switch. The other 126 pins switch.
+
+A buffered route from the sequencer does not meet 0.04 ns at ss. Each
+switching pin is therefore driven by a chain of four inverters (``inv_8``,
+then three ``clkinv_16``), and the last inverter of the chain is placed within
+10 um of the pin. The floorplan reserves driver sites beside each group of
+limited pins, which global placement leaves empty and detailed placement fills
+with the chains and the tie cells. Slew repair works on a copy of the macro
+view without the pin limit, because a limit that it cannot meet stops the
+repair at ss. The placement stage checks the 154 pins against 0.04 ns itself.
+A pin is listed under the macro-pin exceptions only where a layout shows that
+the limit cannot be met, with the figure, and no pin is listed.
+
+At the first placement the last inverter of each chain was at most 7.52 um
+from its pin, and each tie cell at most 4.80 um. The worst slew was
+0.0377 ns, at ``addr1[8]`` of the coefficient bank of lane 2. The macro view is
+typical-only, so these figures are estimates until sign-off after routing.
 
 .. list-table:: Slew-limited pin groups (from the lower-left corner in R0)
    :header-rows: 1
@@ -866,10 +926,6 @@ only where a layout shows that the limit cannot be met, with the figure.
      - Bottom edge, x 80 to 110 um
      - South channel
      - North channel
-   * - ``csb0``
-     - Left edge, y 40 um (376 um in MX)
-     - Gap to the west, or the side area for bank 0
-     - Gap to the west, or the side area for bank 0
    * - ``addr0[8:2]``
      - Left edge, y 140 to 185 um (231 to 276 um in MX)
      - Gap to the west, or the side area for bank 0
@@ -882,58 +938,56 @@ only where a layout shows that the limit cannot be met, with the figure.
      - Right edge, y 68 to 97 um (319 to 349 um in MX)
      - Gap to the east, or the side area for bank 3
      - Gap to the east, or the side area for bank 2
-   * - ``csb1``
-     - Right edge, y 396 um (20 um in MX)
-     - Gap to the east, or the side area for bank 3
-     - Gap to the east, or the side area for bank 2
    * - ``addr1[8:7]``
      - Bottom edge, x 616 to 617 um
      - South channel
      - North channel
 
-``wmask0`` is tied high in the wrapper, so its pins need a tie cell beside
-them rather than an inverter.
-
 Pins
 ----
 
+Pins on the west and east edges are on met3, and pins on the north and south
+edges on met2. Each interface is confined to a range of its edge, and the
+pins are placed within it.
+
 .. list-table:: Pin sides
    :header-rows: 1
-   :widths: 20 38 10 32
+   :widths: 20 34 10 36
 
    * - Interface
      - Ports
      - Edge
-     - Position
+     - Range (die coordinates)
    * - West stream
      - ``west_*`` (50 pins)
      - West
-     - Within the height of the middle band
+     - y 500.70 to 1,064.66 um, the middle band less 10 um at each end
    * - East stream
      - ``east_*`` (47 pins)
      - East
-     - Within the height of the middle band
+     - y 500.70 to 1,064.66 um, as the west stream
    * - AHB-Lite
      - ``hclk``, ``hresetn``, ``hsel``, ``haddr``, ``htrans``, ``hwrite``,
        ``hsize``, ``hwdata``, ``hready``, ``hreadyout``, ``hresp``,
        ``hrdata`` (92 pins)
      - North
-     - Centred
+     - x 1,416.76 to 1,716.76 um, 300 um centred on the die
    * - Core clock and reset
      - ``clk``, ``rst_n``
      - South
-     - Middle, in front of the gap between corner-turn banks 1 and 2
+     - x 1,546.76 to 1,586.76 um, in front of the gap between corner-turn
+       banks 1 and 2
    * - Test
      - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - South
-     - East of ``clk`` and ``rst_n``
+     - x 1,606.76 to 1,756.76 um, east of ``clk`` and ``rst_n``
 
 Recomputed outline
 ------------------
 
-This table is filled in from the first synthesis and fixed at RTL freeze,
-when the outline joins the specification's limits. Until then the estimate
-above applies.
+The outline was derived from the first synthesis and checked on the layouts of
+the first placement. It is fixed at RTL freeze, when it joins the
+specification's limits.
 
 .. list-table:: Outline at RTL freeze
    :header-rows: 1
@@ -942,15 +996,18 @@ above applies.
    * - Item
      - Value
    * - Measured cell area, ``LANES`` = 3
-     - not yet measured
+     - 160,318 um2, and 178,753 um2 with scan flops
    * - Core
-     - not yet computed
+     - 3,113.28 x 1,544.96 um (568 rows, 6,768 sites)
    * - Die
-     - not yet computed
+     - 3,133.52 x 1,566.72 um (2.000:1)
    * - Middle band height
-     - not yet computed
+     - 583.96 um
+   * - Taps
+     - 36,885 (46,150 um2) placed, against 36,355 (45,487 um2) estimated
    * - Utilization
-     - not yet computed
+     - 46.07% derived, 46.09% on the layout with taps and grid, 47.12% after
+       placement
 
 
 Power grid
@@ -967,9 +1024,15 @@ Each macro's supply rings lie on met3 and met4 inside its outline and are
 closed to the side on both layers, so they can only be reached from met5. The
 met4 sides of each ring are exported as supply pins too, so that your met5
 straps drop onto them as onto the block's straps. Each macro therefore needs
-met5 straps of both nets crossing it. This is checked at the first floorplan
-with the grid and macro checks. If sign-off cannot accept it, the item is
-recorded with what was seen and met5 is kept out of the block.
+met5 straps of both nets crossing it. Met4 is the block's top supply layer and
+met5 is kept out of the block.
+
+The grid of the first placement run shows this. Its connectivity check finds
+each net in eight parts, the block's grid and the ring of each of the seven
+macros, and no ring is connected to the grid or to any cell. Nothing else on
+either net is cut off. The 14 met4 ring sides of each net, two on each macro,
+are exported as supply pins. The grid and macro supply checks of sign-off have not been run on
+this arrangement and stay open until they are.
 
 Static IR drop is limited to 3% per rail (the specification's limit), analysed
 with 4 mW for each macro and the cell activity of the sustained workload. The
@@ -1015,6 +1078,6 @@ Rev A prepares for both. The output format is made in one place, after the
 lane select and from raw 30-bit values, so each ECO changes one copy of the
 logic (about 150 cells for rounding and saturation, about 70 for the flag).
 STATUS bit 2 is reserved and reads 0. The path into the east port register
-keeps at least 3 ns of setup slack at ss, and free placement sites are left
-beside ``east_tx`` and ``control_regs``. The ID revision field reads 0x0B in
+keeps at least 3 ns of setup slack at ss (4.104 ns at the first placement),
+and free placement sites are left beside ``east_tx`` and ``control_regs``. The ID revision field reads 0x0B in
 rev B.

@@ -1,0 +1,48 @@
+=============
+Loksa-BF runs
+=============
+
+Each run of the flow that decided something is listed here, failed runs too,
+and each has a short record under the same name. Setup slack (WNS and TNS) is
+taken at ss, 1.60 V and 100 C in the functional mode. Hold is the worst hold
+slack of the same run. Overflow is the global router's and the DRC count is
+the detailed router's. Standard-cell area leaves out the macros and the taps,
+and utilization counts cells, taps and macros over the core.
+
+.. list-table:: Runs
+   :header-rows: 1
+   :widths: 12 9 8 13 8 8 8 7 7 11 9
+
+   * - Run
+     - Date
+     - Commit
+     - Stage reached
+     - WNS setup (ns)
+     - TNS (ns)
+     - Worst hold (ns)
+     - Overflow
+     - DRC count
+     - Standard-cell area
+     - Utilization
+   * - Sizing synthesis
+     - 2026-12-23
+     - 50ef239
+     - Synthesis, ``LANES`` = 2, 3 and 4
+     - -1.488 (synthesis report, ``LANES`` = 3)
+     - -195.48
+     - not run
+     - not run
+     - not run
+     - 160,318 um2 (``LANES`` = 3)
+     - no layout
+   * - First placement
+     - 2026-12-23
+     - 50ef239
+     - Detailed placement, ideal clocks
+     - +0.545
+     - 0.000
+     - -0.363 (before any clock tree or hold repair)
+     - not run
+     - not run
+     - 228,597 um2
+     - 47.12%
