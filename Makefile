@@ -5,11 +5,12 @@ SHELL := /bin/bash
 
 include flow/flow.mk
 -include flow/ci.mk
+include tools/checks.mk
 
 SIGNOFF_CONFIG := signoff/loksa_bf.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help ci ci-bench bench sim picture signoff clean
+.PHONY: help ci ci-bench bench sim picture check-x check-latency check-clocks signoff clean
 
 help:
 	@echo "make ci          checks of every landing: lock, design, bench, mutants, flow to placement"
@@ -18,6 +19,9 @@ help:
 	@echo "make synth       synthesis"
 	@echo "make floorplan   floorplan, scan swap, taps and grid"
 	@echo "make place       global placement, scan stitching and detailed placement"
+	@echo "make check-x     four-state check of the control outputs after reset"
+	@echo "make check-latency  latency of every beam step of the workload"
+	@echo "make check-clocks   insertion, skew and clock-path slew of a layout"
 	@echo "make picture     the layout picture of the placed design"
 
 # Sign-off groups that need only the sources
@@ -45,6 +49,30 @@ $(SIM_DIR)/%.passed: $(RTL_FILES) tb/files.f tb/loksa_bf_model.sv tb/loksa_bf_tb
 
 ci: ci-bench ci-flow
 	@echo "ci: all checks passed"
+
+# Four-state check of the control outputs after reset (XCHECK_NETLIST=FILE for a netlist)
+check-x: $(XCHECK_BENCH)
+	@echo "check-x: control outputs after reset$(if $(XCHECK_NETLIST), on $(XCHECK_NETLIST)) at $$(date +%T)"
+	@$(call xcheck_run,xcheck,$(XCHECK_OPTIONS))
+
+# Latency from the read of channel 31 to the last lane's transfer
+check-latency: $(RTL_FILES) $(LATENCY_BENCH)
+	@echo "check-latency: workload at $$(date +%T)"
+	@$(call latency_run,latency,$(LATENCY_OPTIONS))
+
+# Clock trees of a layout at each corner and mode
+CLOCK_DEF ?= $(FLOW_BUILD)/5_detail_place.def
+CLOCK_CORNERS ?= ss_100C_1v60 ff_n40C_1v95
+CLOCK_MODES ?= func shift
+check-clocks: scripts/clock_report.tcl $(FLOW_SDC)
+	@mkdir -p build/checks
+	@set -o pipefail; failed=0; for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do \
+	echo "check-clocks: $(CLOCK_DEF) at $$corner in $$mode at $$(date +%T)"; \
+	CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$$corner SIGNOFF_MODE=$$mode \
+	CLOCK_TREE=$(CLOCK_TREE) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CLOCK_SDC=$(CLOCK_SDC) \
+	openroad -threads 1 -exit -no_init scripts/clock_report.tcl 2>&1 | tee build/checks/clocks_$${corner}_$$mode.log \
+	| grep -E '^(PASS|FAIL|clock_report:|Clock |  [a-z0-9])' || failed=1; done; done; \
+	if [ $$failed -ne 0 ]; then echo "check-clocks: failed, logs in build/checks/clocks_*.log"; exit 1; fi
 
 # Layout picture, drawn large so that the cells show and then reduced
 PICTURE_DEF ?= $(FLOW_BUILD)/5_detail_place.def

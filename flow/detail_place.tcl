@@ -160,8 +160,9 @@ foreach iterm $limited_pins {
   set cells {}
   $iterm disconnect
   foreach master [lreverse $chain_masters] {
+    # A netlist reader refuses a wire and an instance of one name, so the nets get their own.
     set cell [odb::dbInst_create $block $master ${tag}_$stage]
-    set wire [odb::dbNet_create $block ${tag}_$stage]
+    set wire [odb::dbNet_create $block ${tag}_net_$stage]
     [$cell findITerm Y] connect $wire
     $load_iterm connect $wire
     set load_iterm [$cell findITerm A]
