@@ -484,6 +484,10 @@ asynchronous in both modes. The block has two modes, set by case analysis:
 * ``shift``, with ``scan_en`` = 1 and ``test_mode`` = 1, every flop shifting
   at 25 MHz on both clocks.
 
+Scan capture uses ``scan_en`` = 0 with ``test_mode`` = 1, so that the tester
+still drives the resets directly. It is not a timing mode of its own, because
+its paths are those of ``func`` at the tester's slower clock.
+
 Setup is checked at ss, 1.60 V and 100 C with OCV, and hold at ss and ff, in
 both modes.
 
@@ -582,8 +586,9 @@ Each clock domain has its own active-low reset, and both may be asserted
 together. ``reset_sync`` is two plain flops without a reset pin, clocked by
 ``clk``, that sample the raw reset. Its output is the second flop, or the raw
 reset when ``test_mode`` is 1 so that the tester drives the reset directly.
-Both assertion and release of a reset from ``reset_sync`` are therefore
-synchronous to ``clk``. The flops that it resets use their asynchronous clear,
+With ``test_mode`` at 0, both assertion and release of a reset from
+``reset_sync`` are therefore synchronous to ``clk``. With ``test_mode`` at 1
+both edges of the raw reset act at once, without the synchronizer. The flops that it resets use their asynchronous clear,
 timed by recovery and removal, and ``clk`` must run during reset.
 
 Core reset

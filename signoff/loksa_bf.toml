@@ -20,10 +20,12 @@ sdc = ["constraints/loksa_bf.sdc"]
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+# run-time copy of the kit's abstract with gate areas on the inputs, built by the flow
+lef = "build/flow/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # scan chains are stitched after global placement
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched by location after global placement"
