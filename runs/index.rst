@@ -46,3 +46,8 @@ and utilization counts cells, taps and macros over the core.
      - not run
      - 228,597 um2
      - 47.12%
+
+The records of checks that are not layout runs:
+
+* ``2026-12-23-bench``: the testbench, coverage and the mutant draw, with the
+  tests added for three survivors.
