@@ -23,6 +23,7 @@ help:
 	@echo "make check-latency  latency of every beam step of the workload"
 	@echo "make check-clocks   insertion, skew and clock-path slew of a layout"
 	@echo "make picture     the layout picture of the placed design"
+	@echo "make signoff     the routed block, the whole sign-off and the project's own checks"
 
 # Sign-off groups that need only the sources
 bench:
@@ -68,11 +69,32 @@ check-clocks: scripts/clock_report.tcl $(FLOW_SDC)
 	@mkdir -p build/checks
 	@set -o pipefail; failed=0; for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do \
 	echo "check-clocks: $(CLOCK_DEF) at $$corner in $$mode at $$(date +%T)"; \
-	CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$$corner SIGNOFF_MODE=$$mode \
+	spef=$(CLOCK_SPEF); [ -z "$(CLOCK_SPEF_DIR)" ] || spef=$(CLOCK_SPEF_DIR)/$$corner.spef; \
+	CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$$spef CLOCK_CORNER=$$corner SIGNOFF_MODE=$$mode \
 	CLOCK_TREE=$(CLOCK_TREE) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CLOCK_SDC=$(CLOCK_SDC) \
 	openroad -threads 1 -exit -no_init scripts/clock_report.tcl 2>&1 | tee build/checks/clocks_$${corner}_$$mode.log \
 	| grep -E '^(PASS|FAIL|clock_report:|Clock |  [a-z0-9])' || failed=1; done; done; \
 	if [ $$failed -ne 0 ]; then echo "check-clocks: failed, logs in build/checks/clocks_*.log"; exit 1; fi
+
+# Whole sign-off of the routed block, then the project's own checks
+# Every step runs, and the summary counts the failures.
+SIGNOFF_FULL := $(SIGNOFF_OUT)/full
+SCAN_CHECK_DIR := build/scan_check
+
+signoff: final
+	@echo "signoff: whole sign-off of $(FLOW_BUILD)/final.def at $$(date +%T)"
+	@failed=0; passed=0; \
+	step() { echo "signoff: $$1 at $$(date +%T)"; shift; if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: failed: $$*"; fi; }; \
+	step "sign-off command" signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_FULL); \
+	step "scan shift" python3 scripts/scan_shift_check.py --netlist $(FLOW_BUILD)/final.v --chains $(FLOW_BUILD)/scan_chains.txt \
+		--top $(DESIGN_TOP) --work $(SCAN_CHECK_DIR) --model tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v; \
+	step "control outputs after reset" $(MAKE) --no-print-directory check-x XCHECK_NETLIST=$(FLOW_BUILD)/final.v; \
+	step "latency" $(MAKE) --no-print-directory check-latency; \
+	step "clock trees" $(MAKE) --no-print-directory check-clocks CLOCK_DEF=$(FLOW_BUILD)/final.def CLOCK_SPEF_DIR=$(SIGNOFF_FULL)/parasitics; \
+	step "floorplan and scan targets" env CHECK_DEF=$(FLOW_BUILD)/final.def FLOW_BUILD=$(FLOW_BUILD) \
+		openroad -exit -no_init scripts/check_floorplan.tcl; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # Layout picture, drawn large so that the cells show and then reduced
 PICTURE_DEF ?= $(FLOW_BUILD)/5_detail_place.def

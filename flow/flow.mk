@@ -68,3 +68,46 @@ $(FLOW_BUILD)/5_detail_place.def $(FLOW_BUILD)/5_detail_place.v: $(FLOW_BUILD)/5
 floorplan: $(FLOW_BUILD)/3_pdn.def
 
 place: $(FLOW_BUILD)/5_detail_place.def $(FLOW_BUILD)/5_detail_place.v
+
+# Clock tree, routing and the final layout
+
+# Run-time copy of the SRAM abstract with gate areas on its inputs
+# The kit's abstract has no antenna values, so nets into the SRAMs would pass the router's check
+# while breaking the rule in the GDS.
+MACRO_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+FLOW_MACRO_LEF := $(FLOW_BUILD)/lef/$(notdir $(MACRO_LEF))
+
+$(FLOW_MACRO_LEF): $(MACRO_LEF)
+	@mkdir -p $(dir $@)
+	@awk '/DIRECTION INPUT/ {print; print "      ANTENNAGATEAREA 0.06 ;"; next} {print}' $< > $@
+	@echo "macro abstract: $$(grep -c ANTENNAGATEAREA $@) input pins with a gate area in $@"
+
+# Layout stages after placement
+$(eval $(call layout_stage,6_cts,flow/cts.tcl,$(FLOW_BUILD)/5_detail_place.odb))
+$(eval $(call layout_stage,7_global_route,flow/global_route.tcl,$(FLOW_BUILD)/6_cts.odb $(FLOW_MACRO_LEF)))
+$(eval $(call layout_stage,8_detail_route,flow/detail_route.tcl,$(FLOW_BUILD)/7_global_route.odb))
+$(eval $(call layout_stage,final,flow/finish.tcl,$(FLOW_BUILD)/8_detail_route.odb))
+
+# The finish stage also writes the DEF and the netlist, and the GDS is merged from it.
+$(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb
+	@test -f $@ || { echo "$@ is missing: remove $< and run again"; exit 1; }
+
+GDS_MERGE := scripts/merge_gds.py
+CELL_GDS := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds
+MACRO_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+
+$(FLOW_BUILD)/final_gds.sha: $(FLOW_BUILD)/final.def $(FLOW_MACRO_LEF) $(GDS_MERGE) $(CELL_GDS) $(MACRO_GDS) stamp-always
+	$(call stamp,$^,$(PYTHON_EXE))
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final_gds.sha
+	@echo "gds: $@ at $$(date +%T)"
+	@$(PYTHON_EXE) $(GDS_MERGE) --def $(FLOW_BUILD)/final.def --tech-lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+		--lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef --lef $(FLOW_MACRO_LEF) \
+		--gds $(CELL_GDS) --gds $(MACRO_GDS) --layers $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+		--out $@ > $(FLOW_BUILD)/final_gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/final_gds.log; exit 1; }
+	@grep -E '^gds:' $(FLOW_BUILD)/final_gds.log
+
+.PHONY: cts route final
+cts: $(FLOW_BUILD)/6_cts.odb
+route: $(FLOW_BUILD)/8_detail_route.odb
+final: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.gds

@@ -77,3 +77,53 @@ set pin_slew_limit 0.04
 set detail_max_displacement 200
 set east_port_margin 3.0
 set east_port_repair_margin 3.25
+
+# Clock tree
+set fast_lib $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set tie_cell sky130_fd_sc_hd__conb_1
+set tie_cell_padding 1
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+# Skew and slew are set at ss, which keeps the clock slew well under the typical-corner limit
+# of 0.15 ns.
+set clock_max_skew 0.15
+set clock_max_slew 0.2
+set cts_setup_margin 0.05
+set hold_margin 0.12
+set scan_enable_fanout 40
+# Routing made a macro clock up to 0.19 ns later against its capture registers than placement
+# estimated, so the tree keeps this lead at the corner where it is smallest.
+set macro_clock_lead 0.15
+set macro_clock_buffer sky130_fd_sc_hd__clkbuf_16
+set macro_clock_reach 60.0
+set macro_clock_rounds 8
+set bridge_first_stage u_bridge_reset.first_stage*
+set bridge_reset_port hresetn
+set ahb_register_depth 30.0
+set ahb_clock hclk
+set east_port_registers {u_east_tx.east_tdata* u_east_tx.east_tuser* u_east_tx.east_tlast* u_east_tx.east_tvalid*}
+
+# Global route
+set macro_antenna_lef $build_dir/lef/$macro_master.lef
+set clock_routing_layers met3-met4
+# The 60 um gaps between the macros carry the side address pins, the macro clocks, the bridge
+# buses and the south clock and test pins, and overflow with any larger cut. Detailed routing
+# closes without the reserve.
+set route_layer_adjustments {met1 0.05 met2 0.0 met3 0.0 met4 0.0}
+set congestion_iterations 100
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_ratio_margin 30
+set route_setup_margin 0.0
+# Extraction after routing read some long data nets 3% over the limit that global routing had met
+# at the placement's margin of 20%.
+set route_slew_margin 40
+set strap_layer met4
+set strap_end_reach 2.0
+
+# Detailed route
+set route_bottom_layer met1
+set route_top_layer met4
+set antenna_rounds 3
+
+# Finish
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
