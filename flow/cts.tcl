@@ -236,7 +236,7 @@ foreach entry $macro_clock_pins {
   lassign [$buffer getLocation] bx by
   if {abs($bx - $pin_x) + abs($by - $pin_y) > $macro_clock_reach * $dbu} {
     set repeater [odb::dbInst_create $block $macro_clock_master macro_clock_${index}_pin]
-    set pin_net [odb::dbNet_create $block macro_clock_${index}_pin]
+    set pin_net [odb::dbNet_create $block macro_clock_net_${index}_pin]
     $pin_net setSigType CLOCK
     [$repeater findITerm A] connect $net
     [$repeater findITerm X] connect $pin_net

@@ -31,6 +31,18 @@ check_legal finish
 set antenna_nets [check_antennas -report_file $build_dir/final_antennas.rpt]
 stage_result finish antennas [expr {$antenna_nets == 0}] "$antenna_nets nets over the antenna rules"
 check_unconstrained finish
+
+# Check that no net has the name of an instance
+# Netlist readers refuse a wire and an instance of one name in a module.
+set block [ord::get_db_block]
+set clashes {}
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    lappend clashes [$net getName]
+  }
+}
+stage_result finish names [expr {[llength $clashes] == 0}] \
+  "[llength $clashes] nets named like an instance[expr {[llength $clashes] ? ": [lrange $clashes 0 4]" : ""}]"
 report_design_area
 finish_stage finish
 
