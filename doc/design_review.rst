@@ -118,8 +118,9 @@ testbench, and each passes in its last recorded run.
        inverter driver sites beside each limited pin group, and slew repair
        may use inverters. A pin is excepted only with a layout's figure that
        shows the limit cannot be met.
-     - floorplan check (driver lines) and the placed slew, 0.038 ns at worst;
-       planned: slew on the routed layout at sign-off
+     - floorplan check (driver lines), and sign-off's electrical check on the
+       routed layout, which holds every address and mask pin to 0.04 ns at
+       each corner
    * - DR-9
      - Bank writes were refused only while RUN was 1. A coefficient write
        about 8 cycles after RUN cleared in mid-step met the sequencer's port 1

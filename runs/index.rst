@@ -46,6 +46,17 @@ and utilization counts cells, taps and macros over the core.
      - not run
      - 228,597 um2
      - 47.12%
+   * - First route and sign-off
+     - 2026-12-24
+     - c387973
+     - GDS, whole sign-off
+     - +0.386
+     - 0.000
+     - +0.114 (ff)
+     - 0
+     - 0 (router and DRC deck)
+     - 236,895 um2
+     - 47.29%
 
 The records of checks that are not layout runs:
 
