@@ -13,7 +13,7 @@ SIGNOFF_OUT := build/signoff
 .PHONY: help ci ci-bench bench sim picture check-x check-latency check-clocks signoff clean
 
 help:
-	@echo "make ci          checks of every landing: lock, design, bench, mutants, flow to placement"
+	@echo "make ci          checks of every landing: lock, design, bench, coverage, mutants, flow to placement"
 	@echo "make bench       the testbench through sign-off, on the RTL"
 	@echo "make sim         the testbench in the project's simulator, every run"
 	@echo "make synth       synthesis"
@@ -30,7 +30,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_bench
 
 # Every run of the testbench in the four-state simulator, four at a time
 SIM_TESTS := workload backpressure ahb resets faults scale dr1 zone

@@ -669,6 +669,16 @@ It is the count of the first synthesis, which replaced the plan's estimate of
 about 36,000 cells (the measured count is 44% of it). The specification's
 ceiling of 72,000 cells is unchanged. The design is neither padded nor cut.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 8985b74, after the first whole sign-off of the
+routed block. From then on the RTL and the flow scripts of rev A stay as they
+are, so that the build rebuilds rev A's database. Each later change is an ECO:
+a script on the routed database, with any RTL or test change kept as a patch
+that the build applies to a copy. The outline is fixed with the RTL (section
+Floorplan).
+
 Measured cell counts
 --------------------
 
@@ -715,8 +725,9 @@ Floorplan
 
 The die is a rectangle of 2:1 with its long side west to east. The floorplan
 stage derives the outline below from the netlist of the first synthesis at a
-starting utilization of 46%. The outline is fixed at RTL freeze, when it joins
-the specification's limits.
+starting utilization of 46%. The RTL is frozen, and the outline with it: the
+floorplan stage still prints the derivation, but lays out the frozen rows and
+sites, so that no later netlist moves the outline.
 
 Outline
 -------
@@ -990,9 +1001,9 @@ pins are placed within it.
 Recomputed outline
 ------------------
 
-The outline was derived from the first synthesis and checked on the layouts of
-the first placement. It is fixed at RTL freeze, when it joins the
-specification's limits.
+The outline was derived from the first synthesis, checked on the layouts of
+the first placement and fixed at RTL freeze. The die is 3,133.52 x 1,566.72 um,
+4.909 mm2.
 
 .. list-table:: Outline at RTL freeze
    :header-rows: 1

@@ -87,9 +87,23 @@ set margin_x [snap $core_margin $site_width]
 set linear [expr {2 * $die_aspect * $margin_y - 2 * $margin_x}]
 set height_exact [expr {(-$linear + sqrt($linear * $linear + 4 * $die_aspect * $core_area)) / (2 * $die_aspect)}]
 set rows [expr {round($height_exact / $row_height)}]
+set derived_rows $rows
+
+# Hold the outline fixed since RTL freeze
+# The derivation still runs and is printed beside the fixed rows and sites, so that a later
+# netlist cannot move the outline that the top has placed.
+if {[info exists frozen_rows]} {
+  set rows $frozen_rows
+}
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 set sites [expr {round(($die_aspect * $die_height - 2 * $margin_x) / $site_width)}]
+set derived_sites $sites
+if {[info exists frozen_sites]} {
+  set sites $frozen_sites
+  puts [format "floorplan: outline fixed at RTL freeze: %d rows and %d sites, derived %d rows and %d sites" \
+    $rows $sites $derived_rows $derived_sites]
+}
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set core_x0 $margin_x

@@ -31,6 +31,9 @@ set outer_channel 60.0
 set bank_gap 60.0
 set core_margin 10.0
 set die_aspect 2.0
+# Outline fixed at RTL freeze: the rows and sites that the derivation gave at 46%
+set frozen_rows 568
+set frozen_sites 6768
 set macro_edge_pitch 6.9
 set macro_edge_offset 0.8
 set macro_halo {3.0 2.72}

@@ -15,7 +15,7 @@ in the north row over their lanes, and the logic and its wiring in the band betw
 
 ## Targets and results
 
-The block is **not signed off**. The whole sign-off ran on the routed layout and passes every
+The RTL is frozen at commit 8985b74. The block is **not signed off**. The whole sign-off ran on the routed layout and passes every
 check except those that need the SRAM supply rings joined to the block's grid (see Open items).
 Figures come from the runs named in the last column, recorded in `runs/`; the routed figures are
 those of the layout built on commit c387973.
@@ -50,7 +50,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs sign-off's lock, design, bench and mutants checks on the sources, then synthesis,
+It runs sign-off's lock, design, bench, coverage and mutants checks on the sources, then synthesis,
 layout through detailed placement, the equivalence check of the placed netlist against the RTL,
 the early sign-off of the placed layout and the floorplan and scan check. Other targets:
 
@@ -88,7 +88,7 @@ its inputs changes.
   the top's met5 grid, so at this level each supply net is in eight pieces. Sign-off's grid,
   macros and LVS checks report the pieces, and its IR-drop check cannot run, so no static drop
   figure exists yet. These rows stand in `signoff/pending`.
-- The RTL is not frozen, so coverage does not run in CI yet, and the outline has not joined the
-  locked limits.
+- The RTL is frozen at commit 8985b74 and the outline with it (die 3,133.52 x 1,566.72 um); the
+  outline has not joined the locked limits yet.
 - The hand-off views (LEF, Liberty per corner, SPEF, pin order) are not written yet.
 - Rev B (rounding and the overflow flag) is not started.
