@@ -106,10 +106,18 @@ Fixes made on the way
   clock tree stage moves them back into the north window (hclk latency
   0.66 ns), and the synchronizer's first stage sits beside the port buffer.
 
-Not run
-=======
+Recorded run
+============
 
-The record check needs a run with ``--record``, which writes
-``runs/signoff.csv``. The scan shift check, the four-state reset check on the
+A second whole run with ``--record``, on the same layout and with the open
+items listed in ``signoff/pending``, ended with:
+
+.. code-block:: text
+
+   SIGNOFF OPEN loksa_bf (not signed off): 25 passed; open: macros, grid,
+   ir, lvs; not applicable: frozen, rebuilt, levels, faults, record
+
+It wrote ``runs/signoff.csv``, the figures that the record check holds later
+runs to. The scan shift check, the four-state reset check on the
 final netlist, the latency check, the clock report and the floorplan check all
 passed on this layout (``make signoff`` runs them after the sign-off command).

@@ -58,6 +58,9 @@ and utilization counts cells, taps and macros over the core.
      - 236,895 um2
      - 47.29%
 
+``signoff.csv`` is written by the sign-off command's ``--record`` run and
+holds the figures that later runs are compared with.
+
 The records of checks that are not layout runs:
 
 * ``2026-12-23-bench``: the testbench, coverage and the mutant draw, with the

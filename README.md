@@ -15,8 +15,9 @@ in the north row over their lanes, and the logic and its wiring in the band betw
 
 ## Targets and results
 
-The RTL is frozen at commit 8985b74. The block is **not signed off**. The whole sign-off ran on the routed layout and passes every
-check except those that need the SRAM supply rings joined to the block's grid (see Open items).
+The RTL is frozen at commit 8985b74. The block is **not signed off**: the whole sign-off on the
+routed layout ends with SIGNOFF OPEN, 25 checks passed and the four that need the SRAM supply
+rings joined to the block's grid open (see Open items).
 Figures come from the runs named in the last column, recorded in `runs/`; the routed figures are
 those of the layout built on commit c387973.
 
