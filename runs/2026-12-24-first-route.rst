@@ -121,3 +121,28 @@ It wrote ``runs/signoff.csv``, the figures that the record check holds later
 runs to. The scan shift check, the four-state reset check on the
 final netlist, the latency check, the clock report and the floorplan check all
 passed on this layout (``make signoff`` runs them after the sign-off command).
+
+Clean checkout
+==============
+
+``make signoff`` ran once from a clean clone of commit 0af80ab, which froze the
+outline and came before ``runs/signoff.csv``. It rebuilt the flow from
+synthesis to GDS in about five minutes, with a final DEF equal byte for byte
+to the one above, and ran the sign-off command and the own checks in 37
+minutes in all:
+
+.. code-block:: text
+
+   SIGNOFF FAIL loksa_bf (not signed off): 24 passed; failed: record; open:
+   macros, grid, ir, lvs; not applicable: lock, frozen, rebuilt, levels, faults
+   scan_shift_check: PASS (8 chains, 2946 flops)
+   XCHECK PASS
+   LATENCY PASS
+   clock_report: 7 passed, 0 failed
+   check_floorplan: 31 passed, 0 failed
+   signoff: 5 passed, 1 failed
+
+The one failure is the record check, which had no ``runs/signoff.csv`` at that
+commit; the recorded run above wrote it. The lock check was not applicable in
+the clone, which had no locked limits beside it.
+
