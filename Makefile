@@ -10,7 +10,7 @@ include tools/checks.mk
 SIGNOFF_CONFIG := signoff/loksa_bf.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help ci ci-bench bench sim picture check-x check-latency check-clocks signoff clean
+.PHONY: help ci ci-bench bench sim picture check-x check-latency check-clocks check-floorplan-cases signoff clean
 
 help:
 	@echo "make ci          checks of every landing: lock, design, bench, coverage, mutants, flow to placement"
@@ -95,6 +95,25 @@ signoff: final
 		openroad -exit -no_init scripts/check_floorplan.tcl; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# The floorplan check on bad inputs, each of which must fail the named lines
+FLOORPLAN_CASE_DIR := build/checks/floorplan_cases
+check-floorplan-cases: scripts/check_floorplan.tcl tests/cases/check_floorplan_bad_settings.tcl tests/cases/check_floorplan_bad_grid.sed
+	@mkdir -p $(FLOORPLAN_CASE_DIR)
+	@echo "check-floorplan-cases: bad settings at $$(date +%T)"
+	@env CHECK_OVERRIDES=tests/cases/check_floorplan_bad_settings.tcl FLOW_BUILD=$(FLOW_BUILD) \
+		openroad -exit -no_init scripts/check_floorplan.tcl > $(FLOORPLAN_CASE_DIR)/settings.log 2>&1; \
+	grep -E '^FAIL (settings|routing.settings|macros.grid) ' $(FLOORPLAN_CASE_DIR)/settings.log; \
+	test $$(grep -v 'cannot run' $(FLOORPLAN_CASE_DIR)/settings.log | grep -c -E '^FAIL (settings|routing.settings) ') -eq 2 \
+		|| { echo "check-floorplan-cases: the bad settings were not caught"; exit 1; }
+	@echo "check-floorplan-cases: bad grid at $$(date +%T)"
+	@sed -f tests/cases/check_floorplan_bad_grid.sed $(FLOW_BUILD)/5_detail_place.def > $(FLOORPLAN_CASE_DIR)/bad_grid.def
+	@env CHECK_DEF=$(FLOORPLAN_CASE_DIR)/bad_grid.def FLOW_BUILD=$(FLOW_BUILD) \
+		openroad -exit -no_init scripts/check_floorplan.tcl > $(FLOORPLAN_CASE_DIR)/grid.log 2>&1; \
+	grep -E '^FAIL grid' $(FLOORPLAN_CASE_DIR)/grid.log; \
+	test $$(grep -v 'cannot run' $(FLOORPLAN_CASE_DIR)/grid.log | grep -c -E '^FAIL grid.(straps|rings) ') -eq 2 \
+		|| { echo "check-floorplan-cases: the bad grid was not caught"; exit 1; }
+	@echo "check-floorplan-cases: every bad input failed"
 
 # Layout picture, drawn large so that the cells show and then reduced
 PICTURE_DEF ?= $(FLOW_BUILD)/5_detail_place.def

@@ -1,6 +1,7 @@
 # Loksa-BF flow checks of every landing
 
 EARLY_DIR := $(FLOW_BUILD)/early
+PLACED_GRID_DIR := $(FLOW_BUILD)/placed_grid
 SIGNOFF_CPUS ?= 0-7
 SIGNOFF_RUN ?= taskset -c $(SIGNOFF_CPUS) signoff
 CHECK_CPUS ?= $(PNR_CPUS)
@@ -8,7 +9,7 @@ OPENROAD_RUN ?= taskset -c $(CHECK_CPUS) openroad -exit -no_init
 
 .PHONY: ci-flow ci-flow-start
 
-ci-flow: ci-flow-start $(EQUIVALENCE_DIR)/passed $(EARLY_DIR)/passed $(FLOW_BUILD)/check_floorplan.passed
+ci-flow: ci-flow-start $(EQUIVALENCE_DIR)/passed $(EARLY_DIR)/passed $(PLACED_GRID_DIR)/passed $(FLOW_BUILD)/check_floorplan.passed
 	@echo "ci-flow: passed in $$(( $$(date +%s) - $$(cat $(FLOW_BUILD)/ci_flow.start) )) s"
 
 ci-flow-start:
@@ -39,6 +40,19 @@ $(EARLY_DIR)/passed: $(EARLY_DIR).sha
 	echo "early sign-off: exit $$status after $$(( $$(date +%s) - start )) s"; \
 	if [ $$status -ne 0 ]; then tail -20 $(FLOW_BUILD)/early.log; exit 1; fi; \
 	grep -q '^SIGNOFF PARTIAL' $(FLOW_BUILD)/early.log || { echo "early sign-off: the verdict is not PARTIAL"; exit 1; }
+	@touch $@
+
+# Grid and macro supplies of the placed layout
+$(PLACED_GRID_DIR).sha: $(FLOW_BUILD)/5_detail_place.def signoff/loksa_bf.toml signoff/loksa_bf.limits.toml signoff/pending stamp-always
+	$(call stamp,$^,$(SIGNOFF_RUN))
+
+$(PLACED_GRID_DIR)/passed: $(PLACED_GRID_DIR).sha
+	@echo "grid sign-off: $(FLOW_BUILD)/5_detail_place.def at $$(date +%T)"
+	@$(SIGNOFF_RUN) run signoff/loksa_bf.toml -D layout_def=$(FLOW_BUILD)/5_detail_place.def --only grid,macros \
+		--out $(PLACED_GRID_DIR) > $(FLOW_BUILD)/placed_grid.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|ERROR|SIGNOFF)' $(FLOW_BUILD)/placed_grid.log; \
+	if [ $$status -ne 0 ]; then tail -20 $(FLOW_BUILD)/placed_grid.log; exit 1; fi; \
+	grep -q '^SIGNOFF PARTIAL' $(FLOW_BUILD)/placed_grid.log || { echo "grid sign-off: the verdict is not PARTIAL"; exit 1; }
 	@touch $@
 
 # Floorplan and scan targets on the starting floorplan and the placed layout

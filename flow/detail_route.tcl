@@ -73,6 +73,12 @@ stage_result detail_route antennas [expr {$antenna_nets == 0}] "$antenna_nets ne
 check_unconstrained detail_route
 check_macros detail_route
 puts "detail_route: run time [expr {[clock seconds] - $start}] s"
+
+# Keep a failed route for diagnosis
+if {[llength $::stage_failures] > 0} {
+  write_db $build_dir/8_detail_route_failed.odb
+  puts "detail_route: wrote $build_dir/8_detail_route_failed.odb"
+}
 finish_stage detail_route
 write_db $build_dir/8_detail_route.odb
 puts "detail_route: wrote $build_dir/8_detail_route.odb"

@@ -57,10 +57,19 @@ set scan_enable_port scan_en
 set tap_distance 14
 
 # Power grid
+# The met5 straps are on the SoC's tracks: centres 39.1 + 64.6 k um from the south die edge,
+# VDD first, a pair every 129.2 um (38 met5 tracks). The width is derived from the static drop
+# in the specification.
 set rail_width 0.48
 set strap_width 1.6
 set strap_pitch 54.28
 set strap_offset 13.57
+set top_strap_layer met5
+set top_strap_width 3.4
+set top_strap_pitch 129.2
+set top_strap_first_centre 39.1
+set strap_layer met4
+set strap_end_reach 2.0
 
 # Global placement
 set place_density 0.5
@@ -120,8 +129,6 @@ set route_setup_margin 0.0
 # Extraction after routing read some long data nets 3% over the limit that global routing had met
 # at the placement's margin of 20%.
 set route_slew_margin 40
-set strap_layer met4
-set strap_end_reach 2.0
 
 # Detailed route
 set route_bottom_layer met1

@@ -99,8 +99,6 @@ proc check_macros {stage} {
 }
 
 # Check that every supply pin is on its net and reaches the grid
-# The SRAM rings are closed to the side and can only be reached from met5, which the SoC owns;
-# their met4 sides are block supply pins. Faults inside a macro are that known case alone.
 proc check_supplies {stage {grid none}} {
   set block [ord::get_db_block]
   global_connect
@@ -124,12 +122,8 @@ proc check_supplies {stage {grid none}} {
   }
   set passed [expr {$checked > 0 && [llength $wrong] == 0}]
 
+  # Check each net's grid, SRAM rings included
   if {$grid ne "none"} {
-    set macro_boxes {}
-    foreach inst [macro_insts] {
-      lappend macro_boxes [$inst getName] [box_list [$inst getBBox]]
-    }
-    set dbu [$block getDbUnitsPerMicron]
     foreach net {VDD VSS} {
       set report $::build_dir/${stage}_[string tolower $net]_grid.rpt
       file delete $report
@@ -139,58 +133,16 @@ proc check_supplies {stage {grid none}} {
       }
       set failed [catch {check_power_grid {*}$options}]
       set faults 0
-      set known {}
-      if {$failed && [file readable $report]} {
+      if {[file readable $report]} {
         set handle [open $report r]
-        while {[gets $handle line] >= 0} {
-          if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} continue
-          set box [list [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
-          set owner ""
-          foreach {name macro_box} $macro_boxes {
-            if {[box_inside $box $macro_box 1]} {
-              set owner $name
-              break
-            }
-          }
-          if {$owner eq ""} {
-            incr faults
-          } else {
-            dict incr known $owner
-          }
-        }
+        set faults [llength [regexp -all -inline -line {bbox = } [read $handle]]]
         close $handle
-      } elseif {$failed} {
-        incr faults
       }
-      set exported 0
-      set bare {}
-      dict for {name count} $known {
-        set pins 0
-        foreach bterm [[$block findNet $net] getBTerms] {
-          foreach bpin [$bterm getBPins] {
-            foreach box [$bpin getBoxes] {
-              if {[box_inside [box_list $box] [dict get $macro_boxes $name]]} {
-                incr pins
-              }
-            }
-          }
-        }
-        incr exported $pins
-        if {$pins == 0} {
-          lappend bare $name
-        }
+      if {$failed && $faults == 0} {
+        set faults 1
       }
-      if {[dict size $known] > 0} {
-        puts [format "%s: known open item: the %s rings of %d SRAMs are reached only from met5, through %d met4 ring sides exported as block pins" \
-          $stage $net [dict size $known] $exported]
-      }
-      if {[llength $bare] > 0} {
-        puts "$stage: no exported ring pin on $net for [join $bare {, }]"
-        incr faults [llength $bare]
-      }
-      append figure [format ", %s grid %s (%d faults outside the SRAM rings, %d macros with the known ring item)" \
-        $net [expr {$failed ? "open" : "joined"}] $faults [dict size $known]]
-      if {$faults > 0} {
+      append figure [format ", %s grid %s (%d unconnected shapes or pins)" $net [expr {$failed ? "open" : "joined"}] $faults]
+      if {$failed} {
         set passed 0
       }
     }

@@ -30,6 +30,12 @@ set target_edge_offset 0.8
 set target_ahb_window 320.0
 set target_margin 10.0
 set target_top_layer met4
+set target_supply_layer met5
+set target_strap_width 3.4
+set target_strap_pitch 129.2
+set target_strap_first 39.1
+set target_strap_count 24
+set target_ring_straps 3
 set driver_distance 10.0
 set driver_min_size 8
 set turn_bank_count 4
@@ -1007,6 +1013,7 @@ check routing.layout {layout} {
       lappend high_nets [$net getName]
     }
   }
+  set supply_level [[$tech findLayer $target_supply_layer] getRoutingLevel]
   set high_supply 0
   foreach net [$block getNets] {
     if {![$net isSpecial]} continue
@@ -1017,7 +1024,7 @@ check routing.layout {layout} {
           set via [$box getTechVia]
           set layer [expr {$via ne "NULL" ? [$via getTopLayer] : [[$box getBlockVia] getTopLayer]}]
         }
-        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $supply_level} {
           incr high_supply
         }
       }
@@ -1025,22 +1032,182 @@ check routing.layout {layout} {
   }
   set high_pins 0
   foreach bterm [$block getBTerms] {
+    set limit [expr {[$bterm getSigType] in {POWER GROUND} ? $supply_level : $top_level}]
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
-        if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+        if {[[$box getTechLayer] getRoutingLevel] > $limit} {
           incr high_pins
         }
       }
     }
   }
-  set figure "$wired signal nets routed, [llength $high_nets] with wires above $target_top_layer, $high_supply supply shapes and $high_pins pin shapes above $target_top_layer"
+  set figure "$wired signal nets routed, [llength $high_nets] with wires above $target_top_layer, $high_supply supply shapes above $target_supply_layer, $high_pins pin shapes above their layer"
   if {$wired == 0} {
-    set figure "no signal wires yet, $high_supply supply shapes and $high_pins pin shapes above $target_top_layer"
+    set figure "no signal wires yet, $high_supply supply shapes above $target_supply_layer, $high_pins pin shapes above their layer"
   }
   if {[llength $high_nets] > 0} {
     append figure ": [join [lrange $high_nets 0 2] {, }]"
   }
   list [expr {[llength $high_nets] == 0 && $high_supply == 0 && $high_pins == 0}] $figure
+}
+
+# Collect the supply shapes of the layout
+proc via_top_layer {box} {
+  set via [$box getTechVia]
+  if {$via eq "NULL"} {
+    set via [$box getBlockVia]
+  }
+  [$via getTopLayer] getName
+}
+
+if {$have_layout} {
+  set supply_straps {}
+  set supply_cuts [dict create VDD {} VSS {}]
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          if {[via_top_layer $box] eq $target_supply_layer} {
+            dict lappend supply_cuts $net_name [rect_of $box]
+          }
+        } elseif {[[$box getTechLayer] getName] eq $target_supply_layer} {
+          lappend supply_straps [list $net_name {*}[rect_of $box]]
+        }
+      }
+    }
+  }
+}
+
+# Check the met5 straps against the SoC's tracks
+# Full-width straps must sit on the tracks, VDD first; shorter ones are allowed only in the outer
+# channels, where the grid generator adds one to reach the rails of a net that no track crosses.
+check grid.straps {layout} {
+  set problems {}
+  set full {}
+  set short {}
+  foreach strap $supply_straps {
+    lassign $strap net x0 y0 x1 y1
+    set width [um [expr {$y1 - $y0}]]
+    if {![near $width $target_strap_width 0.001]} {
+      lappend problems [format "%s strap at y %.2f is %.2f um wide" $net [um [expr {($y0 + $y1) / 2}]] $width]
+    }
+    if {$x0 <= $die_x0 && $x1 >= $die_x1} {
+      lappend full [list [um [expr {($y0 + $y1) / 2}]] $net]
+    } else {
+      lappend short [list [um [expr {($y0 + $y1) / 2}]] $net]
+    }
+  }
+  set full [lsort -real -index 0 $full]
+  if {[llength $full] != $target_strap_count} {
+    lappend problems "[llength $full] straps across the die, $target_strap_count wanted"
+  }
+  set index 0
+  foreach entry $full {
+    lassign $entry centre net
+    set wanted_centre [expr {$target_strap_first + $index * $target_strap_pitch / 2.0}]
+    set wanted_net [expr {$index % 2 == 0 ? "VDD" : "VSS"}]
+    if {![near $centre $wanted_centre 0.001] || $net ne $wanted_net} {
+      lappend problems [format "track %d: %s at %.2f um, %s at %.2f wanted" $index $net $centre $wanted_net $wanted_centre]
+    }
+    incr index
+  }
+  set macro_spans {}
+  foreach inst $macros {
+    lassign [rect_of [$inst getBBox]] mx0 my0 mx1 my1
+    lappend macro_spans [list $my0 $my1]
+  }
+  foreach entry $short {
+    lassign $entry centre net
+    foreach span $macro_spans {
+      lassign $span my0 my1
+      if {$centre * $::dbu > $my0 && $centre * $::dbu < $my1} {
+        lappend problems [format "short %s strap at %.2f um over a macro row" $net $centre]
+        break
+      }
+    }
+  }
+  set figure [format "%d straps of %s across the die, %s um wide, pitch %.1f um from %.1f um, %d short channel straps" \
+    [llength $full] $target_supply_layer $target_strap_width $target_strap_pitch $target_strap_first [llength $short]]
+  if {[llength $problems] > 0} {
+    append figure "; [join [lrange $problems 0 3] {; }]"
+  }
+  list [expr {[llength $problems] == 0}] $figure
+}
+
+# Check the via4 joins onto every SRAM ring side
+check grid.rings {layout} {
+  set problems {}
+  set sides 0
+  set fewest 1000
+  foreach inst $macros {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} continue
+      set net_name [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer rect
+        if {[$layer getName] ne "met4"} continue
+        set side [rect_of $rect]
+        set straps {}
+        foreach cut [dict get $supply_cuts $net_name] {
+          if {[box_gap {*}$cut {*}$side] == 0 && [lindex $cut 0] >= [lindex $side 0] && [lindex $cut 2] <= [lindex $side 2]} {
+            lappend straps [expr {([lindex $cut 1] + [lindex $cut 3]) / 2}]
+          }
+        }
+        set count [llength [lsort -unique $straps]]
+        incr sides
+        set fewest [expr {min($fewest, $count)}]
+        if {$count < $target_ring_straps} {
+          lappend problems "[$inst getName] $net_name side at x [format %.2f [um [lindex $side 0]]]: $count straps"
+        }
+      }
+    }
+  }
+  if {$sides == 0} {
+    error "no met4 ring sides found"
+  }
+  set figure "$sides met4 ring sides, each joined by via4 to at least $fewest straps of its net, $target_ring_straps wanted"
+  if {[llength $problems] > 0} {
+    append figure "; [join [lrange $problems 0 3] {; }]"
+  }
+  list [expr {[llength $problems] == 0}] $figure
+}
+
+# Check that the supply pins are the met5 straps
+check grid.pins {layout} {
+  set problems {}
+  set pins 0
+  foreach net_name {VDD VSS} {
+    set bterm [$block findBTerm $net_name]
+    if {$bterm eq "NULL"} {
+      lappend problems "no $net_name pin"
+      continue
+    }
+    set boxes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        incr pins
+        if {[[$box getTechLayer] getName] ne $target_supply_layer} {
+          lappend problems "$net_name pin on [[$box getTechLayer] getName]"
+        }
+        lappend boxes [rect_of $box]
+      }
+    }
+    foreach strap $supply_straps {
+      lassign $strap net x0 y0 x1 y1
+      if {$net ne $net_name || $x0 > $die_x0 || $x1 < $die_x1} continue
+      if {[covered_fraction [list $x0 $y0 $x1 $y1] $boxes] < 0.999} {
+        lappend problems [format "%s strap at %.2f um not covered by its pin" $net_name [um [expr {($y0 + $y1) / 2}]]]
+      }
+    }
+  }
+  set figure "$pins supply pin shapes, all on $target_supply_layer and covering the straps across the die"
+  if {[llength $problems] > 0} {
+    set figure "[join [lrange $problems 0 3] {; }]"
+  }
+  list [expr {[llength $problems] == 0}] $figure
 }
 
 # Collect the scan flops
