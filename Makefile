@@ -33,7 +33,7 @@ ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_bench
 
 # Every run of the testbench in the four-state simulator, four at a time
-SIM_TESTS := workload backpressure ahb resets faults scale dr1 zone
+SIM_TESTS := workload backpressure ahb resets late_reset faults scale dr1 zone
 SIM_DIR := build/sim
 
 sim: $(addprefix $(SIM_DIR)/,$(addsuffix .passed,$(SIM_TESTS) resets_random2))

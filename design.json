@@ -60,6 +60,7 @@
       "+test=ahb",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=late_reset +verilator+rand+reset+2 +verilator+seed+8",
       "+test=faults",
       "+test=scale",
       "+test=dr1",

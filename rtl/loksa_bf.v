@@ -354,12 +354,22 @@ module loksa_bf #(
     .coef_rdata      (coef_rdata)
   );
 
+  // Simulation checks
+  // Synthesis and the equivalence check skip this part, since it holds a flag of its own. The
+  // checks start once core_reset_n has been low at a clk edge and then run while rst_n and
+  // core_reset_n are both high, so that the start state is never judged. rst_n can stay high
+  // for some edges at power-up, and the synchronizer then releases the core before any reset.
+`ifndef SYNTHESIS
+  reg core_reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (!core_reset_n)
+      core_reset_seen <= 1'b1;
+
+  wire checks_live = rst_n & core_reset_n & core_reset_seen;
+
   // Check that both corner-turn ports never meet on one address
   wire [3:0] turn_enable = bank_enable[3:0];
-
-  // The checks run only while rst_n and the synchronized reset are both high, so that the
-  // random state before the first reset has acted is never judged.
-  wire checks_live = rst_n & core_reset_n;
 
   always @(posedge clk) begin
     if (checks_live & read_valid & write_valid)
@@ -396,5 +406,6 @@ module loksa_bf #(
       assert (east_tvalid & (east_tuser == {LAST_LANE_BEAM + {2'd0, step_beam}, step_bin}) & (east_tlast == step_window_last));
   end
   // verilator lint_on TICKCOUNT
+`endif
 
 endmodule
