@@ -6,7 +6,8 @@ The plan of Loksa-BF was reviewed before design work against the requirements
 alone. Each finding was shown with a concrete case worked through the plan,
 and the plan was fixed as stated before the RTL was written. DR-1 to DR-11
 come from the first review. R2-1 to R2-5 come from a second review of the
-fixed plan. The fixes are part of *Loksa-BF specification* and
+fixed plan, and R3-1 to R3-4 from a review of the changed power grid, sizing
+and rev B plan after the first routed layout. The fixes are part of *Loksa-BF specification* and
 *Loksa-BF interface*.
 
 A row names the run or check that covers it once that run has passed, and
@@ -204,6 +205,50 @@ testbench, and each passes in its last recorded run.
        corner-turn read of step 15, channel 31 enters the macro, and BUSY is
        computed from it.
      - run faults
+
+   * - R3-1
+     - The overflow flag was to be clocked from a leaf of the control
+       registers' gated clock, whose enable is a CTRL write or reset. With
+       CTRL = 0x401 (RUN, SCALE 4), an accumulator of 0x0010_0000 loads the
+       east port register as 65,536, an overflow, in a cycle with no AHB
+       write, so the flop gets no edge and the flag stays 0. A W1C write to
+       STATUS does not open that gate either.
+     - serious
+     - The flag is clocked from a leaf that ticks in every cycle that can
+       set or clear it (the ungated leaf of ``east_tx``'s valid and credit
+       flops) and placed beside ``east_tx``. Its next state is set or (flag
+       and not clear), so a set and a clear in one cycle leave it set.
+     - planned: the rev B testbench cases (overflow with no AHB traffic,
+       clear against set, read after clear)
+   * - R3-2
+     - Fed at its met5 pins, each whole strap is a source, so the IR check
+       sees only the drop in the rings, met4 and met1. Over the block the top
+       has no metal above met5 and its met4 stops at the outline, so the
+       straps are fed only at their west and east ends. Eight straps of
+       1.6 um per net would drop about 3% along the straps alone.
+     - serious
+     - Width and pitch are derived from the drop with end feeds (12 straps of
+       3.4 um per net), and sign-off's IR check takes its sources at the 48
+       strap ends on the west and east edges.
+     - sign-off's IR check with end sources: 0.69% on ``VDD`` and 0.68% on
+       ``VSS`` (run record 2026-12-24-met5-grid)
+   * - R3-3
+     - ECO 2 (the flag) was to be built on ECO 1 (rounding), which waits on
+       the detector team's approval. If rounding is refused or late, the only
+       database with the flag also carries the rounding.
+     - minor
+     - ECO 2 is applied to rev A first and ECO 1 to its result, so rev A,
+       rev A with the flag, and rev B each have a signed-off database.
+     - planned: the sign-off of each ECO stage
+   * - R3-4
+     - The floorplan table still gave the band of about 690 um from before
+       the freeze. The frozen outline leaves 583.96 um (channels 63.28 and
+       64.64 um), so anything sized from the old figure, such as straps over
+       the band, was 18% optimistic.
+     - minor
+     - The region table gives the frozen figures.
+     - *Loksa-BF specification*, section Floorplan (regions), checked by the
+       floorplan check's macro rows and outline lines
 
 The first review also worked through the following and found them sound: the
 address rotation (each read finds its written address, and the j-th write of

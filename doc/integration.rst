@@ -41,20 +41,137 @@ edge and may be reached by a longer route, since its budgets are 10 ns in and
      - Near the middle
 
 Signal pins are on met2 (north and south edges) and met3 (west and east
-edges). The block uses met1 to met4 for signals, so you can route met5 over
-it freely.
+edges). The block uses met1 to met4 for signals and met5 only for its supply
+straps. You may route over the block on met5 between those straps, at the
+kit's met5 spacing from them, and nowhere on met1 to met4.
 
 Power
 =====
 
-The block's supply pins are its vertical met4 straps of ``VDD`` and ``VSS``.
-Drop your met5 grid onto them. The SRAM macros' supply rings can be reached
-only from met5, because the macros close them to the side on met3 and met4.
-Their met4 sides are exported as supply pins as well, two on each net of each
-macro, and your met5 straps must cross every macro so that the rings are
-connected. Until they are, the macros are not powered. The static drop inside
-the block is limited to 3% per rail, so your met5 grid needs its own share of
-the SoC's budget.
+The block's supply pins are 24 horizontal met5 straps, 3.4 um wide, which
+alternate ``VDD`` and ``VSS`` from the south edge and run from the west to the
+east die edge. Continue them with your own met5 straps on the same tracks:
+over the block your grid has no metal above met5, and your met4 must stop at
+the outline. The straps are joined inside the block to the met4 straps and to
+the supply rings of every SRAM macro, so the block needs nothing else from
+you. Two shorter straps in the outer channels (``VSS`` at y 25.5 um and
+``VDD`` at y 1,507.9 um) belong to the block's pins but end inside the
+outline, and need no strap of yours.
+
+.. list-table:: Met5 supply tracks, from the south edge (block coordinates)
+   :header-rows: 1
+   :widths: 10 14 30 46
+
+   * - Track
+     - Net
+     - Centre y (um)
+     - Strap y (um)
+   * - 0
+     - ``VDD``
+     - 39.1
+     - 37.4 to 40.8
+   * - 1
+     - ``VSS``
+     - 103.7
+     - 102.0 to 105.4
+   * - 2
+     - ``VDD``
+     - 168.3
+     - 166.6 to 170.0
+   * - 3
+     - ``VSS``
+     - 232.9
+     - 231.2 to 234.6
+   * - 4
+     - ``VDD``
+     - 297.5
+     - 295.8 to 299.2
+   * - 5
+     - ``VSS``
+     - 362.1
+     - 360.4 to 363.8
+   * - 6
+     - ``VDD``
+     - 426.7
+     - 425.0 to 428.4
+   * - 7
+     - ``VSS``
+     - 491.3
+     - 489.6 to 493.0
+   * - 8
+     - ``VDD``
+     - 555.9
+     - 554.2 to 557.6
+   * - 9
+     - ``VSS``
+     - 620.5
+     - 618.8 to 622.2
+   * - 10
+     - ``VDD``
+     - 685.1
+     - 683.4 to 686.8
+   * - 11
+     - ``VSS``
+     - 749.7
+     - 748.0 to 751.4
+   * - 12
+     - ``VDD``
+     - 814.3
+     - 812.6 to 816.0
+   * - 13
+     - ``VSS``
+     - 878.9
+     - 877.2 to 880.6
+   * - 14
+     - ``VDD``
+     - 943.5
+     - 941.8 to 945.2
+   * - 15
+     - ``VSS``
+     - 1,008.1
+     - 1,006.4 to 1,009.8
+   * - 16
+     - ``VDD``
+     - 1,072.7
+     - 1,071.0 to 1,074.4
+   * - 17
+     - ``VSS``
+     - 1,137.3
+     - 1,135.6 to 1,139.0
+   * - 18
+     - ``VDD``
+     - 1,201.9
+     - 1,200.2 to 1,203.6
+   * - 19
+     - ``VSS``
+     - 1,266.5
+     - 1,264.8 to 1,268.2
+   * - 20
+     - ``VDD``
+     - 1,331.1
+     - 1,329.4 to 1,332.8
+   * - 21
+     - ``VSS``
+     - 1,395.7
+     - 1,394.0 to 1,397.4
+   * - 22
+     - ``VDD``
+     - 1,460.3
+     - 1,458.6 to 1,462.0
+   * - 23
+     - ``VSS``
+     - 1,524.9
+     - 1,523.2 to 1,526.6
+
+The pair pitch is 129.2 um (38 met5 tracks of 3.4 um), and every centre lies
+on the kit's met5 track grid (1.7 um plus a multiple of 3.4 um). Feed each
+strap at both of its ends, on the west and on the east edge.
+
+The static drop inside the block, with the straps fed only at their ends on
+the west and east edges, is the block's share of the SoC's drop budget. It is
+given with its run in the run records and in the README, against the
+specification's limit of 3% per rail; the drop in your grid up to the strap
+ends adds to it.
 
 Clocks and resets
 =================

@@ -1030,31 +1030,99 @@ Power grid
 ==========
 
 The supply nets are ``VDD`` and ``VSS``, and the macros' ``vccd1`` and
-``vssd1`` connect to them. The block's grid has met1 followpins along every row
-and vertical met4 straps. The straps are the block's supply pins, onto which
-the SoC's met5 grid drops. Signals use met1 to met4 and the block has no met5.
-Met4 straps cannot cross a macro, so they run in segments through the band,
-the gaps, the channels and the side areas.
+``vssd1`` connect to them. The grid has met1 followpins along every row,
+vertical met4 straps and horizontal met5 straps. The met5 straps alternate
+``VDD`` and ``VSS``, run from the west to the east die edge and are the
+block's supply pins. Your met5 grid continues them on the same tracks over
+the block. Signals stay on met1 to met4.
 
 Each macro's supply rings lie on met3 and met4 inside its outline and are
-closed to the side on both layers, so they can only be reached from met5. The
-met4 sides of each ring are exported as supply pins too, so that your met5
-straps drop onto them as onto the block's straps. Each macro therefore needs
-met5 straps of both nets crossing it. Met4 is the block's top supply layer and
-met5 is kept out of the block.
+closed to the side on both layers, so only met5 reaches them. Every met5
+strap that crosses a macro is joined by via4 to both met4 sides of that
+macro's ring of its own net, and to every met4 strap of its net that it
+crosses. Met4 straps cannot cross a macro, so they run in segments through
+the band, the gaps, the channels and the side areas.
 
-The grid of the first placement run shows this. Its connectivity check finds
-each net in eight parts, the block's grid and the ring of each of the seven
-macros, and no ring is connected to the grid or to any cell. Nothing else on
-either net is cut off. The 14 met4 ring sides of each net, two on each macro,
-are exported as supply pins. The grid and macro supply checks of sign-off have not been run on
-this arrangement and stay open until they are.
+.. list-table:: Grid layers
+   :header-rows: 1
+   :widths: 14 16 16 18 36
 
-Static IR drop is limited to 3% per rail (the specification's limit), analysed
-with 4 mW for each macro and the cell activity of the sustained workload. The
-limit covers the drop inside the block, from the met4 pins to the cells and
-the macro rings. The drop in your met5 grid adds to it and needs its own share
-of the SoC's budget.
+   * - Layer
+     - Direction
+     - Width
+     - Pitch
+     - Placement
+   * - met1
+     - Horizontal
+     - 0.48 um
+     - Every row
+     - Followpins on the cell rails
+   * - met4
+     - Vertical
+     - 1.6 um
+     - 54.28 um per pair
+     - ``VDD`` at 13.57 um from the core's west edge, ``VSS`` half a pitch
+       east of it
+   * - met5
+     - Horizontal
+     - 3.4 um
+     - 129.2 um per pair
+     - ``VDD`` centres at 39.1 + 129.2 k um from the south die edge
+       (k = 0 to 11), ``VSS`` 64.6 um above each
+
+Sizing the met5 straps
+----------------------
+
+Over the block the SoC has no metal above met5 and its met4 stops at the
+outline, so the current of each met5 strap enters only at its west and east
+ends. For N straps of width W per net, carrying the block's current I evenly
+along their length L, the largest drop lies midway between the ends and is
+
+.. math::
+
+   V = \frac{I \, R_\square \, L}{8 \, N \, W}
+
+with the kit's met5 sheet resistance R = 0.0285 ohm/square. Sign-off's
+workload power is 86.5 mW at the typical corner, with 4 mW for each macro
+(61.1 mW of it in the macros), so I = 48 mA per rail at 1.8 V, and L is
+3,133.52 um. With N = 12 and W = 3.4 um the drop along the straps is
+13.1 mV (0.73%), a quarter of the limit of 54 mV (3% of 1.8 V). Eight straps
+of 1.6 um per net would drop 42 mV (2.3%) on the straps alone, which would
+leave little of the limit for the rest of the grid and for your grid.
+
+The pitch is a whole number of met5 tracks (38 tracks of 3.4 um), so that
+every strap centre lies on a met5 track and the SoC's router sees them as
+tracks. Twelve pairs fit in the 1,566.72 um die with 39.1 um from the south
+edge to the first ``VDD`` centre and 41.8 um from the last ``VSS`` centre to
+the north edge. Each macro row, 416.54 um tall, is then crossed by three
+straps of each net, every one over both met4 sides of that net's ring. A
+3.4 um strap over a 1.74 um ring side takes two via4 cuts at the kit's
+1.6 um cut pitch.
+
+Each outer channel carries a strap of only one net, so the grid generator
+adds a short strap of the other net in it to reach that net's met4 segments:
+``VSS`` at y 25.5 um (x 104.31 to 3,037.03 um) and ``VDD`` at y 1,507.9 um
+(x 457.13 to 2,684.21 um). They are part of the supply pins, but end inside
+the outline and need no strap of yours.
+
+Strap ends beside the macro pins
+--------------------------------
+
+The band's met4 straps end 0.6 um from a macro, beside its met4 read pins,
+where no wire can leave a pin along the strap. The grid stage cuts such an
+end back to its last via down to the rails, below which the strap carries no
+current, and removes a via4 that stood on the cut part.
+
+Static IR drop
+--------------
+
+Static drop is limited to 3% per rail (the specification's limit), analysed
+with 4 mW for each macro and the activity of the sustained workload. The
+analysis feeds each net only at the west and east ends of its met5 straps, as
+your grid does, so its figure includes the drop along the straps. It is this
+level's share of the SoC's budget, and the drop in your grid up to the strap
+ends adds to it. The figures of the routed layout are recorded in the run
+records and in the integration notes.
 
 
 Scan

@@ -303,6 +303,39 @@ proc arrival {iterm side} {
   return $value
 }
 
+# Name the clock gates between a register clock pin and the port
+proc clock_path_gates {iterm} {
+  set gates {}
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    if {![is_repeater $inst]} {
+      lappend gates "[sta_name $inst] ([[$inst getMaster] getName])"
+    }
+    set input ""
+    foreach candidate [$inst getITerms] {
+      if {[$candidate isInputSignal] && [$candidate getNet] ne "NULL" && [sta::is_clock [sta_pin $candidate]]} {
+        set input $candidate
+        break
+      }
+    }
+    if {$input eq ""} break
+    set net [$input getNet]
+  }
+  if {[llength $gates] == 0} {
+    return "no gate"
+  }
+  join $gates ", "
+}
+
 proc statistics {values} {
   set sorted [lsort -real $values]
   list [lindex $sorted 0] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [lindex $sorted end]
@@ -368,6 +401,15 @@ foreach clock [all_clocks] {
   set skew [expr {$late_max - $late_min}]
   puts "  insertion at the register clock pins, late: min [ns $late_min] mean [ns $late_mean] max [ns $late_max] ns, skew [ns $skew] ns"
   puts "  insertion at the register clock pins, early: min [ns $early_min] mean [ns $early_mean] max [ns $early_max] ns"
+
+  # Name the earliest and latest sinks and the gates above them
+  set ranked [lsort -real -index 0 [lmap pin $register_pins value $late { list $value $pin }]]
+  foreach {label entries} [list earliest [lrange $ranked 0 2] latest [lreverse [lrange $ranked end-2 end]]] {
+    foreach entry $entries {
+      lassign $entry value pin
+      puts "  $label: [sta_name [$pin getInst]] at [ns $value] ns, clocked through [clock_path_gates $pin]"
+    }
+  }
   if {!$::clock_tree_built} {
     puts "  the clock is ideal: every insertion is zero"
   }
