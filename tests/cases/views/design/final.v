@@ -1,0 +1,7 @@
+module tiny (clk,
+    a,
+    y);
+ input clk;
+ input a;
+ output y;
+endmodule
