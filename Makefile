@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include flow/flow.mk
 -include flow/ci.mk
 include tools/checks.mk
+include flow/views.mk
 
 SIGNOFF_CONFIG := signoff/loksa_bf.toml
 SIGNOFF_OUT := build/signoff
@@ -24,6 +25,10 @@ help:
 	@echo "make check-clocks   insertion, skew and clock-path slew of a layout"
 	@echo "make picture     the layout picture of the placed design"
 	@echo "make signoff     the routed block, the whole sign-off and the project's own checks"
+	@echo "make views       GDS, netlist, LEF, Liberty, SPEF, SDC and pin order of rev A in build/views/reva"
+	@echo "make views-revb  the same for rev B, from build/eco/revb/flow"
+	@echo "make views-commit  copy rev A's LEF and Liberty views to views/reva (views-commit-revb for rev B)"
+	@echo "make views-cases   the views check against its bad inputs in tests/cases/views"
 
 # Sign-off groups that need only the sources
 bench:
