@@ -64,3 +64,12 @@ reason = "held request bus, stable from the request toggle until the acknowledge
 scheme = "qualified"
 from = ["u_cdc_bridge.cross_error", "u_cdc_bridge.cross_rdata"]
 reason = "held response, stable from the acknowledge toggle until the next request; the AHB side takes it only on the synchronized acknowledge"
+
+# abstract and timing views for the SoC top, committed and rebuilt by make views
+[[rebuilt]]
+committed = "views/reva/*.lef"
+built = "build/views/reva/*.lef"
+
+[[rebuilt]]
+committed = "views/reva/*.lib"
+built = "build/views/reva/*.lib"
