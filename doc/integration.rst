@@ -144,7 +144,10 @@ the path. The standard cells carry the usual 5% derate at every corner.
 arcs in the views. The inputs that the function never reads (``htrans[0]`` and
 ``west_tdata`` bits 15 to 12 and 31 to 28) have none either. Every other input
 has setup and hold checks against ``clk`` or ``hclk``, and every output a
-clock-to-output arc. The clock pins carry the insertion delay of the block's
+clock-to-output arc. ``hresetn`` has checks against both clocks, because it
+also enters the core's reset synchronizer. The views cannot carry the block's
+crossing bounds, so time ``hresetn`` against ``clk`` at the top as the
+asynchronous crossing that it is (at most one ``clk`` period, no hold check). The clock pins carry the insertion delay of the block's
 trees.
 
 Parasitics
