@@ -10,7 +10,7 @@ include tools/checks.mk
 SIGNOFF_CONFIG := signoff/loksa_bf.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help ci ci-bench bench sim picture check-x check-latency check-clocks signoff clean
+.PHONY: help ci ci-bench bench sim picture placement-report check-x check-latency check-clocks signoff clean
 
 help:
 	@echo "make ci          checks of every landing: lock, design, bench, coverage, mutants, flow to placement"
@@ -23,6 +23,7 @@ help:
 	@echo "make check-latency  latency of every beam step of the workload"
 	@echo "make check-clocks   insertion, skew and clock-path slew of a layout"
 	@echo "make picture     the layout picture of the placed design"
+	@echo "make placement-report  worst path of each class, its wire and the cell density (PLACEMENT_STAGE=7_global_route)"
 	@echo "make signoff     the routed block, the whole sign-off and the project's own checks"
 
 # Sign-off groups that need only the sources
@@ -104,6 +105,14 @@ picture: $(PICTURE_DEF) scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=build/picture_full.png PICTURE_WIDTH=2000 \
 	openroad -exit -no_init scripts/layout_picture.tcl
 	convert build/picture_full.png -resize 1000x $(PICTURE_PNG)
+
+# Worst setup path of each class at ss, the wire on it and the cell density of a layout stage
+PLACEMENT_STAGE ?= 7_global_route
+PLACEMENT_LOG = $(FLOW_BUILD)/placement_report_$(PLACEMENT_STAGE).log
+placement-report: scripts/placement_report.tcl
+	@echo "placement-report: $(FLOW_BUILD)/$(PLACEMENT_STAGE).odb at $$(date +%T)"
+	@export PLACEMENT_STAGE=$(PLACEMENT_STAGE); $(call pnr_run,scripts/placement_report.tcl,$(FLOW_BUILD),$(NETLIST),$(PLACEMENT_LOG))
+	@grep '^placement_report:' $(PLACEMENT_LOG)
 
 clean:
 	rm -rf build/*
