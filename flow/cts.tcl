@@ -20,41 +20,7 @@ set_routing_layers -signal $routing_layers
 set_placement_padding -masters $tie_cell -left $tie_cell_padding -right $tie_cell_padding
 puts "cts: read $build_dir/5_detail_place.odb"
 set block [ord::get_db_block]
-
-# Gather the AHB registers in the north window
-# The placer pulls the read data and handshake registers of the AHB port into the band, next to
-# the bridge, which stretches the hclk tree to about 1.4 ns. The hresetn crossing into the bridge
-# reset synchronizer is bounded by one core period from the port budget on, so the mean hclk
-# latency counts into it, and the registers move back under their pins.
 set dbu [$block getDbUnitsPerMicron]
-set die [box_list [$block getDieArea]]
-set window_x0 [expr {round(([lindex $die 0] + [lindex $die 2]) / 2 - $ahb_window * $dbu / 2)}]
-set window_x1 [expr {round(([lindex $die 0] + [lindex $die 2]) / 2 + $ahb_window * $dbu / 2)}]
-set window_y [expr {round([lindex [box_list [$block getCoreArea]] 3] - $ahb_register_depth * $dbu)}]
-set gathered 0
-foreach iterm [[$block findNet $ahb_clock] getITerms] {
-  set register [$iterm getInst]
-  lassign [$register getLocation] x y
-  if {$y >= $window_y - $ahb_register_depth * $dbu} continue
-  $register setLocation [expr {min(max($x, $window_x0), $window_x1 - [[$register getMaster] getWidth])}] $window_y
-  $register setPlacementStatus PLACED
-  incr gathered
-}
-
-# Move the first stage of the bridge reset synchronizer beside the hresetn buffer
-# It is fed straight from the port buffer in the north channel, for the same bound. The placer had
-# put it beside its second stage in the band.
-set first_stage [$block findInst [get_full_name [get_cells $bridge_first_stage]]]
-set port_buffer [[lindex [[$block findNet $bridge_reset_port] getITerms] 0] getInst]
-set data [$first_stage findITerm D]
-$data disconnect
-$data connect [[$port_buffer findITerm X] getNet]
-lassign [$port_buffer getLocation] x y
-$first_stage setLocation $x [expr {$y - [[$first_stage getMaster] getHeight]}]
-$first_stage setPlacementStatus PLACED
-set_dont_touch [get_cells [$port_buffer getName]]
-detailed_placement -max_displacement $detail_max_displacement
-puts "cts: $gathered $ahb_clock registers gathered in the north window, [$first_stage getName] fed by [$port_buffer getName]"
 
 # Take the macro clock pins off the core clock
 # The tree builder would put them on a macro tree of their own, balanced loosely against the

@@ -234,6 +234,23 @@ set ahb_x1 [expr {$ahb_x0 + $ahb_window}]
 soft_blockage $north_x0 $north_top $ahb_x0 $core_y1
 soft_blockage $ahb_x1 $north_top $north_x1 $core_y1
 
+# Hold the AHB registers and the bridge reset's first stage in the AHB window
+# The hresetn crossing into the bridge reset synchronizer is bounded by one core period from the
+# port budget on, so the mean hclk latency counts into it. Left free, the placer pulls these
+# registers into the band beside the bridge and the hclk tree grows deep.
+set ahb_region [odb::dbRegion_create $block ahb_window]
+odb::dbBox_create $ahb_region [expr {round($ahb_x0 * $dbu)}] [expr {round(($core_y1 - $ahb_register_depth) * $dbu)}] \
+  [expr {round($ahb_x1 * $dbu)}] [expr {round($core_y1 * $dbu)}]
+set ahb_group [odb::dbGroup_create $block ahb_window]
+$ahb_region addGroup $ahb_group
+foreach iterm [[$block findNet $ahb_clock] getITerms] {
+  $ahb_group addInst [$iterm getInst]
+}
+set first_stage [$block findInst [get_full_name [get_cells $bridge_first_stage]]]
+$ahb_group addInst $first_stage
+puts [format "floorplan: %d %s registers and %s held in the AHB window, %.1f x %.2f um" \
+  [expr {[llength [$ahb_group getInsts]] - 1}] $ahb_clock [$first_stage getName] $ahb_window $ahb_register_depth]
+
 # Reserve driver sites beside the slew-limited SRAM pins
 # Each group of limited pins on one macro edge gets a hard blockage just outside the halo, which
 # global placement leaves empty; detailed placement lifts it and puts the drivers there.

@@ -38,6 +38,12 @@ set macro_edge_pitch 6.9
 set macro_edge_offset 0.8
 set macro_halo {3.0 2.72}
 set ahb_window 320.0
+set ahb_clock hclk
+set bridge_first_stage u_bridge_reset.first_stage*
+set bridge_reset_port hresetn
+# The AHB region takes the top of the north channel and leaves about 20 um above the coefficient
+# row to the port and repair buffers, which detailed placement keeps out of a region.
+set ahb_register_depth 44.0
 set driver_site_depth 40.0
 set driver_site_reach 6.0
 # The kit's SRAM view limits the slew of these pins only (0.04 ns); the chip selects carry the
@@ -100,10 +106,6 @@ set macro_clock_lead 0.15
 set macro_clock_buffer sky130_fd_sc_hd__clkbuf_16
 set macro_clock_reach 60.0
 set macro_clock_rounds 8
-set bridge_first_stage u_bridge_reset.first_stage*
-set bridge_reset_port hresetn
-set ahb_register_depth 30.0
-set ahb_clock hclk
 set east_port_registers {u_east_tx.east_tdata* u_east_tx.east_tuser* u_east_tx.east_tlast* u_east_tx.east_tvalid*}
 
 # Global route
