@@ -823,9 +823,9 @@ cross a macro row.
      - 490.70
      - 1,074.66
      - 583.96
-     - Bank capture registers along the south row, broadcast at its centre,
-       lanes 0 to 2 west to east under their coefficient banks, ``east_tx`` at
-       the east end, ``west_rx`` and ``turn_writer`` at the west end
+     - Bank capture registers along the south row; the broadcast, the lanes,
+       ``east_tx``, ``west_rx`` and ``turn_writer`` gathered at its centre
+       (see Placement of the logic)
    * - Coefficient row, MX
      - 1,074.66
      - 1,491.20
@@ -895,6 +895,38 @@ logic. A window of 320 um at the centre of the north channel
 (x 1,406.76 to 1,726.76 um), above coefficient bank 1, is left open for the
 AHB port and the bridge. Each macro blocks met1 to met4 over its whole area,
 so no signal crosses a macro.
+
+Placement of the logic
+----------------------
+
+The AHB registers (the 91 registers on ``hclk``) and the first stage of the
+bridge reset synchronizer are held in a placement region at the top of the AHB
+window, 320 x 44 um, from the floorplan on. The ``hresetn`` crossing into that
+synchronizer is bounded by one core period counted from the port budget, so
+the mean ``hclk`` latency counts into it, and the region keeps the ``hclk``
+tree at two levels (0.72 ns at ss). The lower 20 um of the channel is left to
+the port and repair buffers, because detailed placement keeps every cell that
+is not a member out of a region. A region over the whole channel depth pushed
+those buffers west of the window and overflowed global routing at its edge.
+
+The rest of the band logic is not guided. Global placement gathers it in the
+middle third of the core, which holds 88% of the cell area, rather than under
+each lane's coefficient bank. You should keep it so, because no path gains
+from spreading it. At global route the densest 100 um bin of the band is at
+0.53 and none reaches 0.60. The paths with the least slack (multiply 0.35 ns,
+phase path 0.53 ns, accumulator loop 0.50 ns) are bound by logic, and no net
+on them is longer than 152 um. The paths that carry long wires have slack to
+spare: each lane's half-cycle coefficient capture 4.94 ns or more, with up to
+386 um from the pin to its register, the broadcast 9.15 ns over about 600 um,
+and the east port register 3.84 ns.
+
+A trial held each lane (about 3,950 cells) in a region under its bank. At
+detailed placement the coefficient capture fell from 3.98 to 0.46 ns, the
+multiply from 0.71 to 0.42 ns and the east port register from 3.94 to
+3.58 ns. After the tree the bank select, the broadcast and the path into the
+east port register each ran over 2 to 3 mm of wire, and global routing ended
+with 569 congested gcells after timing repair, in the gap between corner-turn
+banks 2 and 3.
 
 Macro pins and driver sites
 ---------------------------
