@@ -57,6 +57,17 @@ and utilization counts cells, taps and macros over the core.
      - 0 (router and DRC deck)
      - 236,895 um2
      - 47.29%
+   * - Placement of the band logic
+     - 2026-12-24
+     - fc455e5
+     - GDS, sign-off slack group; lane regions trial failed global route (569 gcells)
+     - +0.308
+     - 0.000
+     - +0.100 (ff)
+     - 0
+     - 0 (router)
+     - 235,664 um2
+     - 47.26%
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` run and
 holds the figures that later runs are compared with.
