@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include flow/flow.mk
 -include flow/ci.mk
 include tools/checks.mk
+include eco/eco.mk
 
 SIGNOFF_CONFIG := signoff/loksa_bf.toml
 SIGNOFF_OUT := build/signoff

@@ -1,0 +1,52 @@
+# Loksa-BF functional ECOs on patched copies of rev A
+
+# Stages and their patches, applied in this order to a copy of rev A
+ECO_DIR := build/eco
+ECO_STAGES := flag
+ECO_PATCHES_flag := eco/flag.patch
+ECO_PATCHES_revb := eco/flag.patch eco/rounding.patch
+ECO_SOURCES := $(sort $(RTL_FILES) $(wildcard rtl/*.v tb/*.sv tb/*.f tb/models/*.v)) design.json
+
+# RTL files of a stage's copy, read when its recipe runs
+eco_rtl = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DIR)/$(1)/src/design.json"))["files"]))')
+
+.PHONY: eco-sources eco-synth eco-bench $(addprefix eco-bench-,$(ECO_STAGES))
+
+# $(call eco_stage,STAGE): patched sources, synthesis and bench of one stage
+define eco_stage
+$(ECO_DIR)/$(1)/src.sha: $(ECO_SOURCES) $(ECO_PATCHES_$(1)) eco/relocate_design.py stamp-always
+	$$(call stamp,$$^,patch -p1)
+
+$(ECO_DIR)/$(1)/src/design.json: $(ECO_DIR)/$(1)/src.sha
+	@echo "eco: sources of $(1) at $$$$(date +%T)"
+	@rm -rf $(ECO_DIR)/$(1)/src
+	@mkdir -p $(ECO_DIR)/$(1)/src
+	@cp -r rtl tb design.json $(ECO_DIR)/$(1)/src/
+	@for patch in $(ECO_PATCHES_$(1)); do echo "eco: $(1): $$$$patch"; \
+		patch -s -p1 --no-backup-if-mismatch -r - -d $(ECO_DIR)/$(1)/src < $$$$patch || exit 1; done
+	@python3 eco/relocate_design.py $(ECO_DIR)/$(1)/src
+
+$(ECO_DIR)/$(1)/synth/synth.sha: $(ECO_DIR)/$(1)/src.sha $(ECO_DIR)/$(1)/src/design.json $(SYNTH_SCRIPT) $(FLOW_SDC) tools/tools.mk stamp-always
+	$$(call stamp,$$^,$$(SYNTH) $$(SYNTH_THREADS))
+
+$(ECO_DIR)/$(1)/synth/$(DESIGN_TOP).v: $(ECO_DIR)/$(1)/synth/synth.sha
+	@echo "synthesis: $(DESIGN_TOP) of $(1) at $$$$(date +%T)"
+	@$$(call synth_run,$(DESIGN_TOP),$$@,$(ECO_DIR)/$(1)/synth/reports,$(FLOW_SDC),$$(call eco_rtl,$(1)))
+	@grep -E 'FLOW-040' $(ECO_DIR)/$(1)/synth/reports/synth.log || true
+
+eco-bench-$(1): $(ECO_DIR)/$(1)/src/design.json
+	signoff run signoff/loksa_bf_$(1).toml --only design,bench --out build/signoff/eco_$(1)_bench
+endef
+
+$(foreach stage,$(ECO_STAGES),$(eval $(call eco_stage,$(stage))))
+
+eco-sources: $(foreach stage,$(ECO_STAGES),$(ECO_DIR)/$(stage)/src/design.json)
+
+# Cell counts of every stage against rev A
+eco-synth: $(NETLIST) $(foreach stage,$(ECO_STAGES),$(ECO_DIR)/$(stage)/synth/$(DESIGN_TOP).v)
+	@base=$$(awk '/ cells$$/ {print $$1; exit}' $(SYNTH_DIR)/reports/cells.rpt); echo "eco: rev A $$base cells"; \
+	for stage in $(ECO_STAGES); do \
+		count=$$(awk '/ cells$$/ {print $$1; exit}' $(ECO_DIR)/$$stage/synth/reports/cells.rpt); \
+		echo "eco: $$stage $$count cells, $$((count - base)) against rev A"; done
+
+eco-bench: $(addprefix eco-bench-,$(ECO_STAGES))
