@@ -2,7 +2,7 @@
 
 # Stages and their patches, applied in this order to a copy of rev A
 ECO_DIR := build/eco
-ECO_STAGES := flag
+ECO_STAGES := flag revb
 ECO_PATCHES_flag := eco/flag.patch
 ECO_PATCHES_revb := eco/flag.patch eco/rounding.patch
 ECO_SOURCES := $(sort $(RTL_FILES) $(wildcard rtl/*.v tb/*.sv tb/*.f tb/models/*.v)) design.json
