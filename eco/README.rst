@@ -48,3 +48,24 @@ For ``rounding.patch`` the copy starts from rev A with ``flag.patch`` applied
 (``patch -p1 -d build/eco/edit/revb < eco/flag.patch`` before the commit).
 Both patches name paths as in rev A, so they apply with ``patch -p1`` in the
 root of a copy.
+
+Checks of the new runs
+----------------------
+
+The overflow run (both stages) and the rounding run (rev B) were each seen to
+fail on a wrong design kept in ``tests/cases/``. Apply the patch to the
+stage's copy and run the bench there:
+
+.. list-table:: Wrong designs
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Patch
+     - Stage
+     - Failing checks
+   * - ``eco_flag_clear_wins.patch``
+     - ``flag``
+     - ``overflow_set_wins``: a clear in the cycle of a set wins
+   * - ``eco_rounding_half_up.patch``
+     - ``revb``
+     - ``round_tie`` and ``east_data``: Q rounds ties up
