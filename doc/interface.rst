@@ -454,6 +454,76 @@ clear RUN, and set FLUSH as well if the FFT may have stopped in mid-window,
 then poll STATUS until BUSY is 0.
 
 
+Overflow flag
+=============
+
+In the flag stage and in rev B, STATUS bit 2 is the sticky OVERFLOW flag and
+ID.REVISION names the revision. Rev B also rounds and saturates I and Q of
+``east_tdata`` (*Loksa-BF specification*, section Output rounding). The rest
+of the register map is as in rev A.
+
+.. list-table:: Fields that differ from rev A
+   :header-rows: 1
+   :widths: 12 9 14 8 14 43
+
+   * - Register
+     - Bits
+     - Field
+     - Type
+     - Reset
+     - Meaning
+   * - ID
+     - [15:8]
+     - REVISION
+     - RO
+     - constant
+     - 0x0A for rev A, 0x1A for the flag stage and 0x0B for rev B. ID reads
+       0x4C420A03, 0x4C421A03 and 0x4C420B03.
+   * - STATUS
+     - [2]
+     - OVERFLOW
+     - W1C
+     - 0
+     - A result entered the east port register with I or Q outside
+       -32,768 to 32,767, judged before the low 16 bits are taken in the flag
+       stage and after rounding in rev B (*Loksa-BF specification*, section
+       Overflow flag)
+
+To clear OVERFLOW you write STATUS with bit 2 set. Writing 0 to bit 2 has no
+effect, and SEQ_ERR in bit 1 is cleared on its own. The clear takes effect in
+the core cycle that serves the write. Only the core reset clears the flag. It
+reads 0 after core reset until a result overflows, and an AHB reset alone
+leaves it as it was.
+
+.. list-table:: Outcomes for OVERFLOW
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Case
+     - Outcome
+   * - Overflow and clear in one core cycle
+     - OVERFLOW stays set. A clear removes only sets of earlier cycles.
+   * - Overflow while a clear crosses the bridge
+     - The order is free. An overflow before the core cycle that serves the
+       clear is cleared, one in that cycle or later leaves the flag set. Read
+       STATUS after the clear to learn whether a new overflow came.
+   * - STATUS read taken while the bridge serves an earlier access
+     - The read waits with ``hreadyout`` = 0 and is served in the core after
+       the earlier access. A read right behind a clear (its address phase in
+       the last cycle of the write's data phase) therefore reads 0 unless a
+       new overflow came.
+   * - STATUS read against an overflow
+     - The order is free. The read returns the flag as it stands in the core
+       cycle that serves it, so an overflow while the read crosses is seen by
+       this read or the next one. A read never clears the flag.
+   * - SCALE write against queued results
+     - Each result sets the flag or not with the SCALE value that its data
+       uses (section Requests that meet).
+   * - Core reset, AHB reset
+     - The core reset clears the flag. An AHB reset alone does not, and the
+       first read after it returns the flag.
+
+
 Bank windows
 ============
 

@@ -371,6 +371,9 @@ focus term and tau are phase steps per bin in that unit.
      - out = (acc >>> SCALE)[15:0], an arithmetic shift right by CTRL.SCALE
        (0 to 15) keeping the low 16 bits, which wraps.
        ``east_tdata`` = {outQ, outI}.
+   * - Output (rev B)
+     - out = acc / 2^SCALE rounded to the nearest integer, ties to even, then
+       saturated to -32,768 to 32,767 (section Output rounding)
 
 .. list-table:: Phasor by quadrant
    :header-rows: 1
@@ -1097,3 +1100,250 @@ STATUS bit 2 is reserved and reads 0. The path into the east port register
 keeps at least 3 ns of setup slack at ss (4.104 ns at the first placement),
 and free placement sites are left beside ``east_tx`` and ``control_regs``. The ID revision field reads 0x0B in
 rev B.
+
+
+Revisions
+---------
+
+Rev A is the shipped revision. The flag stage is rev A with the overflow flag
+alone, the stepping that the SoC integrator asked for, and rev B adds the
+rounding to it. Each has its own database, built by make from rev A and the
+patches in ``eco/``, and its own sign-off. Software tells them apart by
+ID.REVISION (*Loksa-BF interface*, section Overflow flag).
+
+.. list-table:: Revisions
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Revision
+     - Patches on rev A
+     - East output
+     - STATUS.OVERFLOW
+   * - Rev A
+     - none
+     - Truncated, wraps
+     - Reserved, reads 0
+   * - Flag stage
+     - ``flag.patch``
+     - Truncated, wraps
+     - Set by a truncated value outside 16 bits
+   * - Rev B
+     - ``flag.patch``, ``rounding.patch``
+     - Rounded, saturated
+     - Set by a rounded value outside 16 bits
+
+Output rounding
+---------------
+
+In rev B each lane's I and Q are rounded and saturated on the path into the
+east port register, with the SCALE value that applies when the result enters
+it. The quotient acc / 2^SCALE is rounded to the nearest integer. A quotient
+exactly halfway between two integers (a tie) goes to the even one, so 1.5 and
+2.5 both give 2, and -1.5 and -2.5 both give -2. At SCALE 0 nothing is
+rounded. A rounded value above 32,767 gives 32,767 and one below -32,768
+gives -32,768.
+
+The tie at the top of the range rounds up to 32,768 and saturates, while the
+tie at the bottom rounds to -32,768 and does not. At SCALE s of 1 or more,
+the output therefore saturates high for acc >= 2^(15+s) - 2^(s-1) and low for
+acc <= -2^(15+s) - 2^(s-1) - 1. The accumulator never leaves -379,518,976 to
+379,518,976 (32 channels at full scale with the phasor that gives the largest
+sum), so at SCALE 14 and 15 no output saturates.
+
+Rev A keeps the low 16 bits of acc >>> SCALE. A sum outside the range
+therefore wraps to an unrelated value in rev A, where rev B saturates. The
+table gives both for the largest sums that the accumulator can reach.
+
+.. list-table:: Outcome at each SCALE
+   :header-rows: 1
+   :widths: 8 16 16 15 15 15 15
+
+   * - SCALE
+     - Saturates high for acc at or above
+     - Saturates low for acc at or below
+     - Rev A, acc = 379,518,976
+     - Rev B, acc = 379,518,976
+     - Rev A, acc = -379,518,976
+     - Rev B, acc = -379,518,976
+   * - 0
+     - 32,768
+     - -32,769
+     - 0
+     - 32,767
+     - 0
+     - -32,768
+   * - 1
+     - 65,535
+     - -65,538
+     - -32,768
+     - 32,767
+     - -32,768
+     - -32,768
+   * - 2
+     - 131,070
+     - -131,075
+     - -16,384
+     - 32,767
+     - 16,384
+     - -32,768
+   * - 3
+     - 262,140
+     - -262,149
+     - -8,192
+     - 32,767
+     - 8,192
+     - -32,768
+   * - 4
+     - 524,280
+     - -524,297
+     - -4,096
+     - 32,767
+     - 4,096
+     - -32,768
+   * - 5
+     - 1,048,560
+     - -1,048,593
+     - -2,048
+     - 32,767
+     - 2,048
+     - -32,768
+   * - 6
+     - 2,097,120
+     - -2,097,185
+     - 31,744
+     - 32,767
+     - -31,744
+     - -32,768
+   * - 7
+     - 4,194,240
+     - -4,194,369
+     - 15,872
+     - 32,767
+     - -15,872
+     - -32,768
+   * - 8
+     - 8,388,480
+     - -8,388,737
+     - -24,832
+     - 32,767
+     - 24,832
+     - -32,768
+   * - 9
+     - 16,776,960
+     - -16,777,473
+     - 20,352
+     - 32,767
+     - -20,352
+     - -32,768
+   * - 10
+     - 33,553,920
+     - -33,554,945
+     - -22,592
+     - 32,767
+     - 22,592
+     - -32,768
+   * - 11
+     - 67,107,840
+     - -67,109,889
+     - -11,296
+     - 32,767
+     - 11,296
+     - -32,768
+   * - 12
+     - 134,215,680
+     - -134,219,777
+     - 27,120
+     - 32,767
+     - -27,120
+     - -32,768
+   * - 13
+     - 268,431,360
+     - -268,439,553
+     - -19,208
+     - 32,767
+     - 19,208
+     - -32,768
+   * - 14
+     - 536,862,720
+     - -536,879,105
+     - 23,164
+     - 23,164
+     - -23,164
+     - -23,164
+   * - 15
+     - 1,073,725,440
+     - -1,073,758,209
+     - 11,582
+     - 11,582
+     - -11,582
+     - -11,582
+
+.. list-table:: Examples at SCALE 4
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - acc
+     - acc / 16
+     - Rev A
+     - Rev B
+   * - 24
+     - 1.5
+     - 1
+     - 2
+   * - 40
+     - 2.5
+     - 2
+     - 2
+   * - 25
+     - 1.5625
+     - 1
+     - 2
+   * - -24
+     - -1.5
+     - -2
+     - -2
+   * - -40
+     - -2.5
+     - -3
+     - -2
+   * - -23
+     - -1.4375
+     - -2
+     - -1
+   * - 524,279
+     - 32,767.44
+     - 32,767
+     - 32,767
+   * - 524,280
+     - 32,767.5
+     - 32,767
+     - 32,767, saturated
+   * - -524,296
+     - -32,768.5
+     - -32,769, wraps to 32,767
+     - -32,768
+   * - -524,297
+     - -32,768.56
+     - -32,769, wraps to 32,767
+     - -32,768, saturated
+
+Overflow flag
+-------------
+
+STATUS.OVERFLOW is set at the core edge at which a result enters the east
+port register when its I or its Q lies outside -32,768 to 32,767. In the flag
+stage the value judged is the truncated acc >>> SCALE before its low 16 bits
+are taken, so the flag marks every output that wrapped. In rev B it is the
+rounded value before saturation, so the flag marks every output that was
+saturated. A value of -32,768.5 rounds into the range and does not set it,
+and one of 32,767.5 does. Both use the SCALE value of the result's own data.
+
+The flag is a flop on ``clk`` in ``east_tx``, beside the detector, on the
+ungated clock leaf of the valid and credit flops, so it can be set in any
+cycle. It is never clocked from the gated clock of CTRL, which ticks only on
+CTRL writes. Its clear is decoded from a STATUS write in ``control_regs``, and
+reads and clears cross the existing control bridge like the other STATUS
+fields, so the flag adds no crossing. The next state is set or (flag and not
+clear), and only the core reset clears it. Writing, reading and the outcome
+of requests that meet are given in *Loksa-BF interface*, section Overflow
+flag.
