@@ -7,6 +7,7 @@ include flow/flow.mk
 -include flow/ci.mk
 include tools/checks.mk
 include flow/views.mk
+include eco/eco.mk
 
 SIGNOFF_CONFIG := signoff/loksa_bf.toml
 SIGNOFF_OUT := build/signoff
