@@ -231,6 +231,8 @@ def check_lef(args, top, ports, die, pins, result):
                rect[2] > die[2] + TOLERANCE_UM or rect[3] > die[3] + TOLERANCE_UM:
                 problems.append(f"OBS on {layer} at {rect} leaves the outline")
                 break
+    if "met5" in lef["obs"]:
+        problems.append("OBS on met5, where the top's straps join the supply pins")
     free = sorted(layer for layer in ("met1", "met2", "met3", "met4", "met5") if layer not in lef["obs"])
     result.item("lef obstructions", problems,
                 f"OBS on {', '.join(sorted(lef['obs']))}; signal wires on {', '.join(sorted(signal_layers))}; "
