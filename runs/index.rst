@@ -69,6 +69,29 @@ and utilization counts cells, taps and macros over the core.
      - 235,664 um2
      - 47.26%
 
+   * - met5 grid
+     - 2026-12-24
+     - 602e8a2
+     - GDS; grid, macros, IR and LVS of sign-off
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0 (router); 4 met4 spacing markers in the first try
+     - not recorded
+     - not recorded
+   * - Rev A closure
+     - 2026-12-24
+     - 98a19d0
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +0.290
+     - 0.000
+     - +0.065 (ff)
+     - 0
+     - 0 (router and DRC deck)
+     - 234,890 um2
+     - 47.25%
+
 ``signoff.csv`` is written by the sign-off command's ``--record`` run and
 holds the figures that later runs are compared with.
 

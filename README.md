@@ -11,33 +11,33 @@ cells, for 85 MHz at the slow corner.
 ![Routed layout](runs/routed.png)
 
 The picture shows the routed block: the corner-turn banks in the south row, the coefficient banks
-in the north row over their lanes, and the logic and its wiring in the band between them.
+in the north row, the logic and its wiring in the band between them, and the 24 met5 supply
+straps (blue) that run across the block for the SoC's grid to continue.
 
 ## Targets and results
 
-The RTL is frozen at commit 8985b74. The block is **not signed off**: the whole sign-off on the
-routed layout ends with SIGNOFF OPEN, 25 checks passed and the four that need the SRAM supply
-rings joined to the block's grid open (see Open items).
-Figures come from the runs named in the last column, recorded in `runs/`; the routed figures are
-those of the layout built on commit c387973.
+The RTL is frozen at commit 8985b74. Rev A is **signed off**: the whole sign-off of the layout
+built on commit 98a19d0 ends in SIGNOFF PASS (30 checks passed; frozen, levels, faults and record
+not applicable), and every own check passes on that layout (run record
+`runs/2026-12-24-rev-a-closure.rst`). Rev B is not signed off yet (see Open items).
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Rev A, measured | Run |
 |---|---|---|---|
-| Core clock at ss_100C_1v60, 5% OCV, 0.35 ns uncertainty | 11.764 ns, setup slack >= 0 | +0.386 ns (func), +13.7 ns (shift) | first route and sign-off |
-| AHB clock, 0.6 ns uncertainty | 20.0 ns | met in both modes | first route and sign-off |
-| Hold at ss and ff, 0.05 ns uncertainty | slack >= 0 | +0.393 ns at ss, +0.114 ns at ff | first route and sign-off |
-| Throughput | at most 34,816 cycles a window | 32,768 cycles | bench, run workload |
-| Latency, last channel read to transfer | at most 11 cycles | 11 cycles on all 3,072 steps | check-latency |
-| Size | about 36,000 cells planned | 15,768 cells at three lanes (planned size corrected) | sizing synthesis |
-| Outline | about 2:1, 46% starting utilization | die 3,133.52 x 1,566.72 um, 46.09% at the floorplan | first placement |
-| Path into the east port register | 3 ns kept for rev B | 3.95 ns | first route and sign-off |
-| SRAM address and mask slew | 0.04 ns | 0.0381 ns | first route and sign-off |
-| Signal layers | met1 to met4 | met1 to met4, no met5 | first route and sign-off |
-| Static IR drop, 4 mW per macro | 3% per rail | not measured (open) | first route and sign-off |
-| Scan | full scan, clock gating | 8 chains (7 x 408 on clk, 91 on hclk), shift check passes | first route and sign-off |
-| DRC, LVS | clean | DRC clean; LVS clean but for the supply pieces | first route and sign-off |
-| Equivalence, gate-level bench | final netlist equal to the RTL | proved; bench passes on both netlists | first route and sign-off |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | passed; 26 of 30 and 19 of 20 | bench record |
+| Core clock at ss_100C_1v60, 5% OCV, 0.35 ns uncertainty | 11.764 ns, setup slack >= 0 | +0.290 ns (func), +15.06 ns (shift) | rev A closure |
+| AHB clock, 0.6 ns uncertainty | 20.0 ns | met in both modes | rev A closure |
+| Hold at ss and ff, 0.05 ns uncertainty | slack >= 0 | +0.292 ns at ss, +0.065 ns at ff | rev A closure |
+| Throughput | at most 34,816 cycles a window | 32,768 cycles | rev A closure (bench) |
+| Latency, last channel read to transfer | at most 11 cycles | 11 cycles on all 3,072 steps | rev A closure (check-latency) |
+| Size | 32,000 cells at most | 15,729 cells after synthesis | rev A closure |
+| Outline | 4.88 to 4.91 mm2, aspect 1.9 to 2.1, 46% starting utilization | 4.909 mm2, 2.000:1, 46.09% at the floorplan | rev A closure |
+| Path into the east port register | 3 ns kept for rev B | +4.167 ns | rev A closure |
+| SRAM address and mask slew | 0.04 ns | met (electrical) | rev A closure |
+| Signal and supply layers | signals met1 to met4, supply up to met5 | as specified | rev A closure |
+| Static IR drop, 4 mW per macro, fed at the strap ends | 3% per rail | 0.69% VDD, 0.68% VSS | rev A closure |
+| Scan | full scan, clock gating | 8 chains (7 x 408 on clk, 91 on hclk), shift check passes | rev A closure |
+| DRC, LVS | clean | clean | rev A closure |
+| Equivalence, gate-level bench | final netlist equal to the RTL | proved; bench passes on the netlist | rev A closure |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | passed | rev A closure |
 
 ## Using the repository
 
@@ -84,12 +84,8 @@ its inputs changes.
 
 ## Open items
 
-- The SRAM supply rings can be reached only from met5, which the specification leaves to the top
-  (met4 is the block's top supply layer). Their met4 sides are exported as block supply pins for
-  the top's met5 grid, so at this level each supply net is in eight pieces. Sign-off's grid,
-  macros and LVS checks report the pieces, and its IR-drop check cannot run, so no static drop
-  figure exists yet. These rows stand in `signoff/pending`.
-- The RTL is frozen at commit 8985b74 and the outline with it (die 3,133.52 x 1,566.72 um); the
-  outline has not joined the locked limits yet.
-- The hand-off views (LEF, Liberty per corner, SPEF, pin order) are not written yet.
-- Rev B (rounding and the overflow flag) is not started.
+- Rev B: the overflow flag (ECO 2) and the rounding (ECO 1) are specified and their patches pass
+  the testbench on the patched RTL; their layout stages and sign-off are not finished.
+- The tight paths of rev A are the `hresetn` crossing into the bridge reset synchronizer
+  (+0.290 ns at ss) and the hold of scan inputs at ff (+0.065 ns).
+- Timing and power through the SRAM macros rest on their typical-only model and are estimates.
