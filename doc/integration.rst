@@ -40,6 +40,13 @@ edge and may be reached by a longer route, since its budgets are 10 ns in and
        ``scan_out[7:0]``
      - Near the middle
 
+Place the block in R0 only. A mirrored or rotated copy would put the streams
+and the AHB port on other edges, and would move the met5 supply tracks off
+the positions given under Power. Keep the top's standard cells and their
+rows at least 10 um outside the outline, so that every edge pin can be reached
+on its own layer. The block has no cells in its outer 10 um (the margin between
+die and core), and it needs no halo of its own beyond that.
+
 Signal pins are on met2 (north and south edges) and met3 (west and east
 edges). The block uses met1 to met4 for signals and met5 only for its supply
 straps. You may route over the block on met5 between those straps, at the
@@ -168,10 +175,54 @@ on the kit's met5 track grid (1.7 um plus a multiple of 3.4 um). Feed each
 strap at both of its ends, on the west and on the east edge.
 
 The static drop inside the block, with the straps fed only at their ends on
-the west and east edges, is the block's share of the SoC's drop budget. It is
-given with its run in the run records and in the README, against the
-specification's limit of 3% per rail; the drop in your grid up to the strap
-ends adds to it.
+the west and east edges, is the block's share of the SoC's drop budget. At the
+sustained workload with 4 mW for each SRAM macro, rev A drops 12.4 mV (0.69%)
+on ``VDD`` and 12.3 mV (0.68%) on ``VSS`` (run record 2026-12-24 rev A
+closure), against the specification's limit of 3% per rail. The drop in your
+grid up to the strap ends adds to it, so about 2.3% of the supply is left for
+your grid at the block's edges.
+
+Port budgets
+============
+
+Each budget counts from the mean arrival of the block's clock at its port
+registers, which is the reference pin named in the resolved constraints. The
+block meets them at every corner. Keep the top's share to the same budgets.
+
+.. list-table:: Port budgets of the block
+   :header-rows: 1
+   :widths: 36 10 18 18 18
+
+   * - Ports
+     - Mode
+     - Input delay
+     - Output delay
+     - Driver and load
+   * - ``west_*``
+     - func
+     - 4.1 ns
+     - 4.1 ns
+     - ``buf_4``, 10 fF
+   * - ``east_*``
+     - func
+     - 4.7 ns
+     - 4.7 ns
+     - ``buf_4``, 10 fF
+   * - AHB ports and ``hresetn``
+     - func
+     - 10 ns
+     - 9 ns
+     - ``buf_4``, 20 fF
+   * - ``rst_n`` and the test ports
+     - func
+     - 40% of the period
+     - 40% of the period
+     - ``buf_4``, 10 fF
+   * - Every port
+     - shift
+     - 16 ns
+     - 16 ns
+     - ``buf_4``, 10 fF
 
 Clocks and resets
 =================
@@ -192,6 +243,42 @@ For scan shift, set ``test_mode`` = 1 and ``scan_en`` = 1 and hold ``rst_n`` and
 ``scan_in[n]`` to ``scan_out[n]``, at up to 25 MHz. For capture, set
 ``scan_en`` = 0 and keep ``test_mode`` = 1, which passes ``rst_n`` straight to
 the core registers. In functional use tie ``scan_en`` and ``test_mode`` to 0.
+
+Revisions
+=========
+
+Three revisions of the block are built from one frozen design. Each has its
+own database, views and sign-off. They have the same ports, pins, outline,
+power grid and clock trees, and differ only in the values on the east stream
+and in two registers.
+
+.. list-table:: Differences at the ports and registers
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Item
+     - Rev A
+     - Flag stage
+     - Rev B
+   * - ID.REVISION
+     - 0x0A
+     - 0x1A
+     - 0x0B
+   * - STATUS bit 2
+     - Reserved, reads 0
+     - OVERFLOW, sticky, write 1 to clear; set by a truncated value outside
+       16 bits
+     - OVERFLOW, as in the flag stage, set by a rounded value outside 16 bits
+   * - East I and Q
+     - acc >>> SCALE, low 16 bits (wraps)
+     - as rev A
+     - acc / 2^SCALE rounded half to even, saturated to 16 bits
+
+*Loksa-BF interface* gives the exact rules of the flag and the rounding.
+Take rev A by default. Its truncated output is what the detector's CFAR
+thresholds were tuned on, and rev B's rounding waits on the detector team's
+approval. Take the flag stage where the overflow flag is wanted without the
+rounding, as for the next stepping, and rev B once the rounding is approved.
 
 Views
 =====
@@ -231,12 +318,12 @@ Abstract
 --------
 
 The abstract is written from the final database. Its supply pins are the
-shapes that the database exports on ``VDD`` and ``VSS``, so they follow the
-power grid of the revision. For rev A these are the met4 straps and the met4
-sides of the SRAM rings, as described under Power. Every layer that the block
-uses (li1 and met1 to met4 for rev A) is obstructed over the whole outline.
-You reach the signal pins from the edges and can route over the block only on
-the layers that stay free, which is met5 for rev A.
+shapes that the database exports on ``VDD`` and ``VSS``, the met5 straps
+given under Power, so they follow the power grid of the revision. Li1 and met1
+to met4 are obstructed over the whole outline, because the block uses them for
+its cells and signals. Met5 carries no obstruction: its only shapes are the
+supply pins, so your straps can join them and your routes can pass between
+them. You reach the signal pins from the edges.
 
 Timing views
 ------------
