@@ -1197,8 +1197,9 @@ Rev A prepares for both. The output format is made in one place, after the
 lane select and from raw 30-bit values, so each ECO changes one copy of the
 logic (about 150 cells for rounding and saturation, about 70 for the flag).
 STATUS bit 2 is reserved and reads 0. The path into the east port register
-keeps at least 3 ns of setup slack at ss (4.104 ns at the first placement),
-and free placement sites are left beside ``east_tx`` and ``control_regs``. The ID revision field reads 0x0B in
+keeps at least 3 ns of setup slack at ss (+4.167 ns on the routed rev A of
+the run record 2026-12-24 rev A closure), and free placement sites are left
+beside ``east_tx`` and ``control_regs``. The ID revision field reads 0x0B in
 rev B.
 
 
