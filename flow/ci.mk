@@ -43,7 +43,7 @@ $(EARLY_DIR)/passed: $(EARLY_DIR).sha
 	@touch $@
 
 # Grid and macro supplies of the placed layout
-$(PLACED_GRID_DIR).sha: $(FLOW_BUILD)/5_detail_place.def signoff/loksa_bf.toml signoff/loksa_bf.limits.toml $(wildcard signoff/pending) stamp-always
+$(PLACED_GRID_DIR).sha: $(FLOW_BUILD)/5_detail_place.def $(FLOW_MACRO_LEF) signoff/loksa_bf.toml signoff/loksa_bf.limits.toml $(wildcard signoff/pending) stamp-always
 	$(call stamp,$^,$(SIGNOFF_RUN))
 
 $(PLACED_GRID_DIR)/passed: $(PLACED_GRID_DIR).sha
