@@ -83,23 +83,47 @@ check-clocks: scripts/clock_report.tcl $(FLOW_SDC)
 	| grep -E '^(PASS|FAIL|clock_report:|Clock |  [a-z0-9])' || failed=1; done; done; \
 	if [ $$failed -ne 0 ]; then echo "check-clocks: failed, logs in build/checks/clocks_*.log"; exit 1; fi
 
-# Whole sign-off of the routed block, then the project's own checks
-# Every step runs, and the summary counts the failures.
+# Whole sign-off of rev A and of both ECO stages, then the project's own checks
+# The views of rev A and rev B are built and checked first. The three sign-off runs go side by
+# side, each on its own processors, and every own check runs after them on the parasitics that
+# they extracted. Every step runs, and the summary counts the failures.
 SIGNOFF_FULL := $(SIGNOFF_OUT)/full
 SCAN_CHECK_DIR := build/scan_check
+SIGNOFF_RELEASE ?=
+SIGNOFF_RUNS := reva:$(SIGNOFF_CONFIG):$(SIGNOFF_FULL):0-4 \
+	flag:signoff/loksa_bf_flag.toml:$(SIGNOFF_OUT)/flag_full:5-9 \
+	revb:signoff/loksa_bf_revb.toml:$(SIGNOFF_OUT)/revb_full:10-14
 
-signoff: final
-	@echo "signoff: whole sign-off of $(FLOW_BUILD)/final.def at $$(date +%T)"
+signoff: final views eco-flag eco-revb views-revb
+	@echo "signoff: whole sign-off of rev A, the flag stage and rev B at $$(date +%T)"
 	@failed=0; passed=0; \
 	step() { echo "signoff: $$1 at $$(date +%T)"; shift; if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: failed: $$*"; fi; }; \
-	step "sign-off command" signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_FULL); \
-	step "scan shift" python3 scripts/scan_shift_check.py --netlist $(FLOW_BUILD)/final.v --chains $(FLOW_BUILD)/scan_chains.txt \
+	for entry in $(SIGNOFF_RUNS); do \
+		IFS=: read -r name config out cpus <<< "$$entry"; \
+		echo "signoff: sign-off command on $$config at $$(date +%T)"; \
+		taskset -c $$cpus signoff run $$config $(if $(SIGNOFF_RELEASE),--release) --out $$out > build/signoff_$$name.log 2>&1 & \
+	done; \
+	for entry in $(SIGNOFF_RUNS); do \
+		wait -n; \
+	done; \
+	for entry in $(SIGNOFF_RUNS); do \
+		IFS=: read -r name config out cpus <<< "$$entry"; \
+		grep -E '^(FAIL|ERROR|OPEN)|^SIGNOFF' build/signoff_$$name.log; \
+		step "sign-off verdict of $$name" grep -q '^SIGNOFF PASS' build/signoff_$$name.log; \
+	done; \
+	step "scan shift of rev A" python3 scripts/scan_shift_check.py --netlist $(FLOW_BUILD)/final.v --chains $(FLOW_BUILD)/scan_chains.txt \
 		--top $(DESIGN_TOP) --work $(SCAN_CHECK_DIR) --model tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v; \
-	step "control outputs after reset" $(MAKE) --no-print-directory check-x XCHECK_NETLIST=$(FLOW_BUILD)/final.v; \
-	step "latency" $(MAKE) --no-print-directory check-latency; \
-	step "clock trees" $(MAKE) --no-print-directory check-clocks CLOCK_DEF=$(FLOW_BUILD)/final.def CLOCK_SPEF_DIR=$(SIGNOFF_FULL)/parasitics; \
-	step "floorplan and scan targets" env CHECK_DEF=$(FLOW_BUILD)/final.def FLOW_BUILD=$(FLOW_BUILD) \
+	step "control outputs after reset, rev A" $(MAKE) --no-print-directory check-x XCHECK_NETLIST=$(FLOW_BUILD)/final.v; \
+	step "latency of rev A" $(MAKE) --no-print-directory check-latency; \
+	step "clock trees of rev A" $(MAKE) --no-print-directory check-clocks CLOCK_DEF=$(FLOW_BUILD)/final.def CLOCK_SPEF_DIR=$(SIGNOFF_FULL)/parasitics; \
+	step "floorplan and scan targets of rev A" env CHECK_DEF=$(FLOW_BUILD)/final.def FLOW_BUILD=$(FLOW_BUILD) \
 		openroad -exit -no_init scripts/check_floorplan.tcl; \
+	for stage in $(ECO_STAGES); do \
+		step "equivalence and scan shift of $$stage" $(MAKE) --no-print-directory eco-check-$$stage; \
+		step "control outputs after reset, $$stage" $(MAKE) --no-print-directory check-x XCHECK_NETLIST=$(ECO_DIR)/$$stage/flow/final.v; \
+		step "clock trees of $$stage" $(MAKE) --no-print-directory check-clocks CLOCK_DEF=$(ECO_DIR)/$$stage/flow/final.def \
+			CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/$${stage}_full/parasitics; \
+	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
