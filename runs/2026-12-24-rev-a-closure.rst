@@ -21,6 +21,14 @@ file that the layout reads. The whole sign-off then ran on the result with
    PASS  goals        5 of 5 items passed, 0 s
    SIGNOFF PASS loksa_bf: 30 passed; not applicable: frozen, levels, faults, record
 
+The release run (``--release``) on the same layout, after the record was
+written, also passed, with the record compared:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS loksa_bf: 31 passed; not applicable: frozen, levels, faults
+
 Every other check (lock, rebuilt, size, design, structure, equiv, bench,
 coverage, antenna, grid, placement, crossings, macros, parasitics,
 electrical, corners, power, exceptions, constrained, sdc, gatesim, routing,
