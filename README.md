@@ -53,15 +53,22 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs sign-off's lock, design, bench, coverage and mutants checks on the sources, then synthesis,
 layout through detailed placement, the equivalence check of the placed netlist against the RTL,
-the early sign-off of the placed layout and the floorplan and scan check. Other targets:
+the early sign-off and the grid and macros checks of the placed layout, and the floorplan and scan
+check. Other targets:
 
 | Target | Does |
 |---|---|
-| `make signoff` | the routed block and GDS, the whole sign-off and the project's own checks |
-| `make final` | the flow from synthesis to the final DEF, netlist and GDS |
+| `make signoff` | rev A, both ECO stages and their views to GDS, the three sign-off configurations and the project's own checks (`SIGNOFF_RELEASE=1` for the release bars) |
+| `make final` | rev A from synthesis to the final DEF, netlist and GDS |
+| `make eco-flag`, `make eco-revb` | the flag stage on rev A's routed database, and rev B on the flag stage's |
+| `make eco-check` | equivalence of each ECO stage's final netlist with its patched RTL, and its scan shift |
+| `make eco-sources`, `make eco-synth`, `make eco-bench` | the patched copies of the sources, their synthesis and their testbench through sign-off |
+| `make views`, `make views-revb` | GDS, netlist, LEF, Liberty and SPEF per corner, resolved SDC and pin order of rev A or rev B |
 | `make bench` | the testbench through sign-off, on the RTL |
 | `make sim -j4` | every test in the four-state simulator |
 | `make check-x`, `make check-latency`, `make check-clocks` | the project's own checks |
+| `make check-floorplan-cases`, `make views-cases` | the floorplan and views checks on their bad inputs, which must fail |
+| `make placement-report` | the worst path of each class with its wire, and the cell density |
 | `make picture` | a layout picture |
 
 Build results go to `build/`, which is never committed. Each stage is redone when the content of
@@ -77,8 +84,10 @@ its inputs changes.
 | `constraints/` | the timing constraints of both modes |
 | `flow/` | the layout stages and their settings |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `scripts/` | the floorplan, scan shift and clock checks, the GDS merge, the table generator |
-| `signoff/` | the sign-off configuration, the specification's locked limits and the open items |
+| `scripts/` | the floorplan, scan shift, clock and views checks, the GDS merge, the pin order, the table generator |
+| `eco/` | the RTL patches of the two ECOs, their make rules and the scripts that apply them to the routed databases |
+| `views/` | the committed abstract and timing views of each revision, held equal to the rebuilt ones |
+| `signoff/` | the sign-off configurations of rev A and the two ECO stages, and the specification's locked limits |
 | `doc/` | the specification, the interface, the integration notes, the design review |
 | `runs/` | the table of runs and a record of each run that decided something |
 
