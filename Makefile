@@ -8,6 +8,7 @@ include flow/flow.mk
 include tools/checks.mk
 include flow/views.mk
 include eco/eco.mk
+include eco/layout.mk
 
 SIGNOFF_CONFIG := signoff/loksa_bf.toml
 SIGNOFF_OUT := build/signoff

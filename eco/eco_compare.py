@@ -1,0 +1,667 @@
+#!/usr/bin/env python3
+# ECO netlist comparison
+
+import argparse
+import random
+import re
+import sys
+import zlib
+
+
+def log(message):
+    print(f"eco_compare: {message}", flush=True)
+
+
+def fail(message):
+    log(f"error: {message}")
+    sys.exit(1)
+
+
+# Liberty functions
+
+def read_liberty(paths):
+    """Cells with their pins, directions, functions and flop behaviour, nested test cells left out."""
+    cells = {}
+    for path in paths:
+        stack = []
+        cell = None
+        pin = None
+        with open(path) as handle:
+            for line in handle:
+                group = re.match(r'\s*(\w+)\s*\(([^)]*)\)\s*\{', line)
+                if group:
+                    kind, name = group.group(1), group.group(2).replace('"', "").strip()
+                    stack.append(kind)
+                    depth = len(stack)
+                    if kind == "cell" and depth == 2:
+                        cell = {"pins": {}, "ff": None, "latch": False}
+                        cells[name] = cell
+                    elif cell is not None and depth == 3 and kind in ("pin", "bus"):
+                        pin = {"direction": None, "function": None, "clock": False}
+                        cell["pins"][name] = pin
+                    elif cell is not None and depth == 3 and kind == "ff":
+                        cell["ff"] = {"state": [part.strip() for part in name.split(",")]}
+                    elif cell is not None and depth == 3 and kind in ("latch", "statetable"):
+                        cell["latch"] = True
+                    line = line[group.end():]
+                if cell is not None and "test_cell" not in stack:
+                    attribute = re.match(r'\s*(\w+)\s*:\s*"?([^";]*)"?\s*;', line)
+                    if attribute:
+                        key, value = attribute.group(1), attribute.group(2).strip()
+                        depth = len(stack)
+                        if depth == 3 and stack[-1] in ("pin", "bus") and pin is not None:
+                            if key == "direction":
+                                pin["direction"] = value
+                            elif key == "function":
+                                pin["function"] = value
+                            elif key == "clock" and value == "true":
+                                pin["clock"] = True
+                        elif depth == 3 and stack[-1] == "ff":
+                            cell["ff"][key] = value
+                closes = line.count("}") - line.count("{")
+                for _ in range(max(closes, 0)):
+                    if stack:
+                        kind = stack.pop()
+                        if kind == "cell" and len(stack) == 1:
+                            cell = None
+                        if kind in ("pin", "bus") and len(stack) == 2:
+                            pin = None
+    return cells
+
+
+def compile_function(text, mask):
+    """A liberty Boolean expression as a Python function of a dict of pin values."""
+    tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[01]|[!'&*|+^()]", text)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def primary():
+        token = take()
+        if token == "!":
+            return f"({primary()} ^ M)"
+        if token == "(":
+            inner = expression()
+            if take() != ")":
+                raise ValueError(text)
+            value = inner
+        elif token == "0":
+            value = "0"
+        elif token == "1":
+            value = "M"
+        else:
+            value = f"v[{token!r}]"
+        while peek() == "'":
+            take()
+            value = f"({value} ^ M)"
+        return value
+
+    def conjunction():
+        value = primary()
+        while peek() is not None and peek() not in ("|", "+", "^", ")"):
+            if peek() in ("&", "*"):
+                take()
+            value = f"({value} & {primary()})"
+        return value
+
+    def exclusive():
+        value = conjunction()
+        while peek() == "^":
+            take()
+            value = f"({value} ^ {conjunction()})"
+        return value
+
+    def expression():
+        value = exclusive()
+        while peek() in ("|", "+"):
+            take()
+            value = f"({value} | {exclusive()})"
+        return value
+
+    source = expression()
+    if position != len(tokens):
+        raise ValueError(f"cannot read function '{text}'")
+    return eval(f"lambda v, M=M: {source}", {"M": mask})
+
+
+# Verilog netlists, flat, as synthesis and the layout database write them
+
+def verilog_name(token):
+    token = token.strip()
+    if token.startswith("\\"):
+        return token[1:].strip(), True
+    return token, False
+
+
+def split_connection(text):
+    text = text.strip()
+    if not text:
+        return []
+    if text.startswith("{"):
+        parts = re.findall(r"\\\S+\s|[^\s,{}]+", text[1:-1])
+        return [part for part in parts]
+    return [text]
+
+
+class Netlist:
+    def __init__(self, path, top):
+        with open(path) as handle:
+            text = handle.read()
+        text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+        text = re.sub(r"//[^\n]*", "", text)
+        match = re.search(r"\bmodule\s+" + re.escape(top) + r"\b(.*?)\bendmodule", text, re.S)
+        if not match:
+            fail(f"no module {top} in {path}")
+        body = match.group(1)
+        self.path = path
+        self.ports = {}
+        self.escaped = {}
+        self.instances = {}
+        statements = re.split(r";", body)
+        for statement in statements:
+            statement = statement.strip()
+            declaration = re.match(r"(input|output|inout|wire)\s+(?:\[\s*(\d+)\s*:\s*(\d+)\s*\]\s*)?(.*)$", statement, re.S)
+            if declaration:
+                kind, msb, lsb, names = declaration.groups()
+                for name in re.findall(r"\\\S+|[^\s,]+", names):
+                    name, escaped = verilog_name(name)
+                    if kind == "wire":
+                        if escaped:
+                            self.escaped[name] = True
+                        continue
+                    if msb is None:
+                        self.ports[name] = kind
+                    else:
+                        low, high = sorted((int(msb), int(lsb)))
+                        for bit in range(low, high + 1):
+                            self.ports[f"{name}[{bit}]"] = kind
+                continue
+            if statement.startswith("assign"):
+                fail(f"{path}: assign statements are not read: {statement[:80]}")
+            instance = re.match(r"(\\\S+|[A-Za-z_][\w$]*)\s+(\\\S+\s|[A-Za-z_][\w$\[\].]*)\s*\((.*)\)\s*$", statement, re.S)
+            if not instance:
+                continue
+            master = instance.group(1)
+            name, escaped = verilog_name(instance.group(2))
+            pins = {}
+            for pin, connection in re.findall(r"\.(\w+)\s*\(((?:[^()]|\\\S+\s)*)\)", instance.group(3)):
+                nets = [verilog_name(part)[0] for part in split_connection(connection)]
+                for part in split_connection(connection):
+                    net, net_escaped = verilog_name(part)
+                    if net_escaped:
+                        self.escaped[net] = True
+                if len(nets) == 1:
+                    pins[pin] = nets[0]
+                elif nets:
+                    for index, net in enumerate(reversed(nets)):
+                        pins[f"{pin}[{index}]"] = net
+            self.instances[name] = {"master": master, "pins": pins, "escaped": escaped}
+
+    def database_name(self, name, escaped):
+        # The database marks brackets inside an escaped name with a backslash
+        if escaped:
+            return name.replace("[", "\\[").replace("]", "\\]")
+        return name
+
+    def net_database_name(self, net):
+        return self.database_name(net, self.escaped.get(net, False))
+
+    def instance_database_name(self, name):
+        return self.database_name(name, self.instances[name]["escaped"])
+
+
+# Simulation by bit-parallel words
+
+class Model:
+    """One netlist, with every register, macro output and input port as a free leaf."""
+
+    def __init__(self, netlist, cells, width, holds, seeds):
+        self.netlist = netlist
+        self.cells = cells
+        self.width = width
+        self.mask = (1 << width) - 1
+        self.holds = holds
+        self.seeds = seeds
+        self.driver = {}
+        self.loads = {}
+        self.registers = {}
+        self.macros = {}
+        self.values = {}
+        self.functions = {}
+        for name, instance in list(netlist.instances.items()):
+            cell = cells.get(instance["master"])
+            if cell is None and not instance["pins"]:
+                # Fill and tap cells have no signal pins
+                del netlist.instances[name]
+                continue
+            for pin, net in instance["pins"].items():
+                base = pin.split("[")[0]
+                direction = None
+                if cell is not None and base in cell["pins"]:
+                    direction = cell["pins"][base]["direction"]
+                elif cell is None:
+                    direction = "unknown"
+                if direction == "output":
+                    if net in self.driver:
+                        fail(f"{netlist.path}: net {net} has two drivers")
+                    self.driver[net] = (name, pin)
+                elif direction == "input":
+                    self.loads.setdefault(net, []).append((name, pin))
+            if cell is None:
+                fail(f"{netlist.path}: no liberty cell {instance['master']} for {name}")
+            if cell["ff"] is not None:
+                self.registers[name] = instance
+            elif cell["latch"] or any(pin["direction"] == "output" and pin["function"] is None
+                                     for pin in cell["pins"].values()):
+                self.macros[name] = instance
+
+    def leaf_value(self, key):
+        if key in self.holds:
+            return self.mask if self.holds[key] else 0
+        return self.seeds.value(key)
+
+    def pin_function(self, master, pin):
+        key = (master, pin)
+        if key not in self.functions:
+            text = self.cells[master]["pins"][pin]["function"]
+            self.functions[key] = compile_function(text, self.mask)
+        return self.functions[key]
+
+    def value(self, net):
+        """Signature of a net, evaluated through its fan-in without recursion."""
+        if net in self.values:
+            return self.values[net]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.values:
+                stack.pop()
+                continue
+            leaf = self.leaf_of(current)
+            if leaf is not None:
+                self.values[current] = self.leaf_value(leaf)
+                stack.pop()
+                continue
+            if current not in self.driver:
+                # An undriven net reads 0
+                self.values[current] = 0
+                stack.pop()
+                continue
+            name, pin = self.driver[current]
+            instance = self.netlist.instances[name]
+            cell = self.cells[instance["master"]]
+            inputs = [(input_pin, input_net) for input_pin, input_net in instance["pins"].items()
+                      if input_pin in cell["pins"] and cell["pins"][input_pin]["direction"] == "input"]
+            missing = [input_net for _, input_net in inputs if input_net not in self.values]
+            if missing:
+                if len(stack) > 1000000:
+                    fail(f"{self.netlist.path}: combinational loop near {current}")
+                stack.extend(missing)
+                continue
+            values = {input_pin: self.values[input_net] for input_pin, input_net in inputs}
+            for input_pin in cell["pins"]:
+                if cell["pins"][input_pin]["direction"] == "input" and input_pin not in values:
+                    values[input_pin] = 0
+            self.values[current] = self.pin_function(instance["master"], pin)(values)
+            stack.pop()
+        return self.values[net]
+
+    def support(self, net):
+        """The leaves that a net's fan-in reaches."""
+        if not hasattr(self, "supports"):
+            self.supports = {}
+        if net in self.supports:
+            return self.supports[net]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.supports:
+                stack.pop()
+                continue
+            leaf = self.leaf_of(current)
+            if leaf is not None:
+                self.supports[current] = frozenset() if leaf in self.holds else frozenset([leaf.split("/")[0]])
+                stack.pop()
+                continue
+            if current not in self.driver:
+                self.supports[current] = frozenset()
+                stack.pop()
+                continue
+            name, _ = self.driver[current]
+            instance = self.netlist.instances[name]
+            cell = self.cells[instance["master"]]
+            inputs = [input_net for input_pin, input_net in instance["pins"].items()
+                      if input_pin in cell["pins"] and cell["pins"][input_pin]["direction"] == "input"]
+            missing = [input_net for input_net in inputs if input_net not in self.supports]
+            if missing:
+                stack.extend(missing)
+                continue
+            self.supports[current] = frozenset().union(*(self.supports[input_net] for input_net in inputs))
+            stack.pop()
+        return self.supports[net]
+
+    def leaf_of(self, net):
+        """The name of the leaf that a net is, or None for logic."""
+        if self.netlist.ports.get(net) == "input":
+            return net
+        if net not in self.driver:
+            return None
+        name, pin = self.driver[net]
+        if name in self.registers or name in self.macros:
+            return f"{name}/{pin}"
+        return None
+
+    def register_output(self, name, pin):
+        instance = self.netlist.instances[name]
+        cell = self.cells[instance["master"]]
+        state, state_n = cell["ff"]["state"]
+        function = cell["pins"][pin]["function"]
+        value = self.seeds.value(f"{name}/Q")
+        if function == state:
+            return value
+        if function == state_n:
+            return value ^ self.mask
+        fail(f"{name}/{pin}: output function '{function}' is not read")
+
+    def points(self, skip_ports):
+        """Next state and input pins of every register, macro inputs and output ports."""
+        points = {}
+        for name, instance in self.registers.items():
+            cell = self.cells[instance["master"]]
+            for pin, net in instance["pins"].items():
+                info = cell["pins"].get(pin)
+                if info is None or info["direction"] != "input" or info["clock"]:
+                    continue
+                if pin in ("SCD", "SCE"):
+                    continue
+                points[(name, pin)] = net
+        for name, instance in self.macros.items():
+            cell = self.cells[instance["master"]]
+            for pin, net in instance["pins"].items():
+                info = cell["pins"].get(pin.split("[")[0])
+                if info is None or info["direction"] != "input" or info["clock"]:
+                    continue
+                if cell["latch"] and pin in ("SCE",):
+                    continue
+                points[(name, pin)] = net
+        for port, kind in self.netlist.ports.items():
+            if kind == "output" and not any(re.fullmatch(pattern, port) for pattern in skip_ports):
+                points[("", port)] = port
+        return points
+
+
+class Seeds:
+    """The same pseudo-random word for a leaf of either netlist.
+
+    Half the bits are uniform. The rest come in blocks in which most leaves lean to 0 or to 1
+    together, so that wide decodes and comparisons also see their rare values.
+    """
+
+    def __init__(self, width, seed):
+        self.width = width
+        self.seed = seed
+        self.cache = {}
+        self.block = 256
+        blocks = random.Random(seed)
+        # Words ANDed or ORed together: 5 gives 1/32 or 31/32, 3 gives 1/8 or 7/8
+        self.leanings = [blocks.choice((("and", 5), ("and", 3), ("or", 3), ("or", 5)))
+                         for _ in range(width // 2 // self.block)]
+
+    def value(self, key):
+        if key not in self.cache:
+            generator = random.Random(zlib.crc32(key.encode()) ^ (self.seed * 0x9E3779B1))
+            half = self.width // 2
+            word = generator.getrandbits(half)
+            for index, (operation, count) in enumerate(self.leanings):
+                bits = generator.getrandbits(self.block)
+                if generator.random() < 0.8:
+                    for _ in range(count - 1):
+                        if operation == "and":
+                            bits &= generator.getrandbits(self.block)
+                        else:
+                            bits |= generator.getrandbits(self.block)
+                word |= bits << (half + index * self.block)
+            self.cache[key] = word
+        return self.cache[key]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Compare a resynthesized netlist with a layout's netlist and write the patch")
+    parser.add_argument("--liberty", action="append", required=True)
+    parser.add_argument("--layout", required=True, help="netlist of the layout database")
+    parser.add_argument("--synth", required=True, help="netlist of the patched RTL")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE held in both netlists")
+    parser.add_argument("--skip-port", action="append", default=[], help="output ports left out (regular expression)")
+    parser.add_argument("--prefix", required=True, help="name prefix of the new cells and nets")
+    parser.add_argument("--plan", required=True, help="Tcl file of the patch")
+    parser.add_argument("--inverter", default="sky130_fd_sc_hd__inv_1")
+    parser.add_argument("--width", type=int, default=8192)
+    parser.add_argument("--seed", type=int, default=1)
+    args = parser.parse_args()
+
+    # Read the libraries and both netlists
+    cells = read_liberty(args.liberty)
+    log(f"{len(cells)} liberty cells from {len(args.liberty)} files")
+    holds = {}
+    for item in args.hold:
+        port, _, value = item.partition("=")
+        holds[port] = int(value, 0)
+    seeds = Seeds(args.width, args.seed)
+    layout_netlist = Netlist(args.layout, args.top)
+    synth_netlist = Netlist(args.synth, args.top)
+    layout = Model(layout_netlist, cells, args.width, holds, seeds)
+    synth = Model(synth_netlist, cells, args.width, holds, seeds)
+    log(f"layout {args.layout}: {len(layout_netlist.instances)} instances, {len(layout.registers)} registers")
+    log(f"synthesis {args.synth}: {len(synth_netlist.instances)} instances, {len(synth.registers)} registers")
+
+    # Register outputs read the same word in both, whatever the pin
+    for model in (layout, synth):
+        for net, (name, pin) in model.driver.items():
+            if name in model.registers:
+                model.values[net] = model.register_output(name, pin)
+
+    # Compare the registers, macro inputs and outputs point by point
+    added = sorted(set(synth.registers) - set(layout.registers))
+    removed = sorted(set(layout.registers) - set(synth.registers))
+    if removed:
+        fail(f"{len(removed)} registers of the layout are gone from the new netlist, such as {removed[0]}")
+    layout_points = layout.points(args.skip_port)
+    synth_points = synth.points(args.skip_port)
+    changed = []
+    reasons = {}
+    for key, net in sorted(synth_points.items()):
+        name, pin = key
+        if name in added:
+            continue
+        if key not in layout_points:
+            if name in synth.macros and key[1].startswith(("SCD", "SCE")):
+                continue
+            fail(f"{name}/{pin} of the new netlist has no counterpart in the layout")
+        # A point changes where its word differs, or where it reads a register that the layout lacks
+        if synth.value(net) != layout.value(layout_points[key]):
+            changed.append(key)
+            reasons[key] = "value"
+        else:
+            extra = synth.support(net) & set(added)
+            if extra:
+                changed.append(key)
+                reasons[key] = f"reads {sorted(extra)[0]}"
+    log(f"{len(synth_points)} points compared, {len(changed)} changed, {len(added)} registers added")
+    for name, pin in changed:
+        log(f"changed: {name}/{pin} ({reasons[(name, pin)]})" if name else f"changed: output {pin}")
+    for name in added:
+        log(f"added: {name} ({synth_netlist.instances[name]['master']})")
+    if any(name == "" for name, _ in changed):
+        fail("a changed output port is not patched by this script")
+
+    # Index the layout's nets by signature, registers and logic ahead of buffers
+    def rank(net):
+        if net in layout.driver:
+            name, _ = layout.driver[net]
+            master = layout_netlist.instances[name]["master"]
+            if name in layout.registers:
+                return 0
+            if re.search(r"__(buf|clkbuf|dlygate|clkdlybuf|inv|clkinv)", master):
+                return 2
+            return 1
+        return 3
+
+    by_signature = {}
+    for net in sorted(set(layout.driver) | {port for port, kind in layout_netlist.ports.items() if kind == "input"}):
+        if net in layout.driver and layout.driver[net][0] in layout.macros and \
+                cells[layout_netlist.instances[layout.driver[net][0]]["master"]]["latch"]:
+            continue
+        by_signature.setdefault(layout.value(net), []).append(net)
+    for signature, nets in by_signature.items():
+        nets.sort(key=rank)
+        del nets[64:]
+
+    def trivial(signature):
+        count = bin(signature).count("1")
+        return count < 3 or count > args.width - 3
+
+    # Copy each changed cone, cut at the layout's nets of the same signature
+    new_cells = []
+    new_nets = {}
+    inverted = {}
+    mapping = {}
+    reused = set()
+
+    # New registers keep their output nets' names, by which the equivalence check pairs them
+    for name in added:
+        instance = synth_netlist.instances[name]
+        for pin, net in instance["pins"].items():
+            if cells[instance["master"]]["pins"][pin]["direction"] == "output":
+                if net in layout_netlist.escaped or net in layout.driver or net in layout.loads:
+                    fail(f"the new register's net {net} is already in the layout")
+                new_nets[net] = synth_netlist.net_database_name(net)
+
+    def new_net(name):
+        if name not in new_nets:
+            new_nets[name] = f"{args.prefix}net_{len(new_nets)}"
+        return new_nets[name]
+
+    def mapped(net, anchor):
+        if net in mapping:
+            return mapping[net]
+        leaf = synth.leaf_of(net)
+        if leaf is not None:
+            name, _, pin = leaf.partition("/")
+            if name in added:
+                mapping[net] = ("new", new_net(net))
+                return mapping[net]
+            if pin and name in layout_netlist.instances:
+                layout_net = layout_netlist.instances[name]["pins"].get(pin)
+                if layout_net is not None:
+                    mapping[net] = ("old", [layout_net])
+                    return mapping[net]
+                mapping[net] = ("pin", (name, pin))
+                return mapping[net]
+        signature = synth.value(net)
+        if leaf is not None and not pin and net in layout_netlist.ports:
+            mapping[net] = ("old", by_signature.get(signature, [net]))
+            return mapping[net]
+        if not trivial(signature):
+            # A net of the layout stands in only if it also reads the same leaves, which keeps out
+            # functions that differ in a corner that the words never reach
+            support = synth.support(net)
+            same = [candidate for candidate in by_signature.get(signature, []) if layout.support(candidate) == support]
+            if same:
+                mapping[net] = ("old", same)
+                reused.add(same[0])
+                return mapping[net]
+            complement = signature ^ layout.mask
+            sources = [candidate for candidate in by_signature.get(complement, []) if layout.support(candidate) == support]
+            if sources:
+                source = sources[0]
+                if source not in inverted:
+                    output = f"{args.prefix}net_{len(new_nets)}"
+                    new_nets[f"inverted {source}"] = output
+                    new_cells.append((f"{args.prefix}inv_{len(new_cells)}", args.inverter, anchor,
+                                      [("A", ("old", sources)), ("Y", ("new", output))]))
+                    inverted[source] = output
+                    reused.add(source)
+                mapping[net] = ("new", inverted[source])
+                return mapping[net]
+        if net not in synth.driver:
+            fail(f"net {net} of the new netlist has no driver")
+        name, _ = synth.driver[net]
+        instance = synth_netlist.instances[name]
+        cell = cells[instance["master"]]
+        output = new_net(net)
+        mapping[net] = ("new", output)
+        connections = []
+        for pin, pin_net in instance["pins"].items():
+            direction = cell["pins"][pin]["direction"]
+            if direction == "output":
+                connections.append((pin, ("new", new_net(pin_net))))
+                mapping[pin_net] = ("new", new_net(pin_net))
+        new_cells.append((f"{args.prefix}cell_{len(new_cells)}", instance["master"], anchor, connections))
+        for pin, pin_net in instance["pins"].items():
+            if cell["pins"][pin]["direction"] == "input":
+                connections.append((pin, mapped(pin_net, anchor)))
+        return mapping[net]
+
+    reconnects = []
+    for name, pin in changed:
+        reconnects.append((name, pin, mapped(synth_points[(name, pin)], layout_netlist.instance_database_name(name))))
+    registers = []
+    for name in added:
+        instance = synth_netlist.instances[name]
+        cell = cells[instance["master"]]
+        connections = []
+        for pin, net in instance["pins"].items():
+            info = cell["pins"][pin]
+            if info["direction"] == "output":
+                connections.append((pin, ("new", new_net(net))))
+            elif info["clock"]:
+                connections.append((pin, ("clock", "")))
+            else:
+                connections.append((pin, mapped(net, "")))
+        registers.append((name, instance["master"], connections))
+    log(f"{len(new_cells)} cells copied, {len(reused)} layout nets reused, {len(inverted)} of them inverted")
+
+    # Write the patch
+    def reference(value):
+        kind, target = value
+        if kind == "old":
+            names = " ".join(f"{{{layout_netlist.net_database_name(net)}}}" for net in target)
+            return f"old {{{names}}}"
+        if kind == "pin":
+            return f"pin {{{layout_netlist.instance_database_name(target[0])}}} {target[1]}"
+        if kind == "clock":
+            return "clock {}"
+        return f"new {{{target}}}"
+
+    def database_instance(name, netlist):
+        return netlist.database_name(name, netlist.instances[name]["escaped"])
+
+    with open(args.plan, "w") as handle:
+        handle.write(f"# ECO patch of {args.layout} to {args.synth}\n")
+        handle.write("# generated by eco/eco_compare.py; do not edit\n")
+        handle.write("set eco_registers {\n")
+        for name, master, connections in registers:
+            pins = " ".join(f"{pin} {{{reference(value)}}}" for pin, value in connections)
+            handle.write(f"  {{{{{database_instance(name, synth_netlist)}}} {master} {{{pins}}}}}\n")
+        handle.write("}\n")
+        handle.write("set eco_cells {\n")
+        for name, master, anchor, connections in new_cells:
+            pins = " ".join(f"{pin} {{{reference(value)}}}" for pin, value in connections)
+            handle.write(f"  {{{name} {master} {{{anchor}}} {{{pins}}}}}\n")
+        handle.write("}\n")
+        handle.write("set eco_reconnects {\n")
+        for name, pin, value in reconnects:
+            handle.write(f"  {{{{{layout_netlist.instance_database_name(name)}}} {pin} {{{reference(value)}}}}}\n")
+        handle.write("}\n")
+    log(f"wrote {args.plan}")
+
+
+if __name__ == "__main__":
+    main()

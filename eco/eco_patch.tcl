@@ -1,0 +1,576 @@
+# Loksa-BF functional ECO, patch, placement and global route
+source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] .. flow stage_checks.tcl]
+set_thread_count $threads
+set start [clock seconds]
+set stage $::env(ECO_STAGE)
+set prefix eco_${stage}_
+
+# Read the routed database before the ECO at both corners
+define_corners ss ff
+read_liberty -corner ss $slow_lib
+read_liberty -corner ss $macro_lib
+read_liberty -corner ff $fast_lib
+read_liberty -corner ff $macro_lib
+read_db $::env(ECO_START)
+set ::SIGNOFF_MODE func
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+puts "eco_patch: read $::env(ECO_START) for stage $stage"
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Report the path into the east port register before the ECO
+proc east_path_report {when report} {
+  global east_port_registers
+  set pins [get_pins -of_objects [get_cells $east_port_registers] -filter "name == D"]
+  set path [lindex [find_timing_paths -to $pins -scenes ss -path_delay max -group_path_count 1] 0]
+  puts [format "eco_patch: east port path %s: slack %.3f ns at ss, %s -> %s" $when [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  report_checks -to $pins -scenes ss -path_delay max -fields {slew cap fanout} -digits 3 > $report
+}
+
+proc worst_slack {corner delay} {
+  set worst ""
+  foreach path [find_timing_paths -scenes $corner -path_delay $delay -group_path_count 1] {
+    if {$worst eq "" || [get_property $path slack] < $worst} {
+      set worst [get_property $path slack]
+    }
+  }
+  return $worst
+}
+
+proc worst_slacks {when} {
+  foreach corner {ss ff} {
+    puts [format "eco_patch: %s %s setup %.3f ns, hold %.3f ns" $when $corner \
+      [worst_slack $corner max] [worst_slack $corner min]]
+  }
+}
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+east_path_report before $build_dir/eco_east_before.rpt
+worst_slacks before
+
+# Record where every cell stands
+array set start_place {}
+foreach inst [$block getInsts] {
+  set start_place([$inst getName]) [list [$inst getMaster] [$inst getLocation] [$inst getOrient]]
+}
+
+# Take out the fill and open the routing session
+remove_fillers
+global_route -start_incremental
+
+# Read the patch
+source $::env(ECO_PLAN)
+puts "eco_patch: [llength $eco_registers] registers, [llength $eco_cells] cells and [llength $eco_reconnects] pins in $::env(ECO_PLAN)"
+set touched_nets [dict create]
+set added {}
+
+proc touch {net} {
+  if {$net ne "NULL"} {
+    dict set ::touched_nets [$net getName] 1
+  }
+}
+
+# Find the clock leaf of the new registers
+# The leaf must reach the clock port through buffers alone, so that it ticks in every cycle.
+set clock_register [expr {[info exists ::env(ECO_CLOCK_REGISTER)] ? $::env(ECO_CLOCK_REGISTER) : {u_east_tx.east_tvalid$_DFF_PP0_}}]
+set clock_inst [$block findInst $clock_register]
+if {$clock_inst eq "NULL"} {
+  error "eco_patch: no register $clock_register for the clock leaf"
+}
+set clock_leaf [[$clock_inst findITerm CLK] getNet]
+set net $clock_leaf
+for {set depth 0} {$depth < 40} {incr depth} {
+  if {[llength [$net getBTerms]] > 0} break
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![regexp {__(clkbuf|buf|clkinv|inv)_} [[$driver getMaster] getName]]} {
+    error "eco_patch: clock leaf [$clock_leaf getName] passes [expr {$driver eq "" ? "no driver" : [[$driver getMaster] getName]}]"
+  }
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+}
+puts "eco_patch: clock leaf [$clock_leaf getName] of $clock_register, from port [[lindex [$net getBTerms] 0] getName] through $depth buffers"
+
+# Resolve a net of the patch
+# Of the database's nets with the wanted function, the one driven nearest the anchor is taken,
+# with a weak logic driver counted 100 um further away.
+proc patch_net {reference anchor} {
+  global block prefix clock_leaf
+  lassign $reference kind name pin
+  switch $kind {
+    old {
+      set best ""
+      foreach candidate $name {
+        set net [$block findNet $candidate]
+        if {$net eq "NULL"} {
+          error "eco_patch: no net $candidate in the database"
+        }
+        set score 0
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            set score [expr {abs($x - [lindex $anchor 0]) + abs($y - [lindex $anchor 1])}]
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[regexp {_[01]$} $master] && ![regexp {__(buf|clkbuf|inv|clkinv)_} $master]} {
+              set score [expr {$score + 100000}]
+            }
+          }
+        }
+        if {$best eq "" || $score < $best_score} {
+          set best $net
+          set best_score $score
+        }
+      }
+      return $best
+    }
+    new {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+      }
+      return $net
+    }
+    pin {
+      set inst [$block findInst $name]
+      set iterm [$inst findITerm $pin]
+      if {[$iterm getNet] eq "NULL"} {
+        set net [odb::dbNet_create $block "${prefix}pin_net_[$inst getId]_$pin"]
+        $iterm connect $net
+      }
+      return [$iterm getNet]
+    }
+    clock {
+      return $clock_leaf
+    }
+  }
+  error "eco_patch: reference $reference is not read"
+}
+
+proc anchor_location {name} {
+  global block clock_inst
+  set inst [expr {$name eq "" ? $clock_inst : [$block findInst $name]}]
+  if {$inst eq "NULL"} {
+    error "eco_patch: no anchor $name"
+  }
+  return [$inst getLocation]
+}
+
+proc patch_connect {inst pin reference anchor} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "eco_patch: [$inst getName] has no pin $pin"
+  }
+  set net [patch_net $reference $anchor]
+  set old [$iterm getNet]
+  if {$old eq $net} {
+    return
+  }
+  if {$old ne "NULL"} {
+    touch $old
+    $iterm disconnect
+  }
+  $iterm connect $net
+  touch $net
+  return $old
+}
+
+# Add the new registers as scan flops
+foreach entry $eco_registers {
+  lassign $entry name master_name pins
+  regexp {^(.*__)(.+)$} $master_name -> library base
+  set master [$db findMaster "${library}s$base"]
+  if {$master eq "NULL"} {
+    error "eco_patch: $master_name has no scan twin ${library}s$base"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  set anchor [anchor_location ""]
+  foreach {pin reference} $pins {
+    patch_connect $inst $pin $reference $anchor
+  }
+  lappend added $inst
+  puts "eco_patch: added register $name ([$master getName])"
+}
+
+# Add the copied cells
+foreach entry $eco_cells {
+  lassign $entry name master_name anchor_name pins
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "eco_patch: no master $master_name"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  set anchor [anchor_location $anchor_name]
+  foreach {pin reference} $pins {
+    patch_connect $inst $pin $reference $anchor
+  }
+  lappend added $inst
+}
+puts "eco_patch: added [llength $eco_cells] cells"
+
+# Move the changed pins onto their new cones
+set freed {}
+foreach entry $eco_reconnects {
+  lassign $entry name pin reference
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco_patch: no instance $name"
+  }
+  set old [patch_connect $inst $pin $reference [$inst getLocation]]
+  if {$old ne ""} {
+    lappend freed $old
+  }
+  puts "eco_patch: $name/$pin now on [[[$inst findITerm $pin] getNet] getName]"
+}
+
+# Sweep the gates that drive nothing any more
+# Antenna diodes are no loads: a net that reaches only diodes is dead, and its diodes go with it.
+proc net_is_read {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match *__diode_* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set removed {}
+set worklist $freed
+while {[llength $worklist] > 0} {
+  set worklist [lassign $worklist net]
+  if {[catch {$net getName}] || [net_is_read $net]} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver ne ""} {
+    set master [$driver getMaster]
+    if {[$master isBlock] || [$master isSequential] || [$master findMTerm GCLK] ne "NULL"} continue
+    set dead 1
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [net_is_read [$iterm getNet]]} {
+        set dead 0
+      }
+    }
+    if {!$dead} continue
+  }
+  set inputs {}
+  if {$driver ne ""} {
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+        lappend worklist [$iterm getNet]
+      }
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match *__diode_* [[$inst getMaster] getName]]} {
+      lappend removed [list [$inst getName] [[$inst getMaster] getName]]
+      odb::dbInst_destroy $inst
+    }
+  }
+  if {$driver ne ""} {
+    lappend removed [list [$driver getName] [[$driver getMaster] getName]]
+    odb::dbInst_destroy $driver
+  }
+  dict unset touched_nets [$net getName]
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    touch $input
+    lappend worklist $input
+  }
+}
+foreach item $removed {
+  puts "eco_patch: removed [lindex $item 1] [lindex $item 0]"
+}
+puts "eco_patch: [llength $removed] dead cells removed"
+
+# Read the chain list before the ECO
+set chains [dict create]
+set chain_clocks [dict create]
+set handle [open $::env(ECO_CHAINS_IN) r]
+while {[gets $handle line] >= 0} {
+  if {[regexp {^# chain ([0-9]+) clock (\S+) length ([0-9]+)} $line -> chain clock length]} {
+    dict set chain_clocks $chain $clock
+  } elseif {[regexp {^([0-9]+) ([0-9]+) (\S+)$} $line -> chain position name]} {
+    dict lappend chains $chain $name
+  }
+}
+close $handle
+
+# Put each new register in the shortest chain of its clock, behind the nearest flop
+# The chains of a clock then stay within one flop of each other.
+set scan_enable_port $scan_enable_port
+foreach inst [lrange $added 0 [expr {[llength $eco_registers] - 1}]] {
+  set shortest ""
+  dict for {chain clock} $chain_clocks {
+    if {$clock ne "clk"} continue
+    if {$shortest eq "" || [llength [dict get $chains $chain]] < [llength [dict get $chains $shortest]]} {
+      set shortest $chain
+    }
+  }
+  lassign [$clock_inst getLocation] x y
+  set members [dict get $chains $shortest]
+  set best -1
+  for {set position 0} {$position < [llength $members] - 1} {incr position} {
+    lassign [[$block findInst [lindex $members $position]] getLocation] fx fy
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $position
+      set best_distance $distance
+    }
+  }
+  set previous [$block findInst [lindex $members $best]]
+  set next [$block findInst [lindex $members [expr {$best + 1}]]]
+  set shift_net [[$next findITerm SCD] getNet]
+  touch $shift_net
+  [$next findITerm SCD] disconnect
+  [$inst findITerm SCD] connect $shift_net
+  set q_net [[$inst findITerm Q] getNet]
+  [$next findITerm SCD] connect $q_net
+  [$inst findITerm SCE] connect [[$previous findITerm SCE] getNet]
+  touch [[$previous findITerm SCE] getNet]
+  dict set chains $shortest [linsert $members [expr {$best + 1}] [$inst getName]]
+  puts "eco_patch: [$inst getName] in chain $shortest at [expr {$best + 1}], behind [$previous getName]"
+}
+
+# Write the new chain list
+set handle [open $build_dir/scan_chains.txt w]
+puts $handle "# scan chains of [$block getName]: chain position instance"
+foreach chain [lsort -integer [dict keys $chains]] {
+  puts $handle "# chain $chain clock [dict get $chain_clocks $chain] length [llength [dict get $chains $chain]]"
+}
+foreach chain [lsort -integer [dict keys $chains]] {
+  set position 0
+  foreach name [dict get $chains $chain] {
+    puts $handle "$chain $position $name"
+    incr position
+  }
+}
+close $handle
+puts "eco_patch: chain list in $build_dir/scan_chains.txt"
+
+# Check that no pin of a new cell is left open
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+      error "eco_patch: [$inst getName]/[[$iterm getMTerm] getName] is open"
+    }
+  }
+}
+global_connect
+write_db $build_dir/eco_1_patch.odb
+puts "eco_patch: wrote $build_dir/eco_1_patch.odb"
+
+# Put each new cell at the middle of the placed cells that it connects to
+# New cells that only meet other new cells take their places from these in a few rounds.
+proc place_centre {inst placed_var} {
+  upvar $placed_var placed
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+    if {[llength [$net getITerms]] > 40} continue
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour eq $inst || ![info exists placed([$neighbour getName])]} continue
+      lassign $placed([$neighbour getName]) x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return ""
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+array set placed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {PLACED LOCKED FIRM FIXED}} {
+    set box [$inst getBBox]
+    set placed([$inst getName]) [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+foreach inst [lrange $added 0 [expr {[llength $eco_registers] - 1}]] {
+  lassign [$clock_inst getLocation] x y
+  set placed([$inst getName]) [list $x $y]
+  $inst setLocation $x $y
+}
+for {set round 0} {$round < 6} {incr round} {
+  foreach inst [lrange $added [llength $eco_registers] end] {
+    set centre [place_centre $inst placed]
+    if {$centre ne ""} {
+      set new_place($inst) $centre
+    }
+  }
+  foreach inst [array names new_place] {
+    set placed([$inst getName]) $new_place($inst)
+  }
+}
+foreach inst [lrange $added [llength $eco_registers] end] {
+  if {![info exists placed([$inst getName])]} {
+    error "eco_patch: [$inst getName] meets no placed cell"
+  }
+  lassign $placed([$inst getName]) x y
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+}
+foreach inst $added {
+  $inst setPlacementStatus PLACED
+}
+
+# Legalize the new cells alone
+proc legalize_unlocked {{spread 0}} {
+  global block tie_cell tie_cell_padding detail_max_displacement
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![info exists ::movable([$inst getName])]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  if {$spread} {
+    global_placement -skip_nesterov_place -skip_io
+  }
+  set_placement_padding -masters $tie_cell -left $tie_cell_padding -right $tie_cell_padding
+  detailed_placement -max_displacement $detail_max_displacement
+  set_placement_padding -masters $tie_cell -left 0 -right 0
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  puts "eco_patch: legalized [array size ::movable] cells with [llength $held] locked"
+}
+
+array set movable {}
+foreach inst $added {
+  set movable([$inst getName]) 1
+}
+legalize_unlocked 1
+write_db $build_dir/eco_2_place.odb
+puts "eco_patch: wrote $build_dir/eco_2_place.odb"
+
+# Repair the new logic alone
+# Every cell and net of the start but those that meet a new cell is held by dont_touch, and the
+# clock leaf too, so that the repairs size and buffer only the ECO's own logic.
+estimate_parasitics -placement
+east_path_report placed $build_dir/eco_east_placed.rpt
+worst_slacks placed
+set held {}
+foreach inst [$block getInsts] {
+  if {![info exists movable([$inst getName])] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch] || [$net isSpecial]} continue
+  set free 0
+  foreach iterm [$net getITerms] {
+    if {[info exists movable([[$iterm getInst] getName])]} {
+      set free 1
+      break
+    }
+  }
+  if {!$free || $net eq $clock_leaf} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+set eco_slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
+set eco_cap_margin [expr {[info exists ::env(ECO_CAP_MARGIN)] ? $::env(ECO_CAP_MARGIN) : 10}]
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+foreach object $held {
+  $object setDoNotTouch 0
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists start_place($name)]} {
+    set movable($name) 1
+  }
+}
+legalize_unlocked
+worst_slacks repaired
+write_db $build_dir/eco_3_repair.odb
+puts "eco_patch: wrote $build_dir/eco_3_repair.odb"
+
+# Mark every net whose pins changed or moved, and clear its wires
+foreach name [array names movable] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists start_place($name)] && [lindex $start_place($name) 1] ne [$inst getLocation]} {
+    puts "eco_patch: warning: $name moved"
+    foreach iterm [$inst getITerms] {
+      touch [$iterm getNet]
+    }
+  }
+}
+set cleared 0
+foreach name [dict keys $touched_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+puts "eco_patch: [dict size $touched_nets] nets touched, $cleared of them had wires"
+
+# Route the touched nets
+global_route -end_incremental -congestion_report_file $build_dir/eco_3_congestion.rpt
+estimate_parasitics -global_routing
+east_path_report routed $build_dir/eco_east_routed.rpt
+worst_slacks "global route"
+
+# Count the changes
+set cells_added 0
+set cells_resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists start_place($name)]} {
+    incr cells_added
+  } elseif {[lindex $start_place($name) 0] ne [$inst getMaster]} {
+    incr cells_resized
+  }
+}
+puts "eco_patch: $cells_added cells added, $cells_resized resized, [llength $removed] removed"
+
+check_legal eco_patch
+check_unconstrained eco_patch
+check_macros eco_patch
+puts "eco_patch: run time [expr {[clock seconds] - $start}] s"
+finish_stage eco_patch
+write_db $build_dir/7_global_route.odb
+puts "eco_patch: wrote $build_dir/7_global_route.odb"
