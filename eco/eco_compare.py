@@ -2,6 +2,7 @@
 # ECO netlist comparison
 
 import argparse
+import itertools
 import random
 import re
 import sys
@@ -527,11 +528,77 @@ def main():
         count = bin(signature).count("1")
         return count < 3 or count > args.width - 3
 
+    # Index the library's simple gates by truth table under every order of their inputs
+    # A copied gate that needs the complement of a layout net then becomes a gate with that input
+    # inverted (nand2b for nand2, say), where the library has one, in place of an inverter.
+    def truth_table(function, pins):
+        table = 0
+        for row in range(1 << len(pins)):
+            if function({pin: (row >> index) & 1 for index, pin in enumerate(pins)}) & 1:
+                table |= 1 << row
+        return table
+
+    gates = {}
+    for master in sorted(cells, key=lambda name: (re.sub(r"_\d+$", "", name), int(re.search(r"_(\d+)$", name).group(1))
+                                                  if re.search(r"_(\d+)$", name) else 0)):
+        cell = cells[master]
+        if cell["ff"] is not None or cell["latch"] or not master.startswith(args.inverter.rsplit("__", 1)[0]):
+            continue
+        if re.search(r"__(buf|inv|clk|dly|probe|lpflow|conb|diode|mux)", master):
+            continue
+        outputs = [pin for pin, info in cell["pins"].items() if info["direction"] == "output"]
+        inputs = sorted(pin for pin, info in cell["pins"].items() if info["direction"] == "input")
+        if len(outputs) != 1 or cell["pins"][outputs[0]]["function"] is None or not 1 <= len(inputs) <= 5:
+            continue
+        function = compile_function(cell["pins"][outputs[0]]["function"], 1)
+        for order in itertools.permutations(inputs):
+            gates.setdefault((len(inputs), truth_table(function, order)), (master, order, outputs[0]))
+
+    def complement_sources(net):
+        """The layout nets that hold a net's complement, where no layout net holds the net itself."""
+        if net in mapping or synth.leaf_of(net) is not None:
+            return []
+        signature = synth.value(net)
+        if trivial(signature):
+            return []
+        support = synth.support(net)
+        if any(layout.support(candidate) == support for candidate in by_signature.get(signature, [])):
+            return []
+        return [candidate for candidate in by_signature.get(signature ^ layout.mask, [])
+                if layout.support(candidate) == support]
+
+    # Find a layout net that may drive a copied gate's input in place of a whole copied cone
+    # Where the gate's output follows that input (the other inputs' words decide where), the layout
+    # net must agree with it, read no leaf outside the gate's, and be seen in enough words.
+    candidates = [(net, layout.value(net)) for net in sorted(set(layout.driver)) if not trivial(layout.value(net))]
+
+    def care_match(function, inputs, pin, support_of_output):
+        pin_net = dict(inputs)[pin]
+        if pin_net in mapping or synth.leaf_of(pin_net) is not None:
+            return []
+        signature = synth.value(pin_net)
+        if trivial(signature):
+            return []
+        support = synth.support(pin_net)
+        if any(layout.support(candidate) == support for candidate in by_signature.get(signature, [])):
+            return []
+        values = {input_pin: synth.value(input_net) for input_pin, input_net in inputs}
+        values[pin] = 0
+        low = function(values)
+        values[pin] = layout.mask
+        care = low ^ function(values)
+        if bin(care).count("1") < 256:
+            return []
+        wanted = signature & care
+        found = [net for net, value in candidates if value & care == wanted and layout.support(net) <= support_of_output]
+        return found[:64]
+
     # Copy each changed cone, cut at the layout's nets of the same signature
     new_cells = []
     new_nets = {}
     inverted = {}
     mapping = {}
+    copied = {}
     reused = set()
 
     # New registers keep their output nets' names, by which the equivalence check pairs them
@@ -560,11 +627,19 @@ def main():
             if pin and name in layout_netlist.instances:
                 layout_net = layout_netlist.instances[name]["pins"].get(pin)
                 if layout_net is not None:
-                    mapping[net] = ("old", [layout_net])
+                    # Buffered copies of the leaf may stand in for it
+                    support = synth.support(net)
+                    copies = [candidate for candidate in by_signature.get(layout.value(layout_net), [])
+                              if candidate != layout_net and layout.support(candidate) == support]
+                    mapping[net] = ("old", [layout_net] + copies)
                     return mapping[net]
                 mapping[net] = ("pin", (name, pin))
                 return mapping[net]
         signature = synth.value(net)
+        # A net whose function was copied already, under another name, takes that copy
+        if not trivial(signature) and (signature, synth.support(net)) in copied:
+            mapping[net] = copied[(signature, synth.support(net))]
+            return mapping[net]
         if leaf is not None and not pin and net in layout_netlist.ports:
             mapping[net] = ("old", by_signature.get(signature, [net]))
             return mapping[net]
@@ -597,21 +672,78 @@ def main():
         cell = cells[instance["master"]]
         output = new_net(net)
         mapping[net] = ("new", output)
+        if not trivial(signature):
+            copied[(signature, synth.support(net))] = mapping[net]
         connections = []
         for pin, pin_net in instance["pins"].items():
             direction = cell["pins"][pin]["direction"]
             if direction == "output":
                 connections.append((pin, ("new", new_net(pin_net))))
                 mapping[pin_net] = ("new", new_net(pin_net))
+        inputs = [(pin, pin_net) for pin, pin_net in instance["pins"].items() if cell["pins"][pin]["direction"] == "input"]
+        flipped = {pin: complement_sources(pin_net) for pin, pin_net in inputs}
+        flipped = {pin: sources for pin, sources in flipped.items() if sources}
+        outputs = [pin for pin, _ in connections]
+        if flipped and len(outputs) == 1 and 1 <= len(inputs) <= 5:
+            function = compile_function(cell["pins"][outputs[0]]["function"], 1)
+            pins = [pin for pin, _ in inputs]
+            table = truth_table(lambda values: function({pin: values[pin] ^ (1 if pin in flipped else 0) for pin in pins}), pins)
+            if (len(pins), table) in gates:
+                master, order, output_pin = gates[(len(pins), table)]
+                connections[:] = [(output_pin, connections[0][1])]
+                new_cells.append((f"{args.prefix}cell_{len(new_cells)}", master, anchor, connections))
+                for index, (pin, pin_net) in enumerate(inputs):
+                    if pin in flipped:
+                        reused.add(flipped[pin][0])
+                        connections.append((order[index], ("old", flipped[pin])))
+                    else:
+                        connections.append((order[index], mapped(pin_net, anchor)))
+                return mapping[net]
         new_cells.append((f"{args.prefix}cell_{len(new_cells)}", instance["master"], anchor, connections))
-        for pin, pin_net in instance["pins"].items():
-            if cell["pins"][pin]["direction"] == "input":
-                connections.append((pin, mapped(pin_net, anchor)))
+        function = compile_function(cell["pins"][outputs[0]]["function"], layout.mask) if len(outputs) == 1 else None
+        for pin, pin_net in inputs:
+            stand_in = care_match(function, inputs, pin, support_of_output=synth.support(net)) if function else []
+            connections.append((pin, ("old", stand_in) if stand_in else mapped(pin_net, anchor)))
         return mapping[net]
+
+    # Mend a point with one gate on its old net where a layout net makes up the difference
+    # The new function F is then G | T, G & T or G ^ T of the old one G, with T a net that reads
+    # every leaf that F adds and none outside F and G. This serves changed constants, such as an
+    # ID field.
+    library = args.inverter.rsplit("__", 1)[0] + "__"
+    layout_nets = sorted(set(layout.driver))
+
+    def mend(name, pin):
+        new = synth_points[(name, pin)]
+        old = layout_points[(name, pin)]
+        wanted, present = synth.value(new), layout.value(old)
+        allowed = synth.support(new) | layout.support(old)
+        needed = synth.support(new) - layout.support(old)
+        forms = []
+        if present & ~wanted & layout.mask == 0:
+            forms.append(("or2_1", lambda t: t & ~wanted & layout.mask == 0 and present | t == wanted))
+        if wanted & ~present & layout.mask == 0:
+            forms.append(("and2_1", lambda t: wanted & ~t & layout.mask == 0 and present & t == wanted))
+        forms.append(("xor2_1", lambda t: present ^ t == wanted))
+        for gate, fits in forms:
+            found = [net for net in layout_nets if not trivial(layout.value(net)) and fits(layout.value(net))
+                     and needed <= layout.support(net) <= allowed]
+            if found:
+                output = f"{args.prefix}net_{len(new_nets)}"
+                new_nets[f"mend {name}/{pin}"] = output
+                new_cells.append((f"{args.prefix}cell_{len(new_cells)}", library + gate,
+                                  layout_netlist.instance_database_name(name),
+                                  [("X", ("new", output)), ("A", ("old", [old])), ("B", ("old", found[:64]))]))
+                log(f"mended: {name}/{pin} by {gate} with {found[0]}")
+                return ("new", output)
+        return None
 
     reconnects = []
     for name, pin in changed:
-        reconnects.append((name, pin, mapped(synth_points[(name, pin)], layout_netlist.instance_database_name(name))))
+        value = mend(name, pin) if name not in added else None
+        if value is None:
+            value = mapped(synth_points[(name, pin)], layout_netlist.instance_database_name(name))
+        reconnects.append((name, pin, value))
     registers = []
     for name in added:
         instance = synth_netlist.instances[name]

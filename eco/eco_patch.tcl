@@ -236,75 +236,53 @@ foreach entry $eco_reconnects {
   puts "eco_patch: $name/$pin now on [[[$inst findITerm $pin] getNet] getName]"
 }
 
-# Sweep the gates that drive nothing any more
-# Antenna diodes are no loads: a net that reaches only diodes is dead, and its diodes go with it.
+# Find the gates that drive nothing any more
+# Antenna diodes are no loads: a net that reaches only diodes and dead gates is dead.
+array set dead {}
 proc net_is_read {net} {
   if {[llength [$net getBTerms]] > 0} {
     return 1
   }
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![string match *__diode_* [[[$iterm getInst] getMaster] getName]]} {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && ![info exists ::dead([$inst getName])]
+        && ![string match *__diode_* [[$inst getMaster] getName]]} {
       return 1
     }
   }
   return 0
 }
 
-set removed {}
 set worklist $freed
 while {[llength $worklist] > 0} {
   set worklist [lassign $worklist net]
-  if {[catch {$net getName}] || [net_is_read $net]} continue
+  if {[net_is_read $net]} continue
   set driver ""
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
     }
   }
-  if {$driver ne ""} {
-    set master [$driver getMaster]
-    if {[$master isBlock] || [$master isSequential] || [$master findMTerm GCLK] ne "NULL"} continue
-    set dead 1
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [net_is_read [$iterm getNet]]} {
-        set dead 0
-      }
-    }
-    if {!$dead} continue
-  }
-  set inputs {}
-  if {$driver ne ""} {
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend inputs [$iterm getNet]
-      }
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
-        lappend worklist [$iterm getNet]
-      }
+  if {$driver eq "" || [info exists dead([$driver getName])]} continue
+  set master [$driver getMaster]
+  if {[$master isBlock] || [$master isSequential] || [$master findMTerm GCLK] ne "NULL"} continue
+  set live 0
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [net_is_read [$iterm getNet]]} {
+      set live 1
     }
   }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[string match *__diode_* [[$inst getMaster] getName]]} {
-      lappend removed [list [$inst getName] [[$inst getMaster] getName]]
-      odb::dbInst_destroy $inst
+  if {$live} continue
+  set dead([$driver getName]) $driver
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend worklist [$iterm getNet]
     }
-  }
-  if {$driver ne ""} {
-    lappend removed [list [$driver getName] [[$driver getMaster] getName]]
-    odb::dbInst_destroy $driver
-  }
-  dict unset touched_nets [$net getName]
-  odb::dbNet_destroy $net
-  foreach input $inputs {
-    touch $input
-    lappend worklist $input
   }
 }
-foreach item $removed {
-  puts "eco_patch: removed [lindex $item 1] [lindex $item 0]"
-}
-puts "eco_patch: [llength $removed] dead cells removed"
+puts "eco_patch: [array size dead] gates of the start drive nothing"
+
+
 
 # Read the chain list before the ECO
 set chains [dict create]
@@ -470,6 +448,95 @@ foreach inst $added {
   set movable([$inst getName]) 1
 }
 legalize_unlocked 1
+
+# Rewire dead gates in place for placed copies of the same function nearby
+# A reused gate keeps its name and place, so the patch adds and moves fewer cells.
+proc gate_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set reuse_reach [expr {200 * [$block getDbUnitsPerMicron]}]
+set reused 0
+set kept_added {}
+foreach inst $added {
+  set master [$inst getMaster]
+  if {[$master isSequential]} {
+    lappend kept_added $inst
+    continue
+  }
+  lassign [gate_centre $inst] x y
+  set best ""
+  foreach name [array names dead] {
+    set candidate $dead($name)
+    if {[regsub {_[0-9]+$} [[$candidate getMaster] getName] ""] ne [regsub {_[0-9]+$} [$master getName] ""]} continue
+    lassign [gate_centre $candidate] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  if {$best eq "" || $best_distance > $reuse_reach} {
+    lappend kept_added $inst
+    continue
+  }
+  foreach iterm [$best getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      touch [$iterm getNet]
+      lappend freed [$iterm getNet]
+      $iterm disconnect
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set pin [[$iterm getMTerm] getName]
+    $iterm disconnect
+    [$best findITerm $pin] connect $net
+  }
+  unset dead([$best getName])
+  unset movable([$inst getName])
+  odb::dbInst_destroy $inst
+  incr reused
+}
+set added $kept_added
+puts "eco_patch: $reused copied cells take dead gates in place"
+
+# Sweep the dead gates that are left, with their diodes and nets
+set removed {}
+foreach name [array names dead] {
+  set inst $dead($name)
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      lappend freed [$iterm getNet]
+    }
+  }
+  lappend removed [list $name [[$inst getMaster] getName]]
+  odb::dbInst_destroy $inst
+}
+foreach net [lsort -unique $freed] {
+  if {[catch {$net getName}]} continue
+  if {[llength [$net getBTerms]] > 0} continue
+  set live 0
+  foreach iterm [$net getITerms] {
+    if {![string match *__diode_* [[[$iterm getInst] getMaster] getName]]} {
+      set live 1
+    }
+  }
+  if {$live} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend removed [list [$inst getName] [[$inst getMaster] getName]]
+    odb::dbInst_destroy $inst
+  }
+  dict unset touched_nets [$net getName]
+  odb::dbNet_destroy $net
+}
+foreach item $removed {
+  puts "eco_patch: removed [lindex $item 1] [lindex $item 0]"
+}
+puts "eco_patch: [llength $removed] dead cells removed"
 write_db $build_dir/eco_2_place.odb
 puts "eco_patch: wrote $build_dir/eco_2_place.odb"
 
@@ -500,10 +567,14 @@ foreach net [$block getNets] {
     lappend held $net
   }
 }
-set eco_slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
-set eco_cap_margin [expr {[info exists ::env(ECO_CAP_MARGIN)] ? $::env(ECO_CAP_MARGIN) : 10}]
+set eco_slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0}]
+set eco_cap_margin [expr {[info exists ::env(ECO_CAP_MARGIN)] ? $::env(ECO_CAP_MARGIN) : 0}]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp
+# Size the new cells first and buffer only what sizing leaves
+repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp -skip_buffering -skip_gate_cloning
+if {[worst_slack ss max] < $route_setup_margin} {
+  repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp
+}
 repair_timing -hold -hold_margin $hold_margin
 foreach object $held {
   $object setDoNotTouch 0
