@@ -440,6 +440,8 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE held in both netlists")
     parser.add_argument("--skip-port", action="append", default=[], help="output ports left out (regular expression)")
+    parser.add_argument("--changed", action="append", default=[],
+                        help="INSTANCE/PIN taken as changed, for a change that the words cannot reach")
     parser.add_argument("--prefix", required=True, help="name prefix of the new cells and nets")
     parser.add_argument("--plan", required=True, help="Tcl file of the patch")
     parser.add_argument("--inverter", default="sky130_fd_sc_hd__inv_1")
@@ -462,8 +464,13 @@ def main():
     log(f"layout {args.layout}: {len(layout_netlist.instances)} instances, {len(layout.registers)} registers")
     log(f"synthesis {args.synth}: {len(synth_netlist.instances)} instances, {len(synth.registers)} registers")
 
+    # Check every match again on words of a second seed, which the first never saw
+    seeds_check = Seeds(args.width, args.seed + 1)
+    layout_check = Model(layout_netlist, cells, args.width, holds, seeds_check)
+    synth_check = Model(synth_netlist, cells, args.width, holds, seeds_check)
+
     # Register outputs read the same word in both, whatever the pin
-    for model in (layout, synth):
+    for model in (layout, synth, layout_check, synth_check):
         for net, (name, pin) in model.driver.items():
             if name in model.registers:
                 model.values[net] = model.register_output(name, pin)
@@ -494,6 +501,19 @@ def main():
             if extra:
                 changed.append(key)
                 reasons[key] = f"reads {sorted(extra)[0]}"
+    # Words almost all 0 or all 1 say too little to match on
+    def trivial(signature):
+        count = bin(signature).count("1")
+        return count < 3 or count > args.width - 3
+
+    for item in args.changed:
+        name, _, pin = item.rpartition("/")
+        if (name, pin) not in synth_points or (name, pin) not in layout_points:
+            fail(f"--changed {item} is no point of both netlists")
+        if (name, pin) not in reasons:
+            changed.append((name, pin))
+            reasons[(name, pin)] = "named as changed"
+    changed.sort()
     log(f"{len(synth_points)} points compared, {len(changed)} changed, {len(added)} registers added")
     for name, pin in changed:
         log(f"changed: {name}/{pin} ({reasons[(name, pin)]})" if name else f"changed: output {pin}")
@@ -523,10 +543,6 @@ def main():
     for signature, nets in by_signature.items():
         nets.sort(key=rank)
         del nets[64:]
-
-    def trivial(signature):
-        count = bin(signature).count("1")
-        return count < 3 or count > args.width - 3
 
     # Index the library's simple gates by truth table under every order of their inputs
     # A copied gate that needs the complement of a layout net then becomes a gate with that input
@@ -562,36 +578,11 @@ def main():
         if trivial(signature):
             return []
         support = synth.support(net)
-        if any(layout.support(candidate) == support for candidate in by_signature.get(signature, [])):
+        if any(layout.support(candidate) == support and layout_check.value(candidate) == synth_check.value(net)
+               for candidate in by_signature.get(signature, [])):
             return []
         return [candidate for candidate in by_signature.get(signature ^ layout.mask, [])
-                if layout.support(candidate) == support]
-
-    # Find a layout net that may drive a copied gate's input in place of a whole copied cone
-    # Where the gate's output follows that input (the other inputs' words decide where), the layout
-    # net must agree with it, read no leaf outside the gate's, and be seen in enough words.
-    candidates = [(net, layout.value(net)) for net in sorted(set(layout.driver)) if not trivial(layout.value(net))]
-
-    def care_match(function, inputs, pin, support_of_output):
-        pin_net = dict(inputs)[pin]
-        if pin_net in mapping or synth.leaf_of(pin_net) is not None:
-            return []
-        signature = synth.value(pin_net)
-        if trivial(signature):
-            return []
-        support = synth.support(pin_net)
-        if any(layout.support(candidate) == support for candidate in by_signature.get(signature, [])):
-            return []
-        values = {input_pin: synth.value(input_net) for input_pin, input_net in inputs}
-        values[pin] = 0
-        low = function(values)
-        values[pin] = layout.mask
-        care = low ^ function(values)
-        if bin(care).count("1") < 256:
-            return []
-        wanted = signature & care
-        found = [net for net, value in candidates if value & care == wanted and layout.support(net) <= support_of_output]
-        return found[:64]
+                if layout.support(candidate) == support and layout_check.value(candidate) == synth_check.value(net) ^ layout.mask]
 
     # Copy each changed cone, cut at the layout's nets of the same signature
     new_cells = []
@@ -630,7 +621,8 @@ def main():
                     # Buffered copies of the leaf may stand in for it
                     support = synth.support(net)
                     copies = [candidate for candidate in by_signature.get(layout.value(layout_net), [])
-                              if candidate != layout_net and layout.support(candidate) == support]
+                              if candidate != layout_net and layout.support(candidate) == support
+                              and layout_check.value(candidate) == layout_check.value(layout_net)]
                     mapping[net] = ("old", [layout_net] + copies)
                     return mapping[net]
                 mapping[net] = ("pin", (name, pin))
@@ -647,13 +639,15 @@ def main():
             # A net of the layout stands in only if it also reads the same leaves, which keeps out
             # functions that differ in a corner that the words never reach
             support = synth.support(net)
-            same = [candidate for candidate in by_signature.get(signature, []) if layout.support(candidate) == support]
+            same = [candidate for candidate in by_signature.get(signature, []) if layout.support(candidate) == support
+                    and layout_check.value(candidate) == synth_check.value(net)]
             if same:
                 mapping[net] = ("old", same)
                 reused.add(same[0])
                 return mapping[net]
             complement = signature ^ layout.mask
-            sources = [candidate for candidate in by_signature.get(complement, []) if layout.support(candidate) == support]
+            sources = [candidate for candidate in by_signature.get(complement, []) if layout.support(candidate) == support
+                       and layout_check.value(candidate) == synth_check.value(net) ^ layout.mask]
             if sources:
                 source = sources[0]
                 if source not in inverted:
@@ -700,10 +694,8 @@ def main():
                         connections.append((order[index], mapped(pin_net, anchor)))
                 return mapping[net]
         new_cells.append((f"{args.prefix}cell_{len(new_cells)}", instance["master"], anchor, connections))
-        function = compile_function(cell["pins"][outputs[0]]["function"], layout.mask) if len(outputs) == 1 else None
         for pin, pin_net in inputs:
-            stand_in = care_match(function, inputs, pin, support_of_output=synth.support(net)) if function else []
-            connections.append((pin, ("old", stand_in) if stand_in else mapped(pin_net, anchor)))
+            connections.append((pin, mapped(pin_net, anchor)))
         return mapping[net]
 
     # Mend a point with one gate on its old net where a layout net makes up the difference
@@ -717,17 +709,19 @@ def main():
         new = synth_points[(name, pin)]
         old = layout_points[(name, pin)]
         wanted, present = synth.value(new), layout.value(old)
+        wanted_check, present_check = synth_check.value(new), layout_check.value(old)
         allowed = synth.support(new) | layout.support(old)
         needed = synth.support(new) - layout.support(old)
         forms = []
         if present & ~wanted & layout.mask == 0:
-            forms.append(("or2_1", lambda t: t & ~wanted & layout.mask == 0 and present | t == wanted))
+            forms.append(("or2_1", lambda t, w, g: t & ~w & layout.mask == 0 and g | t == w))
         if wanted & ~present & layout.mask == 0:
-            forms.append(("and2_1", lambda t: wanted & ~t & layout.mask == 0 and present & t == wanted))
-        forms.append(("xor2_1", lambda t: present ^ t == wanted))
+            forms.append(("and2_1", lambda t, w, g: w & ~t & layout.mask == 0 and g & t == w))
+        forms.append(("xor2_1", lambda t, w, g: g ^ t == w))
         for gate, fits in forms:
-            found = [net for net in layout_nets if not trivial(layout.value(net)) and fits(layout.value(net))
-                     and needed <= layout.support(net) <= allowed]
+            found = [net for net in layout_nets if not trivial(layout.value(net)) and fits(layout.value(net), wanted, present)
+                     and needed <= layout.support(net) <= allowed
+                     and fits(layout_check.value(net), wanted_check, present_check)]
             if found:
                 output = f"{args.prefix}net_{len(new_nets)}"
                 new_nets[f"mend {name}/{pin}"] = output

@@ -422,11 +422,19 @@ foreach inst $added {
 }
 
 # Legalize the new cells alone
+# A repair can shift a cell of the start, so each is put back where it stood before it is locked.
 proc legalize_unlocked {{spread 0}} {
   global block tie_cell tie_cell_padding detail_max_displacement
   set held {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![info exists ::movable([$inst getName])]} {
+    set name [$inst getName]
+    if {[info exists ::start_place($name)] && ![info exists ::movable($name)]
+        && [lindex $::start_place($name) 1] ne [$inst getLocation]} {
+      $inst setLocation {*}[lindex $::start_place($name) 1]
+      $inst setOrient [lindex $::start_place($name) 2]
+      puts "eco_patch: put $name back in its place"
+    }
+    if {[$inst getPlacementStatus] eq "PLACED" && ![info exists ::movable($name)]} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
     }
@@ -449,15 +457,16 @@ foreach inst $added {
 }
 legalize_unlocked 1
 
-# Rewire dead gates in place for placed copies of the same function nearby
+# Rewire dead gates in place for placed copies of the same function within 50 um
 # A reused gate keeps its name and place, so the patch adds and moves fewer cells.
 proc gate_centre {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-set reuse_reach [expr {200 * [$block getDbUnitsPerMicron]}]
+set reuse_reach [expr {50 * [$block getDbUnitsPerMicron]}]
 set reused 0
+array set rewired {}
 set kept_added {}
 foreach inst $added {
   set master [$inst getMaster]
@@ -497,6 +506,7 @@ foreach inst $added {
   }
   unset dead([$best getName])
   unset movable([$inst getName])
+  set rewired([$best getName]) 1
   odb::dbInst_destroy $inst
   incr reused
 }
@@ -541,8 +551,8 @@ write_db $build_dir/eco_2_place.odb
 puts "eco_patch: wrote $build_dir/eco_2_place.odb"
 
 # Repair the new logic alone
-# Every cell and net of the start but those that meet a new cell is held by dont_touch, and the
-# clock leaf too, so that the repairs size and buffer only the ECO's own logic.
+# Every cell and net of the start but those that meet a new or rewired cell is held by
+# dont_touch, and the clock leaf too, so that the repairs size and buffer only the ECO's logic.
 estimate_parasitics -placement
 east_path_report placed $build_dir/eco_east_placed.rpt
 worst_slacks placed
@@ -557,7 +567,8 @@ foreach net [$block getNets] {
   if {[$net isDoNotTouch] || [$net isSpecial]} continue
   set free 0
   foreach iterm [$net getITerms] {
-    if {[info exists movable([[$iterm getInst] getName])]} {
+    set name [[$iterm getInst] getName]
+    if {[info exists movable($name)] || [info exists rewired($name)]} {
       set free 1
       break
     }
@@ -571,11 +582,12 @@ set eco_slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLE
 set eco_cap_margin [expr {[info exists ::env(ECO_CAP_MARGIN)] ? $::env(ECO_CAP_MARGIN) : 0}]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 # Size the new cells first and buffer only what sizing leaves
-repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp -skip_buffering -skip_gate_cloning
+# Cell moves are left out, because they also shift cells of the start.
+repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp -skip_cell_moves -skip_buffering -skip_gate_cloning
 if {[worst_slack ss max] < $route_setup_margin} {
-  repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp
+  repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp -skip_cell_moves
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
 foreach object $held {
   $object setDoNotTouch 0
 }
@@ -591,6 +603,7 @@ write_db $build_dir/eco_3_repair.odb
 puts "eco_patch: wrote $build_dir/eco_3_repair.odb"
 
 # Mark every net whose pins changed or moved, and clear its wires
+set moved {}
 foreach name [array names movable] {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} continue
@@ -601,7 +614,7 @@ foreach name [array names movable] {
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[info exists start_place($name)] && [lindex $start_place($name) 1] ne [$inst getLocation]} {
-    puts "eco_patch: warning: $name moved"
+    lappend moved $name
     foreach iterm [$inst getITerms] {
       touch [$iterm getNet]
     }
@@ -638,6 +651,7 @@ foreach inst [$block getInsts] {
 }
 puts "eco_patch: $cells_added cells added, $cells_resized resized, [llength $removed] removed"
 
+stage_result eco_patch moved [expr {[llength $moved] == 0}] "[llength $moved] cells of the start moved[expr {[llength $moved] ? ": [lrange $moved 0 4]" : ""}]"
 check_legal eco_patch
 check_unconstrained eco_patch
 check_macros eco_patch

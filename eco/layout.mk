@@ -6,7 +6,14 @@ ECO_START_revb := $(ECO_DIR)/flag/flow
 ECO_COMPARE := eco/eco_compare.py
 ECO_COMPARE_OPTIONS := --hold scan_en=0 --hold test_mode=0 --skip-port 'scan_out\[[0-9]+\]' --width 16384
 
-.PHONY: eco-flag eco-revb eco-check $(addprefix eco-check-,$(ECO_STAGES))
+# Points that the comparison's random words cannot show as changed
+# Rev B moves the flag's set onto the saturation detect, which differs from the range check only
+# where rounding carries a value out of range. The equivalence check of the final netlist finds
+# such a point, which is then listed here.
+ECO_CHANGED_flag :=
+ECO_CHANGED_revb := u_east_tx.overflow$$$$_DFF_PP0_/D
+
+.PHONY: eco-flag eco-revb eco-check eco-timing $(addprefix eco-check-,$(ECO_STAGES))
 
 # $(call eco_layout,STAGE): patch, routes, final database and GDS of one stage
 define eco_layout
@@ -17,13 +24,13 @@ $(ECO_DIR)/$(1)/flow/lib/$(notdir $(MACRO_LIB)): $(FLOW_MACRO_LIB)
 # Compare the patched netlist with the database's and write the patch
 $(ECO_DIR)/$(1)/flow/eco_plan.sha: $(ECO_START_$(1))/final.v $(ECO_DIR)/$(1)/synth/$(DESIGN_TOP).v $(ECO_COMPARE) \
 		$(CELL_LIB) $(MACRO_LIB) stamp-always
-	$$(call stamp,$$^,python3 $(ECO_COMPARE) $(ECO_COMPARE_OPTIONS))
+	$$(call stamp,$$^,python3 $(ECO_COMPARE) $(ECO_COMPARE_OPTIONS) $(ECO_CHANGED_$(1)))
 
 $(ECO_DIR)/$(1)/flow/eco_plan.tcl: $(ECO_DIR)/$(1)/flow/eco_plan.sha
 	@echo "eco: compare $(1) with $(ECO_START_$(1))/final.v at $$$$(date +%T)"
 	@python3 $(ECO_COMPARE) --liberty $(CELL_LIB) --liberty $(MACRO_LIB) --layout $(ECO_START_$(1))/final.v \
 		--synth $(ECO_DIR)/$(1)/synth/$(DESIGN_TOP).v --top $(DESIGN_TOP) $(ECO_COMPARE_OPTIONS) \
-		--prefix eco_$(1)_ --plan $$@ > $(ECO_DIR)/$(1)/flow/eco_compare.log 2>&1 \
+		$(foreach point,$(ECO_CHANGED_$(1)),--changed '$(point)') --prefix eco_$(1)_ --plan $$@ > $(ECO_DIR)/$(1)/flow/eco_compare.log 2>&1 \
 		|| { tail -20 $(ECO_DIR)/$(1)/flow/eco_compare.log; exit 1; }
 	@grep -E 'changed|added|copied' $(ECO_DIR)/$(1)/flow/eco_compare.log
 
@@ -94,3 +101,8 @@ $(foreach stage,$(ECO_STAGES),$(eval $(call eco_layout,$(stage))))
 
 eco-check: $(addprefix eco-check-,$(ECO_STAGES))
 	@echo "eco-check: equivalence and scan shift of $(ECO_STAGES) passed"
+
+# Paths into the east port register before and after each stage, on extracted wires
+eco-timing: $(FLOW_BUILD)/final.odb $(foreach stage,$(ECO_STAGES),$(ECO_DIR)/$(stage)/flow/final.odb)
+	@for database in $^; do EAST_PATH_DB=$$database FLOW_THREADS=$(PNR_THREADS) $(PNR) eco/east_path.tcl 2>&1 \
+		| grep '^east_path:' || exit 1; done
