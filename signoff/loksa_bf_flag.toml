@@ -7,6 +7,20 @@ synth = "build/eco/flag/synth/loksa_bf.v"
 def = "build/eco/flag/flow/final.def"
 gds = "build/eco/flag/flow/final.gds"
 
+# The ECO changes rev A's routed database in place: macros, grid, clock tree and every cell of
+# the start stay where they are, and routing may change only on met1 to met4.
+[frozen]
+start = "build/flow/final.def"
+keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
+layers = ["met5", "via4"]
+except = ["u_east_tx.overflow$_DFF_PP0_", "_14980_", "_14998_", "_14999_", "_15002_", "_15009_", "_15010_", "rebuffer4742", "rebuffer4743", "rebuffer4972", "rebuffer8655", "rebuffer8656", "rebuffer9199", "rebuffer10475"]
+reason = "the overflow flag's new flop joins an existing leaf of the core clock tree; the other names are gates and buffers of the old STATUS and ID read data that the patch leaves dead and sweeps"
+
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_moved"
+max = 200
+
 # functional and scan shift modes, one constraint file
 [[mode]]
 name = "func"

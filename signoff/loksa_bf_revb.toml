@@ -7,6 +7,20 @@ synth = "build/eco/revb/synth/loksa_bf.v"
 def = "build/eco/revb/flow/final.def"
 gds = "build/eco/revb/flow/final.gds"
 
+# The ECO changes the flag stage's routed database in place: macros, grid, clock tree and every
+# cell of the start stay where they are, and routing may change only on met1 to met4.
+[frozen]
+start = "build/eco/flag/flow/final.def"
+keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
+layers = ["met5", "via4"]
+except = ["eco_flag_cell_20", "eco_flag_cell_24", "eco_flag_cell_26", "eco_flag_cell_41", "eco_flag_cell_43", "eco_flag_cell_50", "eco_flag_cell_69", "eco_flag_cell_73", "eco_flag_cell_84", "load_slew11815", "load_slew11816", "load_slew11817", "load_slew11818"]
+reason = "gates and buffers of the flag stage's range check that the saturation detect leaves dead, swept by the patch"
+
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_moved"
+max = 200
+
 # functional and scan shift modes, one constraint file
 [[mode]]
 name = "func"
