@@ -1,0 +1,85 @@
+=====================================
+ECO 1, rounding, 2026-12-24
+=====================================
+
+Rounding half to even with saturation was added to the flag stage's routed
+database by ``make eco-revb``. Synthesis of the patched RTL (``eco/flag.patch``
+and ``eco/rounding.patch``) gave 16,053 cells. The comparison with the flag
+stage's netlist found the 32 bits of ``east_tdata`` and bits 8 and 12 of the
+ID changed. The flag's next state also changes, because its set moves onto the
+saturation detect, but only where rounding carries a value out of range. The
+comparison's random words never reach that case, so the point is named in
+``eco/layout.mk``. The equivalence check of a first build, which missed it,
+found the difference.
+
+.. code-block:: text
+
+   eco_compare: 4435 points compared, 35 changed, 0 registers added
+   eco_compare: changed: u_east_tx.overflow$_DFF_PP0_/D (named as changed)
+   eco_compare: 228 cells copied, 123 layout nets reused, 24 of them inverted
+   eco_patch: 24 copied cells take dead gates in place
+   eco_patch: east port path placed: slack -2.233 ns at ss, u_control_regs.scale[3]$_DFF_PP0_/Q -> u_east_tx.east_tdata[31]$_DFFE_PP_/D
+   eco_patch: 274 cells added, 0 resized, 13 removed
+
+The ECO misses the specification's limit of 200 cells added or moved. The
+copied cones hold 228 gates, because the synthesized rounding (guard and
+sticky selection, 17-bit increment and saturation for I and Q) is about 1.4
+times the smallest patch that was estimated for it. Of these, 24 took dead
+gates of the flag's range check in place. Repair then added 23 buffers for
+slew and 42 for setup, since the rounding sits on the path into the east port
+register and left it 2.2 ns short after placement.
+
+Results
+=======
+
+.. list-table:: Before and after, extracted wires of the flow
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Flag stage
+     - Rev B
+   * - Setup slack into the east port data register, ss
+     - +5.301 ns
+     - +2.913 ns
+   * - Worst setup slack, ss
+     - +0.529 ns
+     - +0.529 ns
+   * - Worst hold slack, ff
+     - -0.007 ns
+     - -0.007 ns
+   * - Cells added, moved, resized, removed
+     -
+     - 274, 0, 0, 13
+
+The equivalence check proved the final netlist equal to the patched RTL with
+``scan_en`` held at 0, and the scan shift check passed:
+
+.. code-block:: text
+
+   Verdict: EQUIVALENT (exit 0)
+   scan_shift_check: PASS (8 chains, 2947 flops)
+
+What failed or was not run
+==========================
+
+Sign-off with ``--only frozen,equiv,rtl,slack,routing,antenna,placement,goals``
+on the final build passed every group but goals:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  antenna      1 of 1 items passed
+   PASS  frozen       8 of 8 items passed
+   PASS  slack        48 of 48 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  rtl          7 of 7 items passed
+   FAIL  goals        4 of 6 items passed
+           fail eco_cells: 274 (at most 200)
+
+The goals group also misses ``bench_window_cycles``, which such a run does not
+measure. No whole sign-off was run on this stage, and the floorplan check was
+not run on its DEF. The flag stage's whole sign-off found slew and load faults
+on nets that its rewired gates drive (see that record). The scripts now keep
+those nets free for repair, but neither stage has been rebuilt with them.
