@@ -91,6 +91,8 @@ check-clocks: scripts/clock_report.tcl $(FLOW_SDC)
 SIGNOFF_FULL := $(SIGNOFF_OUT)/full
 SCAN_CHECK_DIR := build/scan_check
 SIGNOFF_RELEASE ?=
+# Names of the runs (reva, flag, revb) that rewrite their rows of runs/signoff.csv
+SIGNOFF_RECORD ?=
 SIGNOFF_RUNS := reva:$(SIGNOFF_CONFIG):$(SIGNOFF_FULL):0-4 \
 	flag:signoff/loksa_bf_flag.toml:$(SIGNOFF_OUT)/flag_full:5-9 \
 	revb:signoff/loksa_bf_revb.toml:$(SIGNOFF_OUT)/revb_full:10-14
@@ -102,7 +104,8 @@ signoff: final views eco-flag eco-revb views-revb
 	for entry in $(SIGNOFF_RUNS); do \
 		IFS=: read -r name config out cpus <<< "$$entry"; \
 		echo "signoff: sign-off command on $$config at $$(date +%T)"; \
-		taskset -c $$cpus signoff run $$config $(if $(SIGNOFF_RELEASE),--release) --out $$out > build/signoff_$$name.log 2>&1 & \
+		record=""; case " $(SIGNOFF_RECORD) " in *" $$name "*) record=--record;; esac; \
+		taskset -c $$cpus signoff run $$config $(if $(SIGNOFF_RELEASE),--release) $$record --out $$out > build/signoff_$$name.log 2>&1 & \
 	done; \
 	for entry in $(SIGNOFF_RUNS); do \
 		wait -n; \

@@ -1,5 +1,5 @@
 # Loksa-BF rev A with the overflow flag, sign-off configuration
-include = "signoff/loksa_bf.limits.toml"
+include = ["signoff/loksa_bf.limits.toml", "build/eco/flag/flow/frozen_except.toml"]
 design = "build/eco/flag/src/design.json"
 
 [files]
@@ -13,13 +13,44 @@ gds = "build/eco/flag/flow/final.gds"
 start = "build/flow/final.def"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["met5", "via4"]
-except = ["u_east_tx.overflow$_DFF_PP0_", "_14980_", "_14998_", "_14999_", "_15002_", "_15009_", "_15010_", "rebuffer4742", "rebuffer4743", "rebuffer4972", "rebuffer8655", "rebuffer8656", "rebuffer9199", "rebuffer10475"]
 reason = "the overflow flag's new flop joins an existing leaf of the core clock tree; the other names are gates and buffers of the old STATUS and ID read data that the patch leaves dead and sweeps"
 
 [[goal]]
 figure = "eco_cells"
 value = "cells_added + cells_moved"
 max = 200
+
+# Static drop with the met5 straps fed only at their ends on the west and east edges, where the
+# SoC's grid joins them; over the block the SoC has no metal above met5.
+[power]
+sources.VDD = [
+  ["met5", 1.7, 39.1], ["met5", 3131.82, 39.1],
+  ["met5", 1.7, 168.3], ["met5", 3131.82, 168.3],
+  ["met5", 1.7, 297.5], ["met5", 3131.82, 297.5],
+  ["met5", 1.7, 426.7], ["met5", 3131.82, 426.7],
+  ["met5", 1.7, 555.9], ["met5", 3131.82, 555.9],
+  ["met5", 1.7, 685.1], ["met5", 3131.82, 685.1],
+  ["met5", 1.7, 814.3], ["met5", 3131.82, 814.3],
+  ["met5", 1.7, 943.5], ["met5", 3131.82, 943.5],
+  ["met5", 1.7, 1072.7], ["met5", 3131.82, 1072.7],
+  ["met5", 1.7, 1201.9], ["met5", 3131.82, 1201.9],
+  ["met5", 1.7, 1331.1], ["met5", 3131.82, 1331.1],
+  ["met5", 1.7, 1460.3], ["met5", 3131.82, 1460.3]
+]
+sources.VSS = [
+  ["met5", 1.7, 103.7], ["met5", 3131.82, 103.7],
+  ["met5", 1.7, 232.9], ["met5", 3131.82, 232.9],
+  ["met5", 1.7, 362.1], ["met5", 3131.82, 362.1],
+  ["met5", 1.7, 491.3], ["met5", 3131.82, 491.3],
+  ["met5", 1.7, 620.5], ["met5", 3131.82, 620.5],
+  ["met5", 1.7, 749.7], ["met5", 3131.82, 749.7],
+  ["met5", 1.7, 878.9], ["met5", 3131.82, 878.9],
+  ["met5", 1.7, 1008.1], ["met5", 3131.82, 1008.1],
+  ["met5", 1.7, 1137.3], ["met5", 3131.82, 1137.3],
+  ["met5", 1.7, 1266.5], ["met5", 3131.82, 1266.5],
+  ["met5", 1.7, 1395.7], ["met5", 3131.82, 1395.7],
+  ["met5", 1.7, 1524.9], ["met5", 3131.82, 1524.9]
+]
 
 # functional and scan shift modes, one constraint file
 [[mode]]

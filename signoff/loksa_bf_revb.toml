@@ -1,5 +1,5 @@
 # Loksa-BF rev B, sign-off configuration
-include = "signoff/loksa_bf.limits.toml"
+include = ["signoff/loksa_bf.limits.toml", "build/eco/revb/flow/frozen_except.toml"]
 design = "build/eco/revb/src/design.json"
 
 [files]
@@ -13,13 +13,44 @@ gds = "build/eco/revb/flow/final.gds"
 start = "build/eco/flag/flow/final.def"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["met5", "via4"]
-except = ["eco_flag_cell_20", "eco_flag_cell_24", "eco_flag_cell_26", "eco_flag_cell_41", "eco_flag_cell_43", "eco_flag_cell_50", "eco_flag_cell_69", "eco_flag_cell_73", "eco_flag_cell_84", "load_slew11815", "load_slew11816", "load_slew11817", "load_slew11818"]
 reason = "gates and buffers of the flag stage's range check that the saturation detect leaves dead, swept by the patch"
 
 [[goal]]
 figure = "eco_cells"
 value = "cells_added + cells_moved"
 max = 200
+
+# Static drop with the met5 straps fed only at their ends on the west and east edges, where the
+# SoC's grid joins them; over the block the SoC has no metal above met5.
+[power]
+sources.VDD = [
+  ["met5", 1.7, 39.1], ["met5", 3131.82, 39.1],
+  ["met5", 1.7, 168.3], ["met5", 3131.82, 168.3],
+  ["met5", 1.7, 297.5], ["met5", 3131.82, 297.5],
+  ["met5", 1.7, 426.7], ["met5", 3131.82, 426.7],
+  ["met5", 1.7, 555.9], ["met5", 3131.82, 555.9],
+  ["met5", 1.7, 685.1], ["met5", 3131.82, 685.1],
+  ["met5", 1.7, 814.3], ["met5", 3131.82, 814.3],
+  ["met5", 1.7, 943.5], ["met5", 3131.82, 943.5],
+  ["met5", 1.7, 1072.7], ["met5", 3131.82, 1072.7],
+  ["met5", 1.7, 1201.9], ["met5", 3131.82, 1201.9],
+  ["met5", 1.7, 1331.1], ["met5", 3131.82, 1331.1],
+  ["met5", 1.7, 1460.3], ["met5", 3131.82, 1460.3]
+]
+sources.VSS = [
+  ["met5", 1.7, 103.7], ["met5", 3131.82, 103.7],
+  ["met5", 1.7, 232.9], ["met5", 3131.82, 232.9],
+  ["met5", 1.7, 362.1], ["met5", 3131.82, 362.1],
+  ["met5", 1.7, 491.3], ["met5", 3131.82, 491.3],
+  ["met5", 1.7, 620.5], ["met5", 3131.82, 620.5],
+  ["met5", 1.7, 749.7], ["met5", 3131.82, 749.7],
+  ["met5", 1.7, 878.9], ["met5", 3131.82, 878.9],
+  ["met5", 1.7, 1008.1], ["met5", 3131.82, 1008.1],
+  ["met5", 1.7, 1137.3], ["met5", 3131.82, 1137.3],
+  ["met5", 1.7, 1266.5], ["met5", 3131.82, 1266.5],
+  ["met5", 1.7, 1395.7], ["met5", 3131.82, 1395.7],
+  ["met5", 1.7, 1524.9], ["met5", 3131.82, 1524.9]
+]
 
 # functional and scan shift modes, one constraint file
 [[mode]]
@@ -78,3 +109,12 @@ reason = "held request bus, stable from the request toggle until the acknowledge
 scheme = "qualified"
 from = ["u_cdc_bridge.cross_error", "u_cdc_bridge.cross_rdata"]
 reason = "held response, stable from the acknowledge toggle until the next request; the AHB side takes it only on the synchronized acknowledge"
+
+# committed abstract and timing views of rev B, held equal to the rebuilt ones
+[[rebuilt]]
+committed = "views/revb/*.lef"
+built = "build/views/revb/*.lef"
+
+[[rebuilt]]
+committed = "views/revb/*.lib"
+built = "build/views/revb/*.lib"
