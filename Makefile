@@ -127,6 +127,8 @@ signoff: final views eco-flag eco-revb views-revb
 		step "control outputs after reset, $$stage" $(MAKE) --no-print-directory check-x XCHECK_NETLIST=$(ECO_DIR)/$$stage/flow/final.v; \
 		step "clock trees of $$stage" $(MAKE) --no-print-directory check-clocks CLOCK_DEF=$(ECO_DIR)/$$stage/flow/final.def \
 			CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/$${stage}_full/parasitics; \
+		step "floorplan and scan targets of $$stage" env CHECK_DEF=$(ECO_DIR)/$$stage/flow/final.def \
+			CHECK_CHAINS=$(ECO_DIR)/$$stage/flow/scan_chains.txt FLOW_BUILD=$(FLOW_BUILD) openroad -exit -no_init scripts/check_floorplan.tcl; \
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
