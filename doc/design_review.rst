@@ -218,8 +218,10 @@ testbench, and each passes in its last recorded run.
        set or clear it (the ungated leaf of ``east_tx``'s valid and credit
        flops) and placed beside ``east_tx``. Its next state is set or (flag
        and not clear), so a set and a clear in one cycle leave it set.
-     - planned: the rev B testbench cases (overflow with no AHB traffic,
-       clear against set, read after clear)
+     - run overflow of the flag stage and of rev B (overflow on I alone and
+       on Q alone with no AHB traffic, a clear against a set in one cycle,
+       reads after a clear and after reset), on the patched RTL and the
+       final netlists of both stages
    * - R3-2
      - Fed at its met5 pins, each whole strap is a source, so the IR check
        sees only the drop in the rings, met4 and met1. Over the block the top
@@ -239,7 +241,8 @@ testbench, and each passes in its last recorded run.
      - minor
      - ECO 2 is applied to rev A first and ECO 1 to its result, so rev A,
        rev A with the flag, and rev B each have a signed-off database.
-     - planned: the sign-off of each ECO stage
+     - the ECO stages ``flag`` (on rev A) and ``revb`` (on the flag stage);
+       the flag stage's whole sign-off passes on its own database
    * - R3-4
      - The floorplan table still gave the band of about 690 um from before
        the freeze. The frozen outline leaves 583.96 um (channels 63.28 and

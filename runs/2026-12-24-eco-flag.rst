@@ -113,3 +113,53 @@ What was not run
 The floorplan check (``scripts/check_floorplan.tcl``) was not run on the
 ECO's DEF. The ``[frozen]`` list of removed cells names rev A's gates and
 buffers, so it has to be renewed when rev A's database changes.
+
+Final build and whole sign-off
+==============================
+
+The stage was rebuilt with the later scripts (dead gates rewired only within
+50 um, their nets left free for repair) and signed off in a clean checkout of
+commit 869edce by ``make signoff`` (the three configurations side by side,
+``--record`` for this one). It ended in SIGNOFF PASS, and every own check of
+the stage passed:
+
+.. code-block:: text
+
+   eco_compare: 92 cells copied, 66 layout nets reused, 10 of them inverted
+   eco_patch: u_east_tx.overflow$_DFF_PP0_ in chain 6 at 238, behind u_east_tx.east_tvalid$_DFF_PP0_
+   eco_patch: 108 cells added, 0 resized, 25 removed
+   PASS  electrical   19 of 19 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        6 of 6 items passed
+   SIGNOFF PASS loksa_bf_flag: 30 passed; not applicable: rebuilt, levels, faults, record
+   Verdict: EQUIVALENT (exit 0)
+   scan_shift_check: PASS (8 chains, 2947 flops)
+   XCHECK PASS; clock_report: 7 passed, 0 failed (each corner and mode)
+
+The mutant score passed after the overflow run gained the range-edge cases
+(each SCALE 0 to 13, I and Q apart, just outside and just inside), which
+catch the two survivors in the range check that the first run left. The
+floorplan check passed on the stage's DEF (34 of 34), run by hand.
+
+.. list-table:: Final figures, sign-off's extraction
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Rev A
+     - Flag stage
+   * - Cells added, moved, resized, removed
+     -
+     - 108, 0, 0, 25
+   * - Setup slack into the east port register, ss
+     - +4.167 ns
+     - +4.03 ns
+   * - Worst setup, ss, and hold, ff
+     - +0.290 and +0.065 ns
+     - +0.290 and +0.066 ns
+   * - Static drop, ``VDD`` and ``VSS``
+     - 0.69% and 0.68%
+     - 0.69% and 0.68%
+
+The electrical faults and the mutant figure above belong to the first build
+and are superseded by these.

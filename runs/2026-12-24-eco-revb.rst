@@ -83,3 +83,54 @@ measure. No whole sign-off was run on this stage, and the floorplan check was
 not run on its DEF. The flag stage's whole sign-off found slew and load faults
 on nets that its rewired gates drive (see that record). The scripts now keep
 those nets free for repair, but neither stage has been rebuilt with them.
+
+Final build and whole sign-off
+==============================
+
+The stage was rebuilt with the later scripts and signed off in the same clean
+``make signoff`` of commit 869edce as rev A and the flag stage. It ends in
+SIGNOFF OPEN: every check passes but the two items below, which stand in
+``signoff/pending``, so rev B is not signed off.
+
+.. code-block:: text
+
+   eco_compare: 227 cells copied, 123 layout nets reused, 24 of them inverted
+   eco_patch: east port path placed: slack -0.639 ns at ss
+   eco_patch: east port path routed: slack 0.004 ns at ss
+   eco_patch: 232 cells added, 0 resized, 20 removed
+   OPEN  electrical   17 of 19 items passed
+           fail slew/func/ss_100C_1v60: 7 pins over; worst eco_flag_cell_23/A 0.7772 ns (at most 0.75)
+   OPEN  goals        ...  fail eco_cells: 232 (at most 200)
+   SIGNOFF OPEN loksa_bf_revb (not signed off): 29 passed; open: electrical, goals
+   Verdict: EQUIVALENT (exit 0)
+   scan_shift_check: PASS (8 chains, 2947 flops)
+
+.. list-table:: Final figures, sign-off's extraction
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Flag stage
+     - Rev B
+   * - Cells added, moved, resized, removed
+     -
+     - 232, 0, 0, 20
+   * - Setup slack into the east port register, ss
+     - +4.03 ns
+     - +0.076 ns (``east_tdata[13]``, the worst path of rev B)
+   * - Worst hold, ff
+     - +0.066 ns
+     - +0.066 ns
+
+Three attempts at the cell count were made: the plain copy of the changed
+cones (274 cells), cutting the copy at database nets of the same function,
+with inverted inputs absorbed and dead gates reused in place (274, then 232
+with rewiring kept local), and a repair with the flow's slew margin of 40%,
+which cleared the seven slew pins but left the east port path 0.22 ns short at
+global route and was dropped. What limits the count is the synthesized
+rounding itself, about 1.5 times the estimate of the plan; the next attempt
+needs a leaner RTL formulation of the rounding (for example the bias-and-add
+form of round half to even ahead of the shift), which was not tried. The
+0.076 ns left on the east port path shows that the 3 ns kept in rev A is
+almost all spent by this formulation. The floorplan check passed on the
+stage's DEF (34 of 34), run by hand.

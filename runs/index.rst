@@ -93,26 +93,26 @@ and utilization counts cells, taps and macros over the core.
      - 47.25%
    * - ECO 2, overflow flag
      - 2026-12-24
-     - 3282f3e
-     - GDS of the flag stage, 107 cells added
-     - +0.529 (flow's extraction)
+     - 869edce
+     - GDS of the flag stage, whole sign-off: SIGNOFF PASS (108 cells added)
+     - +0.290
      - 0.000
-     - -0.007 (flow's estimate, ff; +0.111 at sign-off)
+     - +0.066 (ff)
      - 0
-     - 0 (router)
-     - 238,396 um2 (sign-off, earlier build)
-     - 47.33%
+     - 0 (router and DRC deck)
+     - 235,471 um2
+     - 47.26%
    * - ECO 1, rounding
      - 2026-12-24
-     - 3282f3e
-     - GDS of rev B, 274 cells added (over the limit of 200)
-     - +0.529 (flow's extraction)
+     - 869edce
+     - GDS of rev B, whole sign-off: SIGNOFF OPEN (232 cells added of 200, 7 slew pins)
+     - +0.076
      - 0.000
-     - -0.007 (flow's estimate, ff)
+     - +0.066 (ff)
      - 0
-     - 0 (router)
-     - not measured
-     - not measured
+     - 0 (router and DRC deck)
+     - 236,711 um2
+     - 47.29%
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` run and
 holds the figures that later runs are compared with.

@@ -16,28 +16,38 @@ straps (blue) that run across the block for the SoC's grid to continue.
 
 ## Targets and results
 
-The RTL is frozen at commit 8985b74. Rev A is **signed off**: the whole sign-off of the layout
-built on commit 98a19d0 ends in SIGNOFF PASS (30 checks passed; frozen, levels, faults and record
-not applicable), and every own check passes on that layout (run record
-`runs/2026-12-24-rev-a-closure.rst`). Rev B is not signed off yet (see Open items).
+The RTL is frozen at commit 8985b74. One clean checkout of commit 869edce ran `make signoff`:
+it built rev A, the flag stage (rev A with the overflow flag) and rev B (flag and rounding) to
+GDS, ran the three sign-off configurations side by side and then the own checks. **Rev A and the
+flag stage are signed off** (SIGNOFF PASS). **Rev B is not signed off**: SIGNOFF OPEN, 29 checks
+passed, with its ECO size and seven slew pins open (see Open items). Release 1.0 is therefore not
+made. Rev A's release run (`signoff run signoff/loksa_bf.toml --release`) gave
+`SIGNOFF PASS loksa_bf: 31 passed; not applicable: frozen, levels, faults`. The hand-off views
+are in `views/reva` and `views/revb`, and the integration notes say which revision to take.
 
-| Target | Specification | Rev A, measured | Run |
-|---|---|---|---|
-| Core clock at ss_100C_1v60, 5% OCV, 0.35 ns uncertainty | 11.764 ns, setup slack >= 0 | +0.290 ns (func), +15.06 ns (shift) | rev A closure |
-| AHB clock, 0.6 ns uncertainty | 20.0 ns | met in both modes | rev A closure |
-| Hold at ss and ff, 0.05 ns uncertainty | slack >= 0 | +0.292 ns at ss, +0.065 ns at ff | rev A closure |
-| Throughput | at most 34,816 cycles a window | 32,768 cycles | rev A closure (bench) |
-| Latency, last channel read to transfer | at most 11 cycles | 11 cycles on all 3,072 steps | rev A closure (check-latency) |
-| Size | 32,000 cells at most | 15,729 cells after synthesis | rev A closure |
-| Outline | 4.88 to 4.91 mm2, aspect 1.9 to 2.1, 46% starting utilization | 4.909 mm2, 2.000:1, 46.09% at the floorplan | rev A closure |
-| Path into the east port register | 3 ns kept for rev B | +4.167 ns | rev A closure |
-| SRAM address and mask slew | 0.04 ns | met (electrical) | rev A closure |
-| Signal and supply layers | signals met1 to met4, supply up to met5 | as specified | rev A closure |
-| Static IR drop, 4 mW per macro, fed at the strap ends | 3% per rail | 0.69% VDD, 0.68% VSS | rev A closure |
-| Scan | full scan, clock gating | 8 chains (7 x 408 on clk, 91 on hclk), shift check passes | rev A closure |
-| DRC, LVS | clean | clean | rev A closure |
-| Equivalence, gate-level bench | final netlist equal to the RTL | proved; bench passes on the netlist | rev A closure |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | passed | rev A closure |
+| Target | Specification | Rev A | Flag stage | Rev B |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS, 31 checks | PASS, 30 checks | OPEN, 29 checks |
+| Setup at ss_100C_1v60, 5% OCV, 0.35 ns uncertainty | 11.764 ns, slack >= 0 | +0.290 ns | +0.290 ns | +0.076 ns |
+| Setup in shift mode, ss | 40 ns, slack >= 0 | +15.06 ns | +14.81 ns | +14.80 ns |
+| Hold at ss and ff | slack >= 0 | +0.292 / +0.065 ns | +0.292 / +0.066 ns | +0.292 / +0.066 ns |
+| Path into the east port register, ss | 3 ns kept in rev A for rev B | +4.167 ns | +4.03 ns | +0.076 ns |
+| Throughput | at most 34,816 cycles a window | 32,768 | 32,768 | 32,768 |
+| Latency, last channel read to transfer | at most 11 cycles | 11 (check-latency) | unchanged RTL path | unchanged RTL path |
+| Size | 32,000 cells at most | 15,729 after synthesis | 15,805 | 16,046 |
+| ECO size | at most 200 cells added or moved | | 108 added, 0 moved | 232 added, 0 moved (open) |
+| Outline | 4.88 to 4.91 mm2, aspect 1.9 to 2.1 | 4.909 mm2, 2.000:1 | frozen | frozen |
+| Static IR drop, 4 mW per macro, fed at the met5 strap ends | 3% per rail | 0.69% VDD, 0.68% VSS | 0.69%, 0.68% | 0.69%, 0.68% |
+| Slew, capacitance, fanout | Liberty and SDC limits | met | met | 7 pins at 0.777 ns of 0.75 (open) |
+| Clock skew, register to register | | 0.189 ns | 0.189 ns | 0.189 ns |
+| Scan | full scan, clock gating | 8 chains, shift check passes | shift check passes on the new order | shift check passes |
+| DRC, LVS | clean | clean | clean | clean |
+| Equivalence | final netlist equal to the RTL | proved | proved to the patched RTL | proved to the patched RTL |
+| Coverage, mutants | 90% lines and branches; 85% of mutants | passed | passed | passed |
+
+Figures come from that run; the records are `runs/2026-12-24-rev-a-closure.rst`,
+`runs/2026-12-24-eco-flag.rst` and `runs/2026-12-24-eco-revb.rst`. Timing and power through the
+SRAM macros rest on their typical-only model and are estimates.
 
 ## Using the repository
 
@@ -93,8 +103,12 @@ its inputs changes.
 
 ## Open items
 
-- Rev B: the overflow flag (ECO 2) and the rounding (ECO 1) are specified and their patches pass
-  the testbench on the patched RTL; their layout stages and sign-off are not finished.
+- Rev B adds 232 cells against the limit of 200 (`loksa_bf_revb:goals:eco_cells` in
+  `signoff/pending`). The synthesized rounding and saturation copy 227 gates into the database;
+  three attempts are recorded, and a leaner RTL formulation of the rounding is the next step.
+- Seven new nets of rev B have a slew of 0.777 ns against 0.75 at ss
+  (`loksa_bf_revb:electrical:slew/*`). Repair with the flow's margin cleared them but cost the
+  east port path 0.22 ns, which rev B no longer has (+0.076 ns left).
+- Release 1.0 waits on rev B's sign-off.
 - The tight paths of rev A are the `hresetn` crossing into the bridge reset synchronizer
   (+0.290 ns at ss) and the hold of scan inputs at ff (+0.065 ns).
-- Timing and power through the SRAM macros rest on their typical-only model and are estimates.
