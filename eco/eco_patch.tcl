@@ -556,87 +556,175 @@ puts "eco_patch: wrote $build_dir/eco_2_place.odb"
 estimate_parasitics -placement
 east_path_report placed $build_dir/eco_east_placed.rpt
 worst_slacks placed
-set held {}
-foreach inst [$block getInsts] {
-  if {![info exists movable([$inst getName])] && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend held $inst
-  }
-}
-foreach net [$block getNets] {
-  if {[$net isDoNotTouch] || [$net isSpecial]} continue
-  set free 0
-  foreach iterm [$net getITerms] {
-    set name [[$iterm getInst] getName]
-    if {[info exists movable($name)] || [info exists rewired($name)]} {
-      set free 1
-      break
+proc hold_start {} {
+  global block clock_leaf
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![info exists ::movable([$inst getName])] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
     }
   }
-  if {!$free || $net eq $clock_leaf} {
-    $net setDoNotTouch 1
-    lappend held $net
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch] || [$net isSpecial]} continue
+    set free 0
+    foreach iterm [$net getITerms] {
+      set name [[$iterm getInst] getName]
+      if {[info exists ::movable($name)] || [info exists ::rewired($name)]} {
+        set free 1
+        break
+      }
+    }
+    if {!$free || $net eq $clock_leaf} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  return $held
+}
+
+proc release_start {held} {
+  global block
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists ::start_place($name)]} {
+      set ::movable($name) 1
+    }
   }
 }
+
+set held [hold_start]
 set eco_slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0}]
 set eco_cap_margin [expr {[info exists ::env(ECO_CAP_MARGIN)] ? $::env(ECO_CAP_MARGIN) : 0}]
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-# Size the new cells first and buffer only what sizing leaves
-# Cell moves are left out, because they also shift cells of the start.
-repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp -skip_cell_moves -skip_buffering -skip_gate_cloning
-if {[worst_slack ss max] < $route_setup_margin} {
-  repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp -skip_cell_moves
-}
-repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
-foreach object $held {
-  $object setDoNotTouch 0
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![info exists start_place($name)]} {
-    set movable($name) 1
+
+# Give a weak driver of the new logic a larger drive of the same cell where its output
+# slew nears the limit, before any buffer: a buffer is a cell added to the frozen database, while
+# a new size of a free cell is not, and it is mostly the faster cure on these short nets.
+proc upsize_weak_drivers {limit} {
+  global block
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst isDoNotTouch] || ![info exists ::movable($name)]} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_)([0-9]+)$} $master -> base size]} continue
+    if {[regexp {__(dlygate|clkbuf|clkinv|conb|diode|fill|tap|decap)} $master]} continue
+    set worst 0
+    foreach pin [get_pins -quiet -of_objects [get_cells $name] -filter "direction == output"] {
+      foreach property {slew_max_rise slew_max_fall} {
+        set slew [get_property $pin $property]
+        if {$slew ne "" && $slew > $worst} {
+          set worst $slew
+        }
+      }
+    }
+    if {$worst <= $limit} continue
+    foreach larger {2 4 8} {
+      if {$larger <= $size} continue
+      if {[[ord::get_db] findMaster "$base$larger"] ne "NULL"} {
+        replace_cell [get_cells $name] "$base$larger"
+        incr count
+        break
+      }
+    }
   }
+  return $count
 }
+set slew_limit [expr {0.75 * (1.0 - $eco_slew_margin / 100.0) * 0.9}]
+for {set round 0} {$round < 3} {incr round} {
+  set upsized [upsize_weak_drivers $slew_limit]
+  puts "eco_patch: round $round: $upsized weak drivers of the new logic given a larger drive"
+  if {$upsized == 0} break
+  estimate_parasitics -placement
+}
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+# Size the new cells here, and buffer only on the global routes
+# Placement wires read slower than sign-off's extraction on this block (by about 1 ns on the path
+# into the east port register), and each buffer is a cell added to the frozen database, so the
+# buffers wait for the closer figures of the global routes. Cell moves are left out, because they
+# also shift cells of the start.
+repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp -skip_cell_moves -sequence size,swap
+repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+release_start $held
 legalize_unlocked
 worst_slacks repaired
 write_db $build_dir/eco_3_repair.odb
 puts "eco_patch: wrote $build_dir/eco_3_repair.odb"
 
 # Mark every net whose pins changed or moved, and clear its wires
-set moved {}
-foreach name [array names movable] {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} continue
-  foreach iterm [$inst getITerms] {
-    touch [$iterm getNet]
-  }
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists start_place($name)] && [lindex $start_place($name) 1] ne [$inst getLocation]} {
-    lappend moved $name
+proc clear_touched_wires {} {
+  global block
+  set moved {}
+  foreach name [array names ::movable] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
     foreach iterm [$inst getITerms] {
       touch [$iterm getNet]
     }
   }
-}
-set cleared 0
-foreach name [dict keys $touched_nets] {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr cleared
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists ::start_place($name)] && [lindex $::start_place($name) 1] ne [$inst getLocation]} {
+      lappend moved $name
+      foreach iterm [$inst getITerms] {
+        touch [$iterm getNet]
+      }
+    }
   }
+  set cleared 0
+  foreach name [dict keys $::touched_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  puts "eco_patch: [dict size $::touched_nets] nets touched, $cleared of them had wires"
+  return $moved
 }
-puts "eco_patch: [dict size $touched_nets] nets touched, $cleared of them had wires"
+set moved [clear_touched_wires]
 
 # Route the touched nets
 global_route -end_incremental -congestion_report_file $build_dir/eco_3_congestion.rpt
 estimate_parasitics -global_routing
 east_path_report routed $build_dir/eco_east_routed.rpt
 worst_slacks "global route"
+report_checks -path_delay max -scenes ss -group_path_count 3 -fields {slew cap fanout} -digits 3 > $build_dir/eco_worst_routed.rpt
+
+# Repair again on the global routes, and route the changed nets again
+# Slews are repaired here with a margin, because sign-off's extraction read up to 0.88 ns on nets
+# that the placement's estimate kept under the limit of 0.75 ns (run record 2026-12-24 ECO 1,
+# rounding): first by larger drives of new cells, which add no cell, at 40% below the limit, then
+# by buffers at 20% below it.
+set route_size_margin [expr {[info exists ::env(ECO_ROUTE_SIZE_MARGIN)] ? $::env(ECO_ROUTE_SIZE_MARGIN) : 40}]
+set route_slew_margin [expr {[info exists ::env(ECO_ROUTE_SLEW_MARGIN)] ? $::env(ECO_ROUTE_SLEW_MARGIN) : 20}]
+global_route -start_incremental
+set held [hold_start]
+for {set round 0} {$round < 3} {incr round} {
+  set upsized [upsize_weak_drivers [expr {0.75 * (1.0 - $route_size_margin / 100.0)}]]
+  puts "eco_patch: global route round $round: $upsized weak drivers of the new logic given a larger drive"
+  if {$upsized == 0} break
+  estimate_parasitics -global_routing
+}
+repair_design -slew_margin $route_slew_margin -cap_margin $eco_cap_margin
+repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp -skip_cell_moves -sequence size,swap
+worst_slacks "global route sizing"
+if {[worst_slack ss max] < $route_setup_margin} {
+  repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp -skip_cell_moves -repair_tns 0
+}
+repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+release_start $held
+legalize_unlocked
+set moved [clear_touched_wires]
+global_route -end_incremental -congestion_report_file $build_dir/eco_3_congestion.rpt
+estimate_parasitics -global_routing
+east_path_report "repaired on global routes" $build_dir/eco_east_routed.rpt
+worst_slacks "global route repair"
 
 # Count the changes
 set cells_added 0
