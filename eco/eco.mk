@@ -50,3 +50,30 @@ eco-synth: $(NETLIST) $(foreach stage,$(ECO_STAGES),$(ECO_DIR)/$(stage)/synth/$(
 		echo "eco: $$stage $$count cells, $$((count - base)) against rev A"; done
 
 eco-bench: $(addprefix eco-bench-,$(ECO_STAGES))
+
+# Unit bench of rev B's rounding cells against the rule, on the kit's cell models
+# Each wrong design under ECO_ROUND_CASES is applied to a copy of the cells and must fail it.
+ECO_ROUND_RTL := $(ECO_DIR)/revb/src/rtl/east_round.v
+ECO_ROUND_BENCH := tests/eco_round_tb.sv
+ECO_ROUND_CASES := tests/cases/eco_rounding_half_up.patch tests/cases/eco_round_edge_sign.patch
+ECO_ROUND_CASE_DIR := $(CHECKS_DIR)/eco_round_cases
+
+.PHONY: eco-round eco-round-cases
+
+eco-round: $(ECO_DIR)/revb/src/design.json $(ECO_ROUND_BENCH)
+	@echo "eco-round: rounding cells of rev B against the rule at $$(date +%T)"
+	@$(call check_sim_run,eco_round,eco_round_tb,$(CHECK_CELL_MODELS) $(ECO_ROUND_RTL) $(ECO_ROUND_BENCH),$(CHECK_CELL_DEFINES),,ROUND PASS,round:)
+
+eco-round-cases: $(ECO_DIR)/revb/src/design.json $(ECO_ROUND_BENCH) $(ECO_ROUND_CASES)
+	@for case in $(ECO_ROUND_CASES); do \
+		name=$$(basename $$case .patch); copy=$(ECO_ROUND_CASE_DIR)/$$name; \
+		echo "eco-round-cases: $$name at $$(date +%T)"; \
+		rm -rf $$copy; mkdir -p $$copy/rtl; cp $(ECO_ROUND_RTL) $$copy/rtl/; \
+		patch -s -p1 --no-backup-if-mismatch -d $$copy < $$case || exit 1; \
+		$(MAKE) --no-print-directory eco-round-case ECO_ROUND_CASE=$$name ECO_ROUND_CASE_RTL=$$copy/rtl/east_round.v || exit 1; \
+	done
+	@echo "eco-round-cases: every wrong design failed the unit bench"
+
+# One wrong design, whose run must end in ROUND FAIL
+eco-round-case:
+	@$(call check_sim_run,eco_round_$(ECO_ROUND_CASE),eco_round_tb,$(CHECK_CELL_MODELS) $(ECO_ROUND_CASE_RTL) $(ECO_ROUND_BENCH),$(CHECK_CELL_DEFINES),,ROUND FAIL,round:)
