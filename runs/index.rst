@@ -113,6 +113,28 @@ and utilization counts cells, taps and macros over the core.
      - 0 (router and DRC deck)
      - 236,711 um2
      - 47.29%
+   * - ECO 1, rounding in cells, first form
+     - 2026-12-24
+     - 618b9b9 + edits
+     - GDS of rev B, sign-off slack and electrical only: setup missed
+     - -0.405
+     - not read
+     - +0.066 (ff)
+     - 0
+     - 0 (router)
+     - not read
+     - not read
+   * - ECO 1, rounding in cells, final form
+     - 2026-12-24
+     - 63ea0c7
+     - GDS of rev B, sign-off slack, electrical, frozen and goals only: all pass
+     - +0.166
+     - 0.000
+     - +0.066 (ff)
+     - 0
+     - 0 (router)
+     - not read
+     - not read
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` run and
 holds the figures that later runs are compared with.

@@ -49,6 +49,13 @@ Figures come from that run; the records are `runs/2026-12-24-rev-a-closure.rst`,
 `runs/2026-12-24-eco-flag.rst` and `runs/2026-12-24-eco-revb.rst`. Timing and power through the
 SRAM macros rest on their typical-only model and are estimates.
 
+After that run, commit 63ea0c7 wrote rev B's rounding in the kit's cells and changed the ECO
+repair (record `runs/2026-12-24-eco-revb-cells.rst`). Its rev B adds 179 cells (limit 200), and
+sign-off run on it with `--only slack,electrical,frozen,goals` passed those groups: setup
++0.166 ns at ss, no slew pin over, `eco_cells` 179. The flag stage, rebuilt by the same repair
+change, now adds 101 cells. Neither has had a whole sign-off in this form, so the Rev B and Flag
+stage columns above still describe commit 869edce.
+
 ## Using the repository
 
 You need the sign-off command `signoff`, the sky130A PDK at `$PDK_ROOT` with its SRAM macros,
@@ -103,12 +110,10 @@ its inputs changes.
 
 ## Open items
 
-- Rev B adds 232 cells against the limit of 200 (`loksa_bf_revb:goals:eco_cells` in
-  `signoff/pending`). The synthesized rounding and saturation copy 227 gates into the database;
-  three attempts are recorded, and a leaner RTL formulation of the rounding is the next step.
-- Seven new nets of rev B have a slew of 0.777 ns against 0.75 at ss
-  (`loksa_bf_revb:electrical:slew/*`). Repair with the flow's margin cleared them but cost the
-  east port path 0.22 ns, which rev B no longer has (+0.076 ns left).
-- Release 1.0 waits on rev B's sign-off.
+- Rev B's ECO size and slew, open at commit 869edce, pass on the cell form of commit 63ea0c7
+  in the sign-off groups named above, and their rows left `signoff/pending`. The whole sign-off
+  of the flag stage and rev B in this form, the equivalence and scan checks of their final
+  netlists and one clean `make signoff` have not been run yet.
+- Release 1.0 waits on that clean `make signoff` ending in SIGNOFF PASS for all three.
 - The tight paths of rev A are the `hresetn` crossing into the bridge reset synchronizer
   (+0.290 ns at ss) and the hold of scan inputs at ff (+0.065 ns).
