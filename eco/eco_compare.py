@@ -666,8 +666,6 @@ def main():
         cell = cells[instance["master"]]
         output = new_net(net)
         mapping[net] = ("new", output)
-        if not trivial(signature):
-            copied[(signature, synth.support(net))] = mapping[net]
         connections = []
         for pin, pin_net in instance["pins"].items():
             direction = cell["pins"][pin]["direction"]
@@ -692,11 +690,20 @@ def main():
                         connections.append((order[index], ("old", flipped[pin])))
                     else:
                         connections.append((order[index], mapped(pin_net, anchor)))
+                remember_copy(net, signature)
                 return mapping[net]
         new_cells.append((f"{args.prefix}cell_{len(new_cells)}", instance["master"], anchor, connections))
         for pin, pin_net in inputs:
             connections.append((pin, mapped(pin_net, anchor)))
+        remember_copy(net, signature)
         return mapping[net]
+
+    # A copy serves other nets of its function only once its own inputs are connected, so that a
+    # net of the same function in its fan-in, such as the input of a pair of inverters, never takes
+    # it and closes a loop.
+    def remember_copy(net, signature):
+        if not trivial(signature):
+            copied.setdefault((signature, synth.support(net)), mapping[net])
 
     # Mend a point with one gate on its old net where a layout net makes up the difference
     # The new function F is then G | T, G & T or G ^ T of the old one G, with T a net that reads
