@@ -32,35 +32,49 @@ What decided the form
   both, sign-off still read four pins at up to 0.87 ns against 0.75; with
   larger drives at 40% below the limit and buffers at 20%, no pin is over.
 
-Results of the final form
-=========================
+Results, and the loop that made them wrong
+==========================================
+
+The form above first read 179 cells added, setup +0.166 ns and no slew pin
+over in sign-off's slack, electrical, frozen and goals groups (commit
+63ea0c7). Those figures were wrong: the comparison had copied the pair of
+inverters that synthesis put behind the saturation select of each lane as a
+loop (the input of the pair took the copy of its output, which has the same
+function), so the select of all 16 output muxes of a lane hung on a loop that
+timing breaks. The equivalence check of ``make eco-check`` rejected the final
+netlist (``REJECTED: combinational-loop``), and sign-off's structure, equiv,
+rtl and gate-level groups failed on the same build, while its bench on the
+RTL passed 16 of 16 runs and coverage passed.
+
+``eco/eco_compare.py`` now registers a copy only once its inputs are
+connected (commit 85cfc96). Both ECO stages then prove equivalent to their
+patched RTL and pass the scan shift check. On that build:
 
 .. code-block:: text
 
-   eco_compare: 167 cells copied, 109 layout nets reused, 8 of them inverted
-   eco_patch: east port path repaired on global routes: slack 0.264 ns at ss
-   eco_patch: 179 cells added, 0 resized, 20 removed
-   PASS  slack        48 of 48 items passed
-   PASS  electrical   slew, capacitance and fanout of every corner (the two
-                      pending slew rows of rev B then hold nothing and were removed)
+   eco_compare: 173 cells copied, 109 layout nets reused, 8 of them inverted
+   eco_patch: global route sizing ss setup -0.310 ns
+   eco_patch: 321 cells added, 0 resized, 19 removed
    PASS  frozen       8 of 8 items passed
-   figures: setup_slack_ns=0.16617 hold_slack_ns=0.066125 eco_cells=179
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        48 of 48 items passed
+   FAIL  goals        fail eco_cells: 321 (at most 200)
+   figures: setup_slack_ns=0.22321 hold_slack_ns=0.066174 eco_cells=321
 
-The goals run also names ``bench_window_cycles``, ``die_area_um2`` and
-``die_aspect`` as unmeasured, which a run limited to those groups does not
-measure; ``eco_cells`` passed at 179 of 200. The unit bench of the cells
-(``make eco-round``) passed 408,395 cases, and both wrong designs failed it
-(``make eco-round-cases``). The bench's rounding run passed on the first cell
-form in the simulator.
+About 150 of the cells are buffers of the repair on the global routes. The
+path that needs them runs through the guard bit's chain of four 2-to-1 muxes
+(0.77 to 0.85 ns each at ss) into the rounding bit and the half adders. The
+synthesized form of the earlier record, rebuilt with the same scripts, added
+226 cells with setup +0.290 ns and 12 slew pins at up to 1.045 ns.
 
-The change of ``eco/eco_patch.tcl`` also rebuilds the flag stage, which now
-adds 101 cells (108 before).
+What is left
+============
 
-What was not run
-================
-
-The whole sign-off of the flag stage and rev B in this form (bench, mutants,
-equivalence, DRC, LVS, IR drop and the rest), the equivalence check of rev B's
-final netlist with eqcheck, the scan shift check and the other own checks of
-``make signoff``, and ``make signoff`` from a clean checkout. Until they pass,
-rev B is not signed off.
+* The ECO size of rev B: 321 cells against 200 (``signoff/pending``). The next
+  form should take the guard bit off the rounding bit's path (for example by
+  a select of the two rounded results, whose cost in cells has to be found
+  elsewhere) and drive the saturation select without the pair of inverters
+  that synthesis adds.
+* The whole sign-off of the flag stage and rev B, and ``make signoff`` from a
+  clean checkout, on the scripts of this record. The flag stage now adds 101
+  cells; its whole sign-off was last run at commit 869edce.

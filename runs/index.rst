@@ -124,11 +124,22 @@ and utilization counts cells, taps and macros over the core.
      - 0 (router)
      - not read
      - not read
-   * - ECO 1, rounding in cells, final form
+   * - ECO 1, rounding in cells, final form (figures void: loop in the copy)
      - 2026-12-24
      - 63ea0c7
-     - GDS of rev B, sign-off slack, electrical, frozen and goals only: all pass
-     - +0.166
+     - GDS of rev B, sign-off slack, electrical, frozen and goals only; equivalence rejected
+     - +0.166 (void)
+     - 0.000
+     - +0.066 (ff)
+     - 0
+     - 0 (router)
+     - not read
+     - not read
+   * - ECO 1, rounding in cells, loop-free copy
+     - 2026-12-24
+     - 85cfc96
+     - GDS of rev B, sign-off slack, electrical, frozen and goals only: 321 cells added of 200
+     - +0.223
      - 0.000
      - +0.066 (ff)
      - 0

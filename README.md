@@ -49,12 +49,14 @@ Figures come from that run; the records are `runs/2026-12-24-rev-a-closure.rst`,
 `runs/2026-12-24-eco-flag.rst` and `runs/2026-12-24-eco-revb.rst`. Timing and power through the
 SRAM macros rest on their typical-only model and are estimates.
 
-After that run, commit 63ea0c7 wrote rev B's rounding in the kit's cells and changed the ECO
-repair (record `runs/2026-12-24-eco-revb-cells.rst`). Its rev B adds 179 cells (limit 200), and
-sign-off run on it with `--only slack,electrical,frozen,goals` passed those groups: setup
-+0.166 ns at ss, no slew pin over, `eco_cells` 179. The flag stage, rebuilt by the same repair
-change, now adds 101 cells. Neither has had a whole sign-off in this form, so the Rev B and Flag
-stage columns above still describe commit 869edce.
+After that run, rev B's rounding was written in the kit's cells, the ECO repair was moved to
+the global routes, and a fault of the ECO comparison that could copy a pair of inverters as a
+loop was fixed (commits 63ea0c7 to 85cfc96, record `runs/2026-12-24-eco-revb-cells.rst`). On
+that build rev B proves equivalent to its patched RTL, and sign-off run with
+`--only slack,electrical,frozen,goals` passes setup (+0.223 ns), the electrical limits and the
+frozen checks, but rev B adds 321 cells against 200. The flag stage now adds 101 cells. Neither
+ECO stage has had a whole sign-off on these scripts, so the Rev B and Flag stage columns above
+still describe commit 869edce.
 
 ## Using the repository
 
@@ -110,10 +112,13 @@ its inputs changes.
 
 ## Open items
 
-- Rev B's ECO size and slew, open at commit 869edce, pass on the cell form of commit 63ea0c7
-  in the sign-off groups named above, and their rows left `signoff/pending`. The whole sign-off
-  of the flag stage and rev B in this form, the equivalence and scan checks of their final
-  netlists and one clean `make signoff` have not been run yet.
+- Rev B adds 321 cells against the limit of 200 (`loksa_bf_revb:goals:eco_cells` in
+  `signoff/pending`): the rounding in cells copies 173 and the repair adds about 150 buffers for
+  the guard bit's mux chain. The synthesized form added 232 at commit 869edce, with seven slew
+  pins over. Its slew and setup now pass in sign-off's groups; a leaner and faster form is the
+  next step (record `runs/2026-12-24-eco-revb-cells.rst`).
+- The whole sign-off of the flag stage and rev B on the current scripts, and one clean
+  `make signoff`, have not been run since commit 869edce.
 - Release 1.0 waits on that clean `make signoff` ending in SIGNOFF PASS for all three.
 - The tight paths of rev A are the `hresetn` crossing into the bridge reset synchronizer
   (+0.290 ns at ss) and the hold of scan inputs at ff (+0.065 ns).
