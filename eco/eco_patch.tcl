@@ -430,8 +430,9 @@ proc legalize_unlocked {{spread 0}} {
     set name [$inst getName]
     if {[info exists ::start_place($name)] && ![info exists ::movable($name)]
         && [lindex $::start_place($name) 1] ne [$inst getLocation]} {
-      $inst setLocation {*}[lindex $::start_place($name) 1]
+      # Set the orientation first, since a new orientation shifts the location by the cell's height.
       $inst setOrient [lindex $::start_place($name) 2]
+      $inst setLocation {*}[lindex $::start_place($name) 1]
       puts "eco_patch: put $name back in its place"
     }
     if {[$inst getPlacementStatus] eq "PLACED" && ![info exists ::movable($name)]} {
