@@ -67,14 +67,69 @@ path that needs them runs through the guard bit's chain of four 2-to-1 muxes
 synthesized form of the earlier record, rebuilt with the same scripts, added
 226 cells with setup +0.290 ns and 12 slew pins at up to 1.045 ns.
 
+Output forced in the last gate, guard bit by one mux
+====================================================
+
+The path report of the 321-cell build showed the output select of each lane
+five gates after the scaled value (two for the 15-bit all-ones test, then an
+``a21o``, an ``xor2`` and a ``nor3_4`` driving all 16 output muxes), with
+repair inverters on its fanout and the mux's select input at 0.69 ns. The
+scaled value arrives at about 9.7 ns, 3.4 ns before the setup time of the east
+port register.
+
+* The saturation now drives two force signals, the largest positive value
+  (``o41a_4``, three gates after the scaled value) and the largest negative
+  value (``a21boi_4``, one gate after bit 15), and each output bit is an
+  ``o21ba`` whose fast inputs take them. The count of cells stays the same.
+* The guard bit's last two 2-to-1 muxes became one ``mux4_2``, one cell less
+  per lane.
+* ``eco/eco_patch.tcl`` put a start cell that a repair had flipped back one
+  row off, because it set the place before the orientation; it now sets the
+  orientation first (commit 099dc15). The flag stage is unchanged by it (101
+  cells added).
+
+.. code-block:: text
+
+   eco_compare: 170 cells copied, 109 layout nets reused, 8 of them inverted
+   eco_patch: global route ss setup -0.004 ns, hold 0.280 ns
+   eco_patch: global route sizing ss setup 0.104 ns, hold 0.280 ns
+   eco_patch: 180 cells added, 0 resized, 18 removed
+   PASS  frozen       8 of 8 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        48 of 48 items passed
+   figures: period_ns=11.764 setup_slack_ns=0.21099 hold_slack_ns=0.065713 eco_cells=180
+
+Sizing alone closed setup on the global routes, so no timing buffer was added.
+The 10 cells beyond the copy are slew buffers. The goals group also reported
+errors for the die and bench figures, which a run of those groups alone does
+not measure. The equivalence check proved the final netlist equal to the
+patched RTL (``EQUIVALENT (exit 0)``), the scan shift check passed on 8 chains
+and 2,947 flops, sign-off's design and bench groups passed 16 of 16 runs on
+the patched RTL, and the unit bench passed 408,395 cases (``ROUND PASS``),
+with both wrong designs failing it.
+
+Now the worst path at ss runs through the guard bit: the ``mux4_2`` takes
+1.29 ns from the shifter's raw bit, then the rounding bit, the block carry and
+three half adders.
+
+.. list-table:: Rev B, before and after
+   :header-rows: 1
+
+   * - Build
+     - Copied
+     - Added
+     - Setup, ss (sign-off)
+   * - Loop-free copy, 85cfc96
+     - 173
+     - 321
+     - +0.223 ns
+   * - Forced output, one guard mux
+     - 170
+     - 180
+     - +0.211 ns
+
 What is left
 ============
 
-* The ECO size of rev B: 321 cells against 200 (``signoff/pending``). The next
-  form should take the guard bit off the rounding bit's path (for example by
-  a select of the two rounded results, whose cost in cells has to be found
-  elsewhere) and drive the saturation select without the pair of inverters
-  that synthesis adds.
 * The whole sign-off of the flag stage and rev B, and ``make signoff`` from a
-  clean checkout, on the scripts of this record. The flag stage now adds 101
-  cells; its whole sign-off was last run at commit 869edce.
+  clean checkout, on the scripts of this record.

@@ -146,6 +146,17 @@ and utilization counts cells, taps and macros over the core.
      - 0 (router)
      - not read
      - not read
+   * - ECO 1, rounding in cells, forced output
+     - 2026-12-24
+     - 099dc15 + rounding edits
+     - GDS of rev B, sign-off slack, electrical, frozen and goals only: 180 cells added of 200
+     - +0.211
+     - 0.000
+     - +0.066 (ff)
+     - 0
+     - 0 (router)
+     - not read
+     - not read
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` run and
 holds the figures that later runs are compared with.

@@ -51,12 +51,13 @@ SRAM macros rest on their typical-only model and are estimates.
 
 After that run, rev B's rounding was written in the kit's cells, the ECO repair was moved to
 the global routes, and a fault of the ECO comparison that could copy a pair of inverters as a
-loop was fixed (commits 63ea0c7 to 85cfc96, record `runs/2026-12-24-eco-revb-cells.rst`). On
-that build rev B proves equivalent to its patched RTL, and sign-off run with
-`--only slack,electrical,frozen,goals` passes setup (+0.223 ns), the electrical limits and the
-frozen checks, but rev B adds 321 cells against 200. The flag stage now adds 101 cells. Neither
-ECO stage has had a whole sign-off on these scripts, so the Rev B and Flag stage columns above
-still describe commit 869edce.
+loop was fixed (commits 63ea0c7 to 85cfc96, record `runs/2026-12-24-eco-revb-cells.rst`). The
+saturation then moved into the last gate of each output bit and the guard bit to one 4-to-1
+mux. On that build rev B adds 180 cells, proves equivalent to its patched RTL, and sign-off run
+with `--only slack,electrical,frozen,goals` passes setup (+0.211 ns), the electrical limits,
+the frozen checks and the ECO size. The flag stage now adds 101 cells. Neither ECO stage has
+had a whole sign-off on these scripts, so the Rev B and Flag stage columns above still describe
+commit 869edce.
 
 ## Using the repository
 
@@ -112,11 +113,6 @@ its inputs changes.
 
 ## Open items
 
-- Rev B adds 321 cells against the limit of 200 (`loksa_bf_revb:goals:eco_cells` in
-  `signoff/pending`): the rounding in cells copies 173 and the repair adds about 150 buffers for
-  the guard bit's mux chain. The synthesized form added 232 at commit 869edce, with seven slew
-  pins over. Its slew and setup now pass in sign-off's groups; a leaner and faster form is the
-  next step (record `runs/2026-12-24-eco-revb-cells.rst`).
 - The whole sign-off of the flag stage and rev B on the current scripts, and one clean
   `make signoff`, have not been run since commit 869edce.
 - Release 1.0 waits on that clean `make signoff` ending in SIGNOFF PASS for all three.
