@@ -242,7 +242,8 @@ testbench, and each passes in its last recorded run.
      - ECO 2 is applied to rev A first and ECO 1 to its result, so rev A,
        rev A with the flag, and rev B each have a signed-off database.
      - the ECO stages ``flag`` (on rev A) and ``revb`` (on the flag stage);
-       the flag stage's whole sign-off passes on its own database
+       the whole sign-off of rev A, the flag stage and rev B passes, each on
+       its own database (run record 2026-12-24 release 1.0)
    * - R3-4
      - The floorplan table still gave the band of about 690 um from before
        the freeze. The frozen outline leaves 583.96 um (channels 63.28 and

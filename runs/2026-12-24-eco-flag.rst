@@ -163,3 +163,18 @@ floorplan check passed on the stage's DEF (34 of 34), run by hand.
 
 The electrical faults and the mutant figure above belong to the first build
 and are superseded by these.
+
+Rebuild and release
+===================
+
+The later repair scheme of the ECO script, which sizes new cells before any
+buffer is added (commit e21c29c), rebuilt the stage with 101 cells added, 0
+moved and 25 removed. It was signed off in the clean ``make signoff`` of commit 2aeb734
+and in the release run at f5be748 (run record 2026-12-24 release 1.0):
+
+.. code-block:: text
+
+   SIGNOFF PASS loksa_bf_flag: 31 passed; not applicable: rebuilt, levels, faults
+
+Setup is +0.290 ns at ss, hold +0.066 ns at ff, and the path into the east
+port register +4.026 ns at ss.

@@ -128,8 +128,9 @@ three half adders.
      - 180
      - +0.211 ns
 
-What is left
-============
+Sign-off
+========
 
-* The whole sign-off of the flag stage and rev B, and ``make signoff`` from a
-  clean checkout, on the scripts of this record.
+This form was signed off in the clean ``make signoff`` of commit 2aeb734 and
+in the release run at f5be748 (run record 2026-12-24 release 1.0), with rev B
+at 180 cells added and SIGNOFF PASS.

@@ -134,3 +134,40 @@ form of round half to even ahead of the shift), which was not tried. The
 0.076 ns left on the east port path shows that the 3 ns kept in rev A is
 almost all spent by this formulation. The floorplan check passed on the
 stage's DEF (34 of 34), run by hand.
+
+Cell form and release
+=====================
+
+The rounding was then written in the kit's cells (run record 2026-12-24 ECO 1,
+rounding written in cells). The last form, with the saturation forced in the
+last gate of each output bit, was signed off in the clean ``make signoff`` of
+commit 2aeb734 and in the release run at f5be748 (run record 2026-12-24
+release 1.0), and both items of ``signoff/pending`` were removed.
+
+.. code-block:: text
+
+   eco_compare: 170 cells copied, 109 layout nets reused, 8 of them inverted
+   eco_patch: 180 cells added, 0 resized, 18 removed
+   SIGNOFF PASS loksa_bf_revb: 32 passed; not applicable: levels, faults
+   Verdict: EQUIVALENT (exit 0)
+   scan_shift_check: PASS (8 chains, 2947 flops)
+
+.. list-table:: Release figures, sign-off's extraction
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Flag stage
+     - Rev B
+   * - Cells added, moved, resized, removed
+     -
+     - 180, 0, 0, 18
+   * - Setup slack into the east port register, ss
+     - +4.026 ns
+     - +0.375 ns
+   * - Worst setup, ss
+     - +0.290 ns
+     - +0.211 ns (``u_east_tx.lane[1]`` to the overflow flag)
+   * - Worst hold, ff
+     - +0.066 ns
+     - +0.066 ns

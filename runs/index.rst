@@ -157,6 +157,39 @@ and utilization counts cells, taps and macros over the core.
      - 0 (router)
      - not read
      - not read
+   * - Release 1.0, first attempt (``--release`` with ``--record``)
+     - 2026-12-24
+     - 2aeb734
+     - Rev A, flag stage and rev B to GDS; the sign-off command refused the pair of options: SIGNOFF ERROR
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - not read
+     - not read
+   * - Release 1.0, record run
+     - 2026-12-24
+     - 2aeb734
+     - Whole sign-off of rev A, flag stage and rev B: SIGNOFF PASS for all three, 16 own checks passed
+     - +0.290 / +0.290 / +0.211
+     - 0.000
+     - +0.065 / +0.066 / +0.066 (ff)
+     - 0
+     - 0 (router and DRC deck)
+     - 234,890 / 235,566 / 237,429 um2
+     - 47.25% / 47.27% / 47.31%
+   * - Release 1.0, release run
+     - 2026-12-24
+     - f5be748
+     - ``--release`` of rev A, flag stage and rev B: SIGNOFF PASS for all three, 16 own checks passed
+     - +0.290 / +0.290 / +0.211
+     - 0.000
+     - +0.065 / +0.066 / +0.066 (ff)
+     - 0
+     - 0 (router and DRC deck)
+     - 234,890 / 235,566 / 237,429 um2
+     - 47.25% / 47.27% / 47.31%
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` run and
 holds the figures that later runs are compared with.

@@ -16,48 +16,46 @@ straps (blue) that run across the block for the SoC's grid to continue.
 
 ## Targets and results
 
-The RTL is frozen at commit 8985b74. One clean checkout of commit 869edce ran `make signoff`:
-it built rev A, the flag stage (rev A with the overflow flag) and rev B (flag and rounding) to
-GDS, ran the three sign-off configurations side by side and then the own checks. **Rev A and the
-flag stage are signed off** (SIGNOFF PASS). **Rev B is not signed off**: SIGNOFF OPEN, 29 checks
-passed, with its ECO size and seven slew pins open (see Open items). Release 1.0 is therefore not
-made. Rev A's release run (`signoff run signoff/loksa_bf.toml --release`) gave
-`SIGNOFF PASS loksa_bf: 31 passed; not applicable: frozen, levels, faults`. The hand-off views
-are in `views/reva` and `views/revb`, and the integration notes say which revision to take.
+**Release 1.0.** The RTL is frozen at commit 8985b74. One clean checkout of commit 2aeb734 ran
+`make signoff`: it built rev A, the flag stage (rev A with the overflow flag) and rev B (flag
+and rounding) to GDS, ran the three sign-off configurations side by side and then the 16 own
+checks, and wrote `runs/signoff.csv` (commit f5be748). All three ended in SIGNOFF PASS and every
+own check passed. The same checkout at f5be748 then ran `make signoff SIGNOFF_RELEASE=1`, which
+passes `--release` to each configuration:
+
+    SIGNOFF PASS loksa_bf: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS loksa_bf_flag: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS loksa_bf_revb: 32 passed; not applicable: levels, faults
+
+The hand-off views are in `views/reva` and `views/revb` (`make views`, `make views-revb` build
+the rest). Rev B's rounding waits on the detector team's approval, so the integration notes
+(`doc/integration.rst`) give rev A as the default.
 
 | Target | Specification | Rev A | Flag stage | Rev B |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 31 checks | PASS, 30 checks | OPEN, 29 checks |
-| Setup at ss_100C_1v60, 5% OCV, 0.35 ns uncertainty | 11.764 ns, slack >= 0 | +0.290 ns | +0.290 ns | +0.076 ns |
-| Setup in shift mode, ss | 40 ns, slack >= 0 | +15.06 ns | +14.81 ns | +14.80 ns |
-| Hold at ss and ff | slack >= 0 | +0.292 / +0.065 ns | +0.292 / +0.066 ns | +0.292 / +0.066 ns |
-| Path into the east port register, ss | 3 ns kept in rev A for rev B | +4.167 ns | +4.03 ns | +0.076 ns |
+| Sign-off verdict, release bars | SIGNOFF PASS | PASS, 31 checks | PASS, 31 checks | PASS, 32 checks |
+| Setup at ss_100C_1v60, 5% OCV, 0.35 ns uncertainty | 11.764 ns, slack >= 0 | +0.290 ns | +0.290 ns | +0.211 ns |
+| Setup in shift mode, ss | 40 ns, slack >= 0 | +15.06 ns | +14.81 ns | +14.81 ns |
+| Hold at ss and ff | slack >= 0 | +0.292 / +0.065 ns | +0.293 / +0.066 ns | +0.292 / +0.066 ns |
+| Path into the east port register, ss | 3 ns kept in rev A for rev B | +4.166 ns | +4.026 ns | +0.375 ns |
 | Throughput | at most 34,816 cycles a window | 32,768 | 32,768 | 32,768 |
 | Latency, last channel read to transfer | at most 11 cycles | 11 (check-latency) | unchanged RTL path | unchanged RTL path |
-| Size | 32,000 cells at most | 15,729 after synthesis | 15,805 | 16,046 |
-| ECO size | at most 200 cells added or moved | | 108 added, 0 moved | 232 added, 0 moved (open) |
+| Size | 32,000 cells at most | 15,729 after synthesis | 15,805 | 16,082 |
+| ECO size | at most 200 cells added or moved | | 101 added, 0 moved | 180 added, 0 moved |
 | Outline | 4.88 to 4.91 mm2, aspect 1.9 to 2.1 | 4.909 mm2, 2.000:1 | frozen | frozen |
 | Static IR drop, 4 mW per macro, fed at the met5 strap ends | 3% per rail | 0.69% VDD, 0.68% VSS | 0.69%, 0.68% | 0.69%, 0.68% |
-| Slew, capacitance, fanout | Liberty and SDC limits | met | met | 7 pins at 0.777 ns of 0.75 (open) |
-| Clock skew, register to register | | 0.189 ns | 0.189 ns | 0.189 ns |
+| Slew, capacitance, fanout | Liberty and SDC limits | met | met | met |
+| Clock skew, register to register | | 0.189 ns | 0.188 ns | 0.188 ns |
 | Scan | full scan, clock gating | 8 chains, shift check passes | shift check passes on the new order | shift check passes |
 | DRC, LVS | clean | clean | clean | clean |
 | Equivalence | final netlist equal to the RTL | proved | proved to the patched RTL | proved to the patched RTL |
 | Coverage, mutants | 90% lines and branches; 85% of mutants | passed | passed | passed |
 
-Figures come from that run; the records are `runs/2026-12-24-rev-a-closure.rst`,
-`runs/2026-12-24-eco-flag.rst` and `runs/2026-12-24-eco-revb.rst`. Timing and power through the
-SRAM macros rest on their typical-only model and are estimates.
-
-After that run, rev B's rounding was written in the kit's cells, the ECO repair was moved to
-the global routes, and a fault of the ECO comparison that could copy a pair of inverters as a
-loop was fixed (commits 63ea0c7 to 85cfc96, record `runs/2026-12-24-eco-revb-cells.rst`). The
-saturation then moved into the last gate of each output bit and the guard bit to one 4-to-1
-mux. On that build rev B adds 180 cells, proves equivalent to its patched RTL, and sign-off run
-with `--only slack,electrical,frozen,goals` passes setup (+0.211 ns), the electrical limits,
-the frozen checks and the ECO size. The flag stage now adds 101 cells. Neither ECO stage has
-had a whole sign-off on these scripts, so the Rev B and Flag stage columns above still describe
-commit 869edce.
+Figures come from the release run (record `runs/2026-12-24-release.rst`). The path into the east
+port register was read on each final database with that run's slow SPEF. The records of the
+stages are `runs/2026-12-24-rev-a-closure.rst`, `runs/2026-12-24-eco-flag.rst`,
+`runs/2026-12-24-eco-revb.rst` and `runs/2026-12-24-eco-revb-cells.rst`. Timing and power
+through the SRAM macros rest on their typical-only model and are estimates.
 
 ## Using the repository
 
@@ -113,8 +111,12 @@ its inputs changes.
 
 ## Open items
 
-- The whole sign-off of the flag stage and rev B on the current scripts, and one clean
-  `make signoff`, have not been run since commit 869edce.
-- Release 1.0 waits on that clean `make signoff` ending in SIGNOFF PASS for all three.
-- The tight paths of rev A are the `hresetn` crossing into the bridge reset synchronizer
-  (+0.290 ns at ss) and the hold of scan inputs at ff (+0.065 ns).
+Nothing of the specification is open. These weaknesses stand:
+
+- The tight paths are the `hresetn` crossing into the bridge reset synchronizer (+0.290 ns at
+  ss), the hold of scan inputs at ff (+0.065 ns), and in rev B the path from the lane select
+  into the overflow flag (+0.211 ns at ss), with rev B's east port path at +0.375 ns.
+- The density rules of the DRC deck were not run.
+- The SRAM macros have a typical-only timing view, so every path through them is an estimate.
+- The view targets redo a view when a file it is made from is newer, not when its content
+  changes, and `make views-cases` is not part of CI.
