@@ -381,6 +381,15 @@ The cut resistances are those of the kit's nominal technology LEF at every
 corner. For flat timing at the top, read ``loksa_bf.v`` and each corner's SPEF
 with ``read_spef -path`` on the block's instance.
 
+These files are more pessimistic than the block's sign-off, whose extraction
+reads the flow platform's technology LEF, which gives the cuts no resistance. Timed with them at ss in the view sessions of the
+release build, the block's worst setup slack is +0.189 ns in rev A and
+-0.189 ns in rev B, against +0.290 and +0.211 ns in sign-off. Rev B's worst
+path runs from the lane select (``u_east_tx.lane[1]``) through the rounding's
+guard bit into the overflow flag (``u_east_tx.overflow``). At tt and ff both
+revisions meet (+1.089 and +1.317 ns). If you time rev B flat with these
+files, expect that one path to miss at ss by 0.19 ns.
+
 Constraints
 -----------
 

@@ -118,5 +118,8 @@ Nothing of the specification is open. These weaknesses stand:
   into the overflow flag (+0.211 ns at ss), with rev B's east port path at +0.375 ns.
 - The density rules of the DRC deck were not run.
 - The SRAM macros have a typical-only timing view, so every path through them is an estimate.
-- The view targets redo a view when a file it is made from is newer, not when its content
-  changes, and `make views-cases` is not part of CI.
+- Timed with the views' own SPEF, which carries the kit's via resistances, rev B's path from the
+  lane select into the overflow flag reads -0.189 ns at ss (+0.211 ns in sign-off, whose
+  extraction reads the flow platform's technology LEF, which gives the cuts no resistance). Rev A reads +0.189 ns the same way. The integration notes say so; a
+  faster flag set for rev B would need its ECO and sign-off run again.
+- `make views-cases` is not part of CI, because CI builds no final layout.
