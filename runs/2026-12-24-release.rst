@@ -99,8 +99,14 @@ modules and 95% in control logic in each configuration. The survivors are of
 the kinds that the bench record explains: terms of the lane clock gate's
 enable, the bank 3 read select and the drawn bit of the zone store.
 
-What was not run
-================
+What was not run, and a weakness
+================================
+
+The view sessions, which time each revision with the hand-off SPEF (with the
+kit's via resistances), read -0.189 ns at ss on rev B's path from
+``u_east_tx.lane[1]`` through the guard bit's ``mux4_2`` into the overflow
+flag, and +0.189 ns on rev A. Sign-off's extraction, without cut resistance,
+reads +0.211 and +0.290 ns. The integration notes give the figure.
 
 The density rules of the DRC deck were not run. Timing through the SRAM macros
 rests on their typical-only model in every corner and is an estimate.
