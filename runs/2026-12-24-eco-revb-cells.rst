@@ -134,3 +134,30 @@ Sign-off
 This form was signed off in the clean ``make signoff`` of commit 2aeb734 and
 in the release run at f5be748 (run record 2026-12-24 release 1.0), with rev B
 at 180 cells added and SIGNOFF PASS.
+
+Trial after the release: a faster flag set, not taken
+=====================================================
+
+Timed with the hand-off SPEF, which carries the kit's via resistances, the
+released rev B reads -0.189 ns at ss on the path from ``u_east_tx.lane[1]``
+through the guard bit's ``mux4_2`` (1.33 ns) and the ``xor3`` of the flag's
+saturation into the overflow flag. A trial on the working tree replaced the
+``mux4_2`` by two 2-to-1 muxes, with the shifter's raw bit for SCALE bit 0 on
+the last one, and split the ``xor3`` into an early ``xor2`` of the sign and bit
+15 and a late ``xor2`` with the rounding edge. The unit bench passed.
+
+.. code-block:: text
+
+   eco_compare: 172 cells copied, 109 layout nets reused, 8 of them inverted
+   eco_patch: 178 cells added, 0 resized, 16 removed
+   PASS  slack        48 of 48 items passed
+   figures: period_ns=11.764 setup_slack_ns=0.28279 hold_slack_ns=0.065817
+   views: ss_100C_1v60 setup worst slack -0.019 ns
+
+The worst path with the hand-off SPEF then runs from ``u_control_regs.scale[3]``
+through the 15-bit all-ones test into the flag's ``or3_4`` (0.75 ns) and the
+``or2_4`` that joins I and Q (0.60 ns). Giving the module's saturation in
+complement (``nor3``), so that I and Q join in a ``nand2``, should take about
+0.8 ns off that path. The trial was not taken, because it needs the ECO, a
+whole sign-off and a release run again, and the build was put back to the
+released form (its views rebuild byte for byte equal to ``views/revb``).

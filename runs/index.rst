@@ -190,6 +190,17 @@ and utilization counts cells, taps and macros over the core.
      - 0 (router and DRC deck)
      - 234,890 / 235,566 / 237,429 um2
      - 47.25% / 47.27% / 47.31%
+   * - ECO 1, faster flag set (trial, not taken)
+     - 2026-12-24
+     - b29e5d8 + rounding edits
+     - GDS of rev B, sign-off slack, electrical and frozen only: 178 cells added; hand-off SPEF -0.019 ns at ss
+     - +0.283
+     - 0.000
+     - +0.066 (ff)
+     - 0
+     - 0 (router)
+     - not read
+     - not read
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` run and
 holds the figures that later runs are compared with.

@@ -121,5 +121,6 @@ Nothing of the specification is open. These weaknesses stand:
 - Timed with the views' own SPEF, which carries the kit's via resistances, rev B's path from the
   lane select into the overflow flag reads -0.189 ns at ss (+0.211 ns in sign-off, whose
   extraction reads the flow platform's technology LEF, which gives the cuts no resistance). Rev A reads +0.189 ns the same way. The integration notes say so; a
-  faster flag set for rev B would need its ECO and sign-off run again.
+  faster flag set for rev B, tried at -0.019 ns (record `runs/2026-12-24-eco-revb-cells.rst`),
+  would need its ECO, sign-off and release run again.
 - `make views-cases` is not part of CI, because CI builds no final layout.
