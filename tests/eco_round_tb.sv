@@ -14,7 +14,8 @@ module eco_round_tb;
   logic signed [29:0] raw = '0;
   logic [3:0]         scale = '0;
   wire [15:0]         result;
-  wire                saturate;
+  wire                saturate_n;
+  wire                saturate = ~saturate_n;
   wire signed [29:0]  shifted = raw >>> scale;
   wire [14:0]         range_mask = 15'h7FFF << scale;
   wire [29:0]         shifted_high = raw >> {scale[3:1], 1'b0};
@@ -30,7 +31,7 @@ module eco_round_tb;
     .scale         (scale),
     .range_mask    (range_mask),
     .result        (result),
-    .saturate      (saturate)
+    .saturate_n    (saturate_n)
   );
 
   // The rule: rounded quotient, whether it saturates, and what kind of case it is
