@@ -13,7 +13,8 @@ include eco/layout.mk
 SIGNOFF_CONFIG := signoff/loksa_bf.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help ci ci-bench bench sim picture placement-report check-x check-latency check-clocks check-floorplan-cases signoff clean
+.PHONY: help ci ci-bench bench sim picture placement-report check-x check-latency check-clocks check-floorplan-cases \
+	check-density check-density-cases signoff clean
 
 help:
 	@echo "make ci          checks of every landing: lock, design, bench, coverage, mutants, flow to placement"
@@ -25,6 +26,7 @@ help:
 	@echo "make check-x     four-state check of the control outputs after reset"
 	@echo "make check-latency  latency of every beam step of the workload"
 	@echo "make check-clocks   insertion, skew and clock-path slew of a layout"
+	@echo "make check-density  metal density of a final GDS by the kit's density rules (DENSITY_GDS=FILE)"
 	@echo "make picture     the layout picture of the placed design"
 	@echo "make placement-report  worst path of each class, its wire and the cell density (PLACEMENT_STAGE=7_global_route)"
 	@echo "make signoff     the routed block, the whole sign-off and the project's own checks"
@@ -122,6 +124,7 @@ signoff: final views eco-flag eco-revb views-revb
 	step "clock trees of rev A" $(MAKE) --no-print-directory check-clocks CLOCK_DEF=$(FLOW_BUILD)/final.def CLOCK_SPEF_DIR=$(SIGNOFF_FULL)/parasitics; \
 	step "floorplan and scan targets of rev A" env CHECK_DEF=$(FLOW_BUILD)/final.def FLOW_BUILD=$(FLOW_BUILD) \
 		openroad -exit -no_init scripts/check_floorplan.tcl; \
+	step "metal density of rev A" $(MAKE) --no-print-directory check-density DENSITY_GDS=$(FLOW_BUILD)/final.gds DENSITY_NAME=reva; \
 	for stage in $(ECO_STAGES); do \
 		step "equivalence and scan shift of $$stage" $(MAKE) --no-print-directory eco-check-$$stage; \
 		step "control outputs after reset, $$stage" $(MAKE) --no-print-directory check-x XCHECK_NETLIST=$(ECO_DIR)/$$stage/flow/final.v; \
@@ -129,6 +132,8 @@ signoff: final views eco-flag eco-revb views-revb
 			CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/$${stage}_full/parasitics; \
 		step "floorplan and scan targets of $$stage" env CHECK_DEF=$(ECO_DIR)/$$stage/flow/final.def \
 			CHECK_CHAINS=$(ECO_DIR)/$$stage/flow/scan_chains.txt FLOW_BUILD=$(FLOW_BUILD) openroad -exit -no_init scripts/check_floorplan.tcl; \
+		step "metal density of $$stage" $(MAKE) --no-print-directory check-density DENSITY_GDS=$(ECO_DIR)/$$stage/flow/final.gds \
+			DENSITY_NAME=$$stage; \
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
@@ -151,6 +156,29 @@ check-floorplan-cases: scripts/check_floorplan.tcl tests/cases/check_floorplan_b
 	test $$(grep -v 'cannot run' $(FLOORPLAN_CASE_DIR)/grid.log | grep -c -E '^FAIL grid.(straps|rings) ') -eq 2 \
 		|| { echo "check-floorplan-cases: the bad grid was not caught"; exit 1; }
 	@echo "check-floorplan-cases: every bad input failed"
+
+# Metal density of a final GDS by the kit's density rules
+# The rules are written for a whole die, so the block is judged over its own outline.
+DENSITY_DECK := $(PDK_ROOT)/sky130A/libs.tech/klayout/drc/met_min_ca_density.lydrc
+DENSITY_GDS ?= $(FLOW_BUILD)/final.gds
+DENSITY_NAME ?= reva
+DENSITY_CASE_DIR := $(CHECKS_DIR)/density_cases
+
+check-density:
+	@python3 scripts/check_density.py --gds $(DENSITY_GDS) --top $(DESIGN_TOP) --work $(CHECKS_DIR)/density_$(DENSITY_NAME) \
+		--deck $(DENSITY_DECK)
+
+# The density check on a bad input, which must fail the met4 rule
+check-density-cases: scripts/check_density.py tests/cases/density_dense_met4.py
+	@mkdir -p $(DENSITY_CASE_DIR)
+	@echo "check-density-cases: dense met4 at $$(date +%T)"
+	@$(PYTHON_EXE) tests/cases/density_dense_met4.py $(DENSITY_CASE_DIR)/dense_met4.gds
+	@if python3 scripts/check_density.py --gds $(DENSITY_CASE_DIR)/dense_met4.gds --top dense --work $(DENSITY_CASE_DIR)/dense_met4 \
+		--deck $(DENSITY_DECK) > $(DENSITY_CASE_DIR)/dense_met4.log 2>&1; then \
+		cat $(DENSITY_CASE_DIR)/dense_met4.log; echo "check-density-cases: the dense met4 was not caught"; exit 1; fi
+	@grep -E '^density: FAIL .*m4\.pd\.1d' $(DENSITY_CASE_DIR)/dense_met4.log \
+		|| { echo "check-density-cases: the dense met4 failed for another reason"; exit 1; }
+	@echo "check-density-cases: every bad input failed"
 
 # Layout picture, drawn large so that the cells show and then reduced
 PICTURE_DEF ?= $(FLOW_BUILD)/5_detail_place.def
