@@ -135,8 +135,8 @@ This form was signed off in the clean ``make signoff`` of commit 2aeb734 and
 in the release run at f5be748 (run record 2026-12-24 release 1.0), with rev B
 at 180 cells added and SIGNOFF PASS.
 
-Trial after the release: a faster flag set, not taken
-=====================================================
+Trial after release 1.0: a faster flag set
+==========================================
 
 Timed with the hand-off SPEF, which carries the kit's via resistances, the
 released rev B reads -0.189 ns at ss on the path from ``u_east_tx.lane[1]``
@@ -158,6 +158,50 @@ The worst path with the hand-off SPEF then runs from ``u_control_regs.scale[3]``
 through the 15-bit all-ones test into the flag's ``or3_4`` (0.75 ns) and the
 ``or2_4`` that joins I and Q (0.60 ns). Giving the module's saturation in
 complement (``nor3``), so that I and Q join in a ``nand2``, should take about
-0.8 ns off that path. The trial was not taken, because it needs the ECO, a
+0.8 ns off that path. The trial was not taken into release 1.0, because it needs the ECO, a
 whole sign-off and a release run again, and the build was put back to the
 released form (its views rebuild byte for byte equal to ``views/revb``).
+
+Flag set in complement, taken for release 1.1
+=============================================
+
+The trial's two edits were kept, and the module's saturation now leaves it in
+complement (``saturate_n``, a ``nor3_2``), so that ``east_tx`` joins I and Q
+in a NAND. The unit bench takes the new port, passes 408,395 cases and still
+fails on both wrong designs. The rounding itself is unchanged.
+
+.. code-block:: text
+
+   eco_compare: 174 cells copied, 108 layout nets reused, 7 of them inverted
+   eco_patch: global route ss setup -0.026 ns, hold 0.280 ns
+   eco_patch: global route sizing ss setup 0.213 ns, hold 0.280 ns
+   eco_patch: 190 cells added, 0 resized, 17 removed
+   views: ss_100C_1v60 setup worst slack 0.189 ns
+
+On the flag path, the ``or3_4``, the ``or2_4`` and the flag's ``a22o``
+(1.87 ns) became a ``nor3_2``, an ``a21o`` and a ``nand2`` (1.08 ns), into
+which synthesis folded the flag's next state. Timed with the
+hand-off SPEF, rev B's worst setup is now rev A's own lane phase path
+(+0.189 ns), and the flag path reads +0.354 ns.
+
+.. list-table:: Rev B at ss, before and after
+   :header-rows: 1
+
+   * - Build
+     - Added
+     - Flag path, sign-off SPEF
+     - Flag path, hand-off SPEF
+     - East port path, sign-off SPEF
+   * - Release 1.0
+     - 180
+     - +0.211 ns
+     - -0.189 ns
+     - +0.375 ns
+   * - Flag set in complement
+     - 190
+     - +0.736 ns
+     - +0.354 ns
+     - +0.69 ns
+
+The figures after the change were read on the working tree's build with the
+SPEF of a whole sign-off of rev B on that build.

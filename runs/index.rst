@@ -201,6 +201,17 @@ and utilization counts cells, taps and macros over the core.
      - 0 (router)
      - not read
      - not read
+   * - ECO 1, flag set in complement
+     - 2026-12-24
+     - ee5de3f
+     - Whole sign-off of rev B on the working tree: 31 checks passed, record failed on 190 cells added against 180 recorded
+     - +0.290
+     - 0.000
+     - +0.066 (ff)
+     - 0
+     - 0 (router and DRC deck)
+     - 237,150 um2
+     - not read
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` run and
 holds the figures that later runs are compared with.
