@@ -31,18 +31,18 @@ loksa_bf_flag,synth_cells,15805
 loksa_bf_flag,timed_endpoints,14724
 loksa_bf_flag,wire_length_um,1.75806e+06
 loksa_bf_revb,bench_window_cycles,32768
-loksa_bf_revb,cell_area_um2,237429
+loksa_bf_revb,cell_area_um2,237147
 loksa_bf_revb,core_area_um2,4.80989e+06
 loksa_bf_revb,die_area_um2,4.90935e+06
 loksa_bf_revb,die_aspect,2.00005
-loksa_bf_revb,eco_cells,180
+loksa_bf_revb,eco_cells,190
 loksa_bf_revb,excepted_endpoints,1692
 loksa_bf_revb,exceptions,8
-loksa_bf_revb,hold_slack_ns,0.065713
+loksa_bf_revb,hold_slack_ns,0.065866
 loksa_bf_revb,max_delays_ns,51.764
 loksa_bf_revb,period_ns,11.764
-loksa_bf_revb,power_mw,86.0688
-loksa_bf_revb,setup_slack_ns,0.210986
-loksa_bf_revb,synth_cells,16082
+loksa_bf_revb,power_mw,86.0657
+loksa_bf_revb,setup_slack_ns,0.289714
+loksa_bf_revb,synth_cells,15983
 loksa_bf_revb,timed_endpoints,14724
-loksa_bf_revb,wire_length_um,1.76514e+06
+loksa_bf_revb,wire_length_um,1.76503e+06
