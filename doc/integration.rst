@@ -52,6 +52,12 @@ edges). The block uses met1 to met4 for signals and met5 only for its supply
 straps. You may route over the block on met5 between those straps, at the
 kit's met5 spacing from them, and nowhere on met1 to met4.
 
+The block carries no metal fill. Measured over its own outline by the kit's
+density rules (``make check-density``), its metal covers 13.5% of li1, 20.8%
+of met1, 10.7% of met2 and under 6% of met3, met4 and met5 in every
+revision, so the clear area lies well above the least that the rules allow
+(0.40, and 0.24 on met5). Any fill that the chip needs is the top's.
+
 Power
 =====
 
@@ -382,13 +388,13 @@ corner. For flat timing at the top, read ``loksa_bf.v`` and each corner's SPEF
 with ``read_spef -path`` on the block's instance.
 
 These files are more pessimistic than the block's sign-off, whose extraction
-reads the flow platform's technology LEF, which gives the cuts no resistance. Timed with them at ss in the view sessions of the
-release build, the block's worst setup slack is +0.189 ns in rev A and
--0.189 ns in rev B, against +0.290 and +0.211 ns in sign-off. Rev B's worst
-path runs from the lane select (``u_east_tx.lane[1]``) through the rounding's
-guard bit into the overflow flag (``u_east_tx.overflow``). At tt and ff both
-revisions meet (+1.089 and +1.317 ns). If you time rev B flat with these
-files, expect that one path to miss at ss by 0.19 ns.
+reads the flow platform's technology LEF, which gives the cuts no resistance.
+Timed with them at ss in the view sessions of the release build, the worst
+setup slack is +0.189 ns in both revisions, on the phase path of lane 1
+(``lanes[1].u_beam_lane.u_phase_unit.phase[15]``), against +0.290 ns in
+sign-off, where the ``hresetn`` crossing is the worst. Rev B's overflow flag
+path reads +0.354 ns with these files. At tt and ff both revisions meet
+(+1.089 and +1.317 ns).
 
 Constraints
 -----------

@@ -171,3 +171,13 @@ release 1.0), and both items of ``signoff/pending`` were removed.
    * - Worst hold, ff
      - +0.066 ns
      - +0.066 ns
+
+Release 1.1
+===========
+
+Rev B's overflow flag set was then made faster (run record 2026-12-24 ECO 1,
+rounding written in cells, section Flag set in complement) and signed off in
+release 1.1 (run record 2026-12-24 release 1.1) with 190 cells added, 0 moved,
+0 resized and 17 removed. Its worst setup at ss is now the ``hresetn``
+crossing of rev A (+0.290 ns), the path into the east port register reads
++0.689 ns and the flag path +0.736 ns, both with that run's slow SPEF.

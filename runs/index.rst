@@ -210,8 +210,30 @@ and utilization counts cells, taps and macros over the core.
      - +0.066 (ff)
      - 0
      - 0 (router and DRC deck)
-     - 237,150 um2
+     - 237,147 um2
      - not read
+   * - Release 1.1, record run
+     - 2026-12-24
+     - b8a0460
+     - Whole sign-off of rev A, flag stage and rev B: SIGNOFF PASS for all three, 19 own checks passed
+     - +0.290 / +0.290 / +0.290
+     - 0.000
+     - +0.065 / +0.066 / +0.066 (ff)
+     - 0
+     - 0 (router and DRC deck)
+     - 234,890 / 235,566 / 237,147 um2
+     - 47.25% / 47.27% / 47.30%
+   * - Release 1.1, release run
+     - 2026-12-24
+     - bc68f10
+     - ``--release`` of rev A, flag stage and rev B: SIGNOFF PASS for all three, 19 own checks passed
+     - +0.290 / +0.290 / +0.290
+     - 0.000
+     - +0.065 / +0.066 / +0.066 (ff)
+     - 0
+     - 0 (router and DRC deck)
+     - 234,890 / 235,566 / 237,147 um2
+     - 47.25% / 47.27% / 47.30%
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` run and
 holds the figures that later runs are compared with.
