@@ -17,7 +17,7 @@ SIGNOFF_OUT := build/signoff
 	check-density check-density-cases signoff clean
 
 help:
-	@echo "make ci          checks of every landing: lock, design, bench, coverage, mutants, flow to placement"
+	@echo "make ci          checks of every landing: lock, design, bench, coverage, mutants, flow to placement, bad-input cases"
 	@echo "make bench       the testbench through sign-off, on the RTL"
 	@echo "make sim         the testbench in the project's simulator, every run"
 	@echo "make synth       synthesis"
@@ -59,6 +59,7 @@ $(SIM_DIR)/%.passed: $(RTL_FILES) tb/files.f tb/loksa_bf_model.sv tb/loksa_bf_tb
 	@touch $@
 
 ci: ci-bench ci-flow
+	@$(MAKE) --no-print-directory check-floorplan-cases views-cases check-density-cases
 	@echo "ci: all checks passed"
 
 # Four-state check of the control outputs after reset (XCHECK_NETLIST=FILE for a netlist)

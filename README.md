@@ -76,8 +76,8 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs sign-off's lock, design, bench, coverage and mutants checks on the sources, then synthesis,
 layout through detailed placement, the equivalence check of the placed netlist against the RTL,
-the early sign-off and the grid and macros checks of the placed layout, and the floorplan and scan
-check. Other targets:
+the early sign-off and the grid and macros checks of the placed layout, the floorplan and scan
+check, and the floorplan, views and density checks on their bad inputs. Other targets:
 
 | Target | Does |
 |---|---|
@@ -128,5 +128,3 @@ Nothing of the specification is open. These weaknesses stand:
   +0.354 ns that way.
 - The SRAM macros have a typical-only timing view, so every path through them is an estimate.
 - The kit's density rules are written for a whole die and were applied over the block's outline.
-- `make views-cases` is not part of CI, because CI builds no final layout, and neither is
-  `make check-density-cases`.
