@@ -4,6 +4,7 @@
     "rtl/sync_2ff.v",
     "rtl/reset_sync.v",
     "rtl/clock_gate.v",
+    "rtl/tie_cell.v",
     "rtl/sram_512x32.v",
     "rtl/west_rx.v",
     "rtl/turn_writer.v",

@@ -347,7 +347,16 @@ set_io_pin_constraint -pin_names $test_ports \
 place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers
 puts "floorplan: placed [llength [get_ports *]] pins"
 
-# Give every tied input its own tie cell
+# Keep the revision's tie cells as synthesis wrote them
+# A metal-only change of ID.REVISION joins the other output of the same cell, so these cells must
+# not be replaced or shared.
+set revision_ties [get_cells -hierarchical *revision_tie*]
+if {[llength $revision_ties] != 8} {
+  error "floorplan: [llength $revision_ties] revision tie cells found, 8 expected"
+}
+set_dont_touch $revision_ties
+
+# Give every other tied input its own tie cell
 repair_tie_fanout
 
 # Connect supply pins

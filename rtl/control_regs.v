@@ -33,7 +33,7 @@ module control_regs #(
 
   localparam integer LANE_NUMBER = LANES;
   localparam [7:0]  LANE_COUNT = LANE_NUMBER[7:0];
-  localparam [31:0] IDENTITY = {16'h4C42, 8'h0A, LANE_COUNT};
+  localparam [7:0]  REVISION = 8'h0A;
 
   reg         sequence_error;
   reg  [15:0] windows;
@@ -57,6 +57,9 @@ module control_regs #(
   wire [15:0] zone_load;
   wire [255:0] zone_table;
   wire [LANES+3:0] bank_decode;
+
+  wire [7:0]  revision;
+  wire [31:0] identity;
 
   integer     index;
 
@@ -148,11 +151,27 @@ module control_regs #(
     end
   end
 
+  // ID, with each revision bit from its own tie cell
+  // A metal-only change flips a bit by joining the cell's other output, so synthesis must not fold
+  // these constants into the read mux.
+  genvar revision_bit;
+  generate
+    for (revision_bit = 0; revision_bit < 8; revision_bit = revision_bit + 1) begin : revision_tie
+      tie_cell #(
+        .VALUE (REVISION[revision_bit])
+      ) u_tie (
+        .value (revision[revision_bit])
+      );
+    end
+  endgenerate
+
+  assign identity = {16'h4C42, revision, LANE_COUNT};
+
   // Select register read data
   always @(*) begin
     register_data = 32'd0;
     if (select_id)
-      register_data = IDENTITY;
+      register_data = identity;
     if (select_ctrl)
       register_data = {20'd0, scale, 7'd0, run};
     if (select_status)
