@@ -6,9 +6,9 @@ CHECK_SIM_THREADS ?= 1
 CHECK_SIM ?= poppy sim --threads $(CHECK_SIM_THREADS) --build-threads $(CHECK_SIM_THREADS)
 CHECK_PERIOD_NS ?= 11.764
 
-# Simulation models of the SRAM and the clock gate, and the kit's cell models for a netlist
+# Simulation models of the SRAM, the clock gate and the tie cell, and the kit's cell models for a netlist
 CHECK_SRAM_MODEL := tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
-CHECK_GATE_MODEL := tb/models/sky130_fd_sc_hd__sdlclkp_4.v
+CHECK_GATE_MODEL := tb/models/sky130_fd_sc_hd__sdlclkp_4.v tb/models/sky130_fd_sc_hd__conb_1.v
 CHECK_CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 CHECK_CELL_DEFINES := -D FUNCTIONAL -D UNIT_DELAY=

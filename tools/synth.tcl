@@ -30,8 +30,11 @@ read_rtl -top $top {*}$rtl_files
 link_design $top
 puts "synthesis: read [llength $rtl_files] files for $top"
 
-# Clock gates are instantiated by the RTL and kept as they are
+# Clock gates and tie cells are instantiated by the RTL and kept as they are
+# The revision's tie cells must reach the read mux as nets, so that a metal-only change can flip a
+# bit by joining the cell's other output.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"]
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__conb*"]
 
 # Constraints in the functional mode
 set ::SIGNOFF_MODE func
