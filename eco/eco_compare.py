@@ -151,7 +151,7 @@ def split_connection(text):
 
 
 class Netlist:
-    def __init__(self, path, top):
+    def __init__(self, path, top, skip=None):
         with open(path) as handle:
             text = handle.read()
         text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
@@ -164,6 +164,7 @@ class Netlist:
         self.ports = {}
         self.escaped = {}
         self.instances = {}
+        self.skipped = 0
         statements = re.split(r";", body)
         for statement in statements:
             statement = statement.strip()
@@ -202,6 +203,9 @@ class Netlist:
                 elif nets:
                     for index, net in enumerate(reversed(nets)):
                         pins[f"{pin}[{index}]"] = net
+            if skip is not None and re.search(skip, name):
+                self.skipped += 1
+                continue
             self.instances[name] = {"master": master, "pins": pins, "escaped": escaped}
 
     def database_name(self, name, escaped):
@@ -443,6 +447,10 @@ def main():
     parser.add_argument("--changed", action="append", default=[],
                         help="INSTANCE/PIN taken as changed, for a change that the words cannot reach")
     parser.add_argument("--prefix", required=True, help="name prefix of the new cells and nets")
+    parser.add_argument("--tie-cells", default=None,
+                        help="tie cells whose other output a change may take in metal (regular expression)")
+    parser.add_argument("--skip-cells", default=None,
+                        help="layout instances left out of the comparison, such as spare cells (regular expression)")
     parser.add_argument("--plan", required=True, help="Tcl file of the patch")
     parser.add_argument("--inverter", default="sky130_fd_sc_hd__inv_1")
     parser.add_argument("--width", type=int, default=8192)
@@ -457,8 +465,41 @@ def main():
         port, _, value = item.partition("=")
         holds[port] = int(value, 0)
     seeds = Seeds(args.width, args.seed)
-    layout_netlist = Netlist(args.layout, args.top)
+    layout_netlist = Netlist(args.layout, args.top, args.skip_cells)
+    if args.skip_cells is not None:
+        log(f"layout {args.layout}: {layout_netlist.skipped} instances left out by --skip-cells {args.skip_cells}")
     synth_netlist = Netlist(args.synth, args.top)
+
+    # Take the other output of a tie cell where the new netlist loads it
+    # Both netlists then agree on the tie, and the patch swaps the two outputs' nets in metal.
+    tie_swaps = []
+    if args.tie_cells is not None:
+        def loaded(netlist):
+            counts = {}
+            for instance in netlist.instances.values():
+                for pin, net in instance["pins"].items():
+                    counts[net] = counts.get(net, 0) + 1
+            return counts
+
+        layout_loads, synth_loads = loaded(layout_netlist), loaded(synth_netlist)
+        for name in sorted(layout_netlist.instances):
+            if not re.search(args.tie_cells, name):
+                continue
+            if name not in synth_netlist.instances:
+                fail(f"tie cell {name} is missing from the new netlist")
+            layout_pins = layout_netlist.instances[name]["pins"]
+            synth_pins = synth_netlist.instances[name]["pins"]
+            if sorted(layout_pins) != ["HI", "LO"] or sorted(synth_pins) != ["HI", "LO"]:
+                fail(f"tie cell {name} has pins other than HI and LO")
+            layout_used = {pin for pin, net in layout_pins.items() if layout_loads.get(net, 0) > 1}
+            synth_used = {pin for pin, net in synth_pins.items() if synth_loads.get(net, 0) > 1}
+            if len(layout_used) != 1 or len(synth_used) != 1:
+                fail(f"tie cell {name} drives {sorted(layout_used)} in the layout and {sorted(synth_used)} in the new netlist")
+            if layout_used != synth_used:
+                layout_pins["HI"], layout_pins["LO"] = layout_pins["LO"], layout_pins["HI"]
+                tie_swaps.append(name)
+                log(f"tie: {name} now gives {synth_used.pop()}")
+
     layout = Model(layout_netlist, cells, args.width, holds, seeds)
     synth = Model(synth_netlist, cells, args.width, holds, seeds)
     log(f"layout {args.layout}: {len(layout_netlist.instances)} instances, {len(layout.registers)} registers")
@@ -788,6 +829,10 @@ def main():
         for name, master, anchor, connections in new_cells:
             pins = " ".join(f"{pin} {{{reference(value)}}}" for pin, value in connections)
             handle.write(f"  {{{name} {master} {{{anchor}}} {{{pins}}}}}\n")
+        handle.write("}\n")
+        handle.write("set eco_tie_swaps {\n")
+        for name in tie_swaps:
+            handle.write(f"  {{{layout_netlist.instance_database_name(name)}}}\n")
         handle.write("}\n")
         handle.write("set eco_reconnects {\n")
         for name, pin, value in reconnects:

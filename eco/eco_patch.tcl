@@ -188,6 +188,26 @@ proc patch_connect {inst pin reference anchor} {
   return $old
 }
 
+# Swap the outputs of the tie cells that the patch flips
+# The load moves to the cell's other output in metal, with no cell added.
+foreach name $eco_tie_swaps {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco_patch: no tie cell $name"
+  }
+  set high [$inst findITerm HI]
+  set low [$inst findITerm LO]
+  set high_net [$high getNet]
+  set low_net [$low getNet]
+  $high disconnect
+  $low disconnect
+  $high connect $low_net
+  $low connect $high_net
+  touch $high_net
+  touch $low_net
+  puts "eco_patch: tie cell $name outputs swapped"
+}
+
 # Add the new registers as scan flops
 foreach entry $eco_registers {
   lassign $entry name master_name pins
