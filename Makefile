@@ -87,21 +87,22 @@ check-clocks: scripts/clock_report.tcl $(FLOW_SDC)
 	| grep -E '^(PASS|FAIL|clock_report:|Clock |  [a-z0-9])' || failed=1; done; done; \
 	if [ $$failed -ne 0 ]; then echo "check-clocks: failed, logs in build/checks/clocks_*.log"; exit 1; fi
 
-# Whole sign-off of rev A and of both ECO stages, then the project's own checks
-# The views of rev A and rev B are built and checked first. The three sign-off runs go side by
+# Whole sign-off of rev A and of the three stages after it, then the project's own checks
+# The views of rev A, rev A1 and rev B are built and checked first. The four sign-off runs go side by
 # side, each on its own processors, and every own check runs after them on the parasitics that
 # they extracted. Every step runs, and the summary counts the failures.
 SIGNOFF_FULL := $(SIGNOFF_OUT)/full
 SCAN_CHECK_DIR := build/scan_check
 SIGNOFF_RELEASE ?=
-# Names of the runs (reva, flag, revb) that rewrite their rows of runs/signoff.csv
+# Names of the runs (reva, reva1, flag, revb) that rewrite their rows of runs/signoff.csv
 SIGNOFF_RECORD ?=
-SIGNOFF_RUNS := reva:$(SIGNOFF_CONFIG):$(SIGNOFF_FULL):0-4 \
-	flag:signoff/loksa_bf_flag.toml:$(SIGNOFF_OUT)/flag_full:5-9 \
-	revb:signoff/loksa_bf_revb.toml:$(SIGNOFF_OUT)/revb_full:10-14
+SIGNOFF_RUNS := reva:$(SIGNOFF_CONFIG):$(SIGNOFF_FULL):0-3 \
+	reva1:signoff/loksa_bf_reva1.toml:$(SIGNOFF_OUT)/reva1_full:4-7 \
+	flag:signoff/loksa_bf_flag.toml:$(SIGNOFF_OUT)/flag_full:8-11 \
+	revb:signoff/loksa_bf_revb.toml:$(SIGNOFF_OUT)/revb_full:12-14
 
-signoff: final views eco-flag eco-revb views-revb
-	@echo "signoff: whole sign-off of rev A, the flag stage and rev B at $$(date +%T)"
+signoff: final views eco-reva1 views-reva1 eco-flag eco-revb views-revb
+	@echo "signoff: whole sign-off of rev A, rev A1, the flag stage and rev B at $$(date +%T)"
 	@failed=0; passed=0; \
 	step() { echo "signoff: $$1 at $$(date +%T)"; shift; if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: failed: $$*"; fi; }; \
 	for entry in $(SIGNOFF_RUNS); do \
@@ -141,7 +142,8 @@ signoff: final views eco-flag eco-revb views-revb
 
 # The floorplan check on bad inputs, each of which must fail the named lines
 FLOORPLAN_CASE_DIR := build/checks/floorplan_cases
-check-floorplan-cases: scripts/check_floorplan.tcl tests/cases/check_floorplan_bad_settings.tcl tests/cases/check_floorplan_bad_grid.sed
+check-floorplan-cases: scripts/check_floorplan.tcl tests/cases/check_floorplan_bad_settings.tcl tests/cases/check_floorplan_bad_grid.sed \
+		tests/cases/check_floorplan_spare_input.sed tests/cases/check_floorplan_spare_cluster.sed
 	@mkdir -p $(FLOORPLAN_CASE_DIR)
 	@echo "check-floorplan-cases: bad settings at $$(date +%T)"
 	@env CHECK_OVERRIDES=tests/cases/check_floorplan_bad_settings.tcl FLOW_BUILD=$(FLOW_BUILD) \
@@ -156,6 +158,20 @@ check-floorplan-cases: scripts/check_floorplan.tcl tests/cases/check_floorplan_b
 	grep -E '^FAIL grid' $(FLOORPLAN_CASE_DIR)/grid.log; \
 	test $$(grep -v 'cannot run' $(FLOORPLAN_CASE_DIR)/grid.log | grep -c -E '^FAIL grid.(straps|rings) ') -eq 2 \
 		|| { echo "check-floorplan-cases: the bad grid was not caught"; exit 1; }
+	@echo "check-floorplan-cases: open spare input at $$(date +%T)"
+	@sed -f tests/cases/check_floorplan_spare_input.sed $(FLOW_BUILD)/5_detail_place.def > $(FLOORPLAN_CASE_DIR)/spare_input.def
+	@env CHECK_DEF=$(FLOORPLAN_CASE_DIR)/spare_input.def FLOW_BUILD=$(FLOW_BUILD) \
+		openroad -exit -no_init scripts/check_floorplan.tcl > $(FLOORPLAN_CASE_DIR)/spare_input.log 2>&1; \
+	grep -E '^FAIL spares' $(FLOORPLAN_CASE_DIR)/spare_input.log; \
+	test $$(grep -v 'cannot run' $(FLOORPLAN_CASE_DIR)/spare_input.log | grep -c -E '^FAIL spares.ties .*spare_c07_nand2_0/A floating') -eq 1 \
+		|| { echo "check-floorplan-cases: the open spare input was not caught"; exit 1; }
+	@echo "check-floorplan-cases: spare cluster removed at $$(date +%T)"
+	@sed -f tests/cases/check_floorplan_spare_cluster.sed $(FLOW_BUILD)/5_detail_place.def > $(FLOORPLAN_CASE_DIR)/spare_cluster.def
+	@env CHECK_DEF=$(FLOORPLAN_CASE_DIR)/spare_cluster.def FLOW_BUILD=$(FLOW_BUILD) \
+		openroad -exit -no_init scripts/check_floorplan.tcl > $(FLOORPLAN_CASE_DIR)/spare_cluster.log 2>&1; \
+	grep -E '^FAIL (spares|scan)' $(FLOORPLAN_CASE_DIR)/spare_cluster.log; \
+	test $$(grep -v 'cannot run' $(FLOORPLAN_CASE_DIR)/spare_cluster.log | grep -c -E '^FAIL spares.(count|clusters) .*spare_c07') -eq 2 \
+		|| { echo "check-floorplan-cases: the removed spare cluster was not caught"; exit 1; }
 	@echo "check-floorplan-cases: every bad input failed"
 
 # Metal density of a final GDS by the kit's density rules

@@ -2,12 +2,13 @@
 
 VIEWS_DIR ?= build/views
 VIEWS_REVA_LAYOUT ?= $(FLOW_BUILD)
+VIEWS_REVA1_LAYOUT ?= build/eco/reva1/flow
 VIEWS_REVB_LAYOUT ?= build/eco/revb/flow
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES := func shift
 VIEW_SCRIPTS := flow/views_settings.tcl flow/settings.tcl flow/stage_checks.tcl tools/tools.mk
 
-.PHONY: views views-reva views-revb views-commit views-commit-reva views-commit-revb views-cases
+.PHONY: views views-reva views-reva1 views-revb views-commit views-commit-reva views-commit-reva1 views-commit-revb views-cases
 
 # Views of one revision: $(call view_revision,REV,LAYOUT)
 # Each corner is timed in a session of its own, from constraints without the driving cells,
@@ -113,9 +114,10 @@ views-commit-$(1): views-$(1)
 endef
 
 $(eval $(call view_revision,reva,$(VIEWS_REVA_LAYOUT)))
+$(eval $(call view_revision,reva1,$(VIEWS_REVA1_LAYOUT)))
 $(eval $(call view_revision,revb,$(VIEWS_REVB_LAYOUT)))
 
-# Rev A is built by the flow; rev B needs its layout folder first.
+# Rev A is built by the flow; rev A1 and rev B need their layout folders first.
 views-reva: final
 views: views-reva
 views-commit: views-commit-reva
