@@ -2,9 +2,10 @@
 
 # Stages and their patches, applied in this order to a copy of rev A
 ECO_DIR := build/eco
-ECO_STAGES := flag revb
-ECO_PATCHES_flag := eco/flag.patch
-ECO_PATCHES_revb := eco/flag.patch eco/rounding.patch
+ECO_STAGES := reva1 flag revb
+ECO_PATCHES_reva1 := eco/zone.patch
+ECO_PATCHES_flag := eco/zone.patch eco/flag.patch
+ECO_PATCHES_revb := eco/zone.patch eco/flag.patch eco/rounding.patch
 ECO_SOURCES := $(sort $(RTL_FILES) $(wildcard rtl/*.v tb/*.sv tb/*.f tb/models/*.v)) design.json
 
 # RTL files of a stage's copy, read when its recipe runs
