@@ -449,6 +449,10 @@ def main():
     parser.add_argument("--prefix", required=True, help="name prefix of the new cells and nets")
     parser.add_argument("--tie-cells", default=None,
                         help="tie cells whose other output a change may take in metal (regular expression)")
+    parser.add_argument("--rectify", action="store_true",
+                        help="join a new term into the old logic at its earliest net, for a change built from spares")
+    parser.add_argument("--keep-cell-types", action="store_true",
+                        help="copied cells keep their types, where spare cells of those types build the change")
     parser.add_argument("--skip-cells", default=None,
                         help="layout instances left out of the comparison, such as spare cells (regular expression)")
     parser.add_argument("--plan", required=True, help="Tcl file of the patch")
@@ -717,7 +721,7 @@ def main():
         flipped = {pin: complement_sources(pin_net) for pin, pin_net in inputs}
         flipped = {pin: sources for pin, sources in flipped.items() if sources}
         outputs = [pin for pin, _ in connections]
-        if flipped and len(outputs) == 1 and 1 <= len(inputs) <= 5:
+        if flipped and len(outputs) == 1 and 1 <= len(inputs) <= 5 and not args.keep_cell_types:
             function = compile_function(cell["pins"][outputs[0]]["function"], 1)
             pins = [pin for pin, _ in inputs]
             table = truth_table(lambda values: function({pin: values[pin] ^ (1 if pin in flipped else 0) for pin in pins}), pins)
@@ -780,8 +784,157 @@ def main():
                 return ("new", output)
         return None
 
+    # Join a new term T into the old logic at the earliest net S where S | T gives the new function
+    # A metal-only change then adds only the term's cone and one OR beside the logic that S
+    # comes from, in place of copying the whole cone of the changed point.
+    def cone_nets(model, net):
+        """The nets of a net's fan-in up to registers, macros and ports, each with its depth."""
+        depths = {net: 0}
+        order = [net]
+        for current in order:
+            if model.leaf_of(current) is not None or current not in model.driver:
+                continue
+            driver, _ = model.driver[current]
+            instance = model.netlist.instances[driver]
+            cell = cells[instance["master"]]
+            for input_pin, input_net in instance["pins"].items():
+                if input_pin in cell["pins"] and cell["pins"][input_pin]["direction"] == "input" \
+                        and input_net not in depths:
+                    depths[input_net] = depths[current] + 1
+                    order.append(input_net)
+        return depths
+
+    def evaluate_with(model, net, overrides):
+        """A net's signature with some nets of its cone forced to other words."""
+        values = dict(overrides)
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in values:
+                stack.pop()
+                continue
+            if model.leaf_of(current) is not None or current not in model.driver:
+                values[current] = model.value(current)
+                stack.pop()
+                continue
+            driver, pin = model.driver[current]
+            instance = model.netlist.instances[driver]
+            cell = cells[instance["master"]]
+            inputs = [(input_pin, input_net) for input_pin, input_net in instance["pins"].items()
+                      if input_pin in cell["pins"] and cell["pins"][input_pin]["direction"] == "input"]
+            missing = [input_net for _, input_net in inputs if input_net not in values]
+            if missing:
+                stack.extend(missing)
+                continue
+            words = {input_pin: values[input_net] for input_pin, input_net in inputs}
+            values[current] = model.pin_function(instance["master"], pin)(words)
+            stack.pop()
+        return values[net]
+
+    def rectify(name, pin):
+        new = synth_points[(name, pin)]
+        old = layout_points[(name, pin)]
+        wanted, present = synth.value(new), layout.value(old)
+        wanted_check, present_check = synth_check.value(new), layout_check.value(old)
+        missing = wanted & ~present & layout.mask
+        if present & ~wanted & layout.mask:
+            return None
+        if missing == 0 and reasons[(name, pin)] != "named as changed":
+            return None
+
+        # Take the smallest term of the new netlist that reads every leaf the new function adds,
+        # lies within the new function and covers what the old one lacks
+        # A point named as changed may differ in no random word, and the leaves then decide.
+        needed = synth.support(new) - layout.support(old)
+        if not needed:
+            return None
+        terms = []
+        for net in synth.driver:
+            if net in synth.registers or synth.leaf_of(net) is not None:
+                continue
+            if not needed <= synth.support(net):
+                continue
+            value, value_check = synth.value(net), synth_check.value(net)
+            if trivial(value) or value & ~wanted & layout.mask or value & missing != missing:
+                continue
+            if value_check & ~wanted_check & layout.mask or (present_check | value_check) != wanted_check:
+                continue
+            terms.append((len(cone_nets(synth, net)), net))
+        if not terms:
+            return None
+        _, term = min(terms)
+
+        # Find the earliest net of the old cone where the term can join
+        depths = cone_nets(layout, old)
+        points = []
+        for net, depth in depths.items():
+            if layout.leaf_of(net) is not None or net not in layout.driver:
+                continue
+            if evaluate_with(layout, old, {net: layout.value(net) | synth.value(term)}) != wanted:
+                continue
+            if evaluate_with(layout_check, old, {net: layout_check.value(net) | synth_check.value(term)}) != wanted_check:
+                continue
+            points.append((depth, net))
+        # Move the loads of the point that lead to the changed pin, and no others
+        def loads_to_move(point):
+            moved = []
+            for load, load_pin in layout.loads.get(point, []):
+                instance = layout_netlist.instances[load]
+                outputs = [net for output_pin, net in instance["pins"].items()
+                           if cells[instance["master"]]["pins"].get(output_pin, {}).get("direction") == "output"]
+                if load == name and load_pin == pin or any(net in depths for net in outputs):
+                    moved.append((load, load_pin))
+            reached = set()
+            frontier = list(moved)
+            seen = set()
+            while frontier:
+                load, load_pin = frontier.pop()
+                if (load, load_pin) in seen:
+                    continue
+                seen.add((load, load_pin))
+                if (load, load_pin) in layout_points or load in layout.registers or load in layout.macros:
+                    reached.add((load, load_pin))
+                    continue
+                instance = layout_netlist.instances[load]
+                for output_pin, net in instance["pins"].items():
+                    if cells[instance["master"]]["pins"].get(output_pin, {}).get("direction") == "output":
+                        frontier.extend(layout.loads.get(net, []))
+                        if layout_netlist.ports.get(net) == "output":
+                            reached.add(("", net))
+            return moved, reached - {(name, pin)}
+
+        point = None
+        for depth, candidate in sorted(points, reverse=True):
+            moved, others = loads_to_move(candidate)
+            if others:
+                log(f"not rectified at {candidate}: its loads also reach {sorted(others)[0]}")
+                continue
+            point = candidate
+            break
+        if point is None:
+            return None
+
+        # Build the OR beside the point's driver
+        joined = f"{args.prefix}net_{len(new_nets)}"
+        new_nets[f"joined {point}"] = joined
+        inverted_join = f"{args.prefix}net_{len(new_nets)}"
+        new_nets[f"joined inverted {point}"] = inverted_join
+        anchor = layout_netlist.instance_database_name(layout.driver[point][0])
+        new_cells.append((f"{args.prefix}cell_{len(new_cells)}", args.inverter, anchor,
+                          [("Y", ("new", joined)), ("A", ("new", inverted_join))]))
+        connections = [("Y", ("new", inverted_join)), ("A", ("old", [point]))]
+        new_cells.append((f"{args.prefix}cell_{len(new_cells)}", library + "nor2_1", anchor, connections))
+        connections.append(("B", mapped(term, anchor)))
+        log(f"rectified: {name}/{pin} by {term} joined at {point} (depth {depths[point]}), {len(moved)} loads moved")
+        return [(load, load_pin, ("new", joined)) for load, load_pin in moved]
+
     reconnects = []
     for name, pin in changed:
+        if args.rectify and name not in added:
+            moves = rectify(name, pin)
+            if moves is not None:
+                reconnects.extend(moves)
+                continue
         value = mend(name, pin) if name not in added else None
         if value is None:
             value = mapped(synth_points[(name, pin)], layout_netlist.instance_database_name(name))

@@ -199,10 +199,13 @@ foreach name $eco_tie_swaps {
   set low [$inst findITerm LO]
   set high_net [$high getNet]
   set low_net [$low getNet]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   $high disconnect
   $low disconnect
   $high connect $low_net
   $low connect $high_net
+  $inst setDoNotTouch $kept
   touch $high_net
   touch $low_net
   puts "eco_patch: tie cell $name outputs swapped"
@@ -257,7 +260,8 @@ foreach entry $eco_reconnects {
 }
 
 # Find the gates that drive nothing any more
-# Antenna diodes are no loads: a net that reaches only diodes and dead gates is dead.
+# Antenna diodes are no loads: a net that reaches only diodes and dead gates is dead. Spare cells
+# drive nothing by design and are never swept.
 array set dead {}
 proc net_is_read {net} {
   if {[llength [$net getBTerms]] > 0} {
@@ -284,6 +288,7 @@ while {[llength $worklist] > 0} {
     }
   }
   if {$driver eq "" || [info exists dead([$driver getName])]} continue
+  if {[string match ${spare_prefix}* [$driver getName]]} continue
   set master [$driver getMaster]
   if {[$master isBlock] || [$master isSequential] || [$master findMTerm GCLK] ne "NULL"} continue
   set live 0

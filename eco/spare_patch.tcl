@@ -45,7 +45,7 @@ proc inst_centre {inst} {
 
 set free_spares {}
 foreach inst [$block getInsts] {
-  if {![string match $spare_pattern [$inst getName]]} continue
+  if {![string match ${spare_prefix}* [$inst getName]]} continue
   set master [$inst getMaster]
   if {[$master isSequential] || [string match *__conb_* [$master getName]]} continue
   set tied 1
@@ -114,7 +114,10 @@ proc patch_connect {inst pin net} {
   }
   touch $old
   if {$old ne "NULL"} {
+    set kept [$old isDoNotTouch]
+    $old setDoNotTouch 0
     $iterm disconnect
+    $old setDoNotTouch $kept
   }
   $iterm connect $net
   touch $net
@@ -147,10 +150,13 @@ foreach name $eco_tie_swaps {
   set low [$inst findITerm LO]
   set high_net [$high getNet]
   set low_net [$low getNet]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   $high disconnect
   $low disconnect
   $high connect $low_net
   $low connect $high_net
+  $inst setDoNotTouch $kept
   touch $high_net
   touch $low_net
   puts "spare_patch: tie cell $name outputs swapped"
@@ -192,8 +198,12 @@ foreach entry $eco_cells {
   if {[llength $points] == 0} {
     error "spare_patch: cell $name has no anchor"
   }
-  set x [expr {([join [lmap point $points {lindex $point 0}] +]) / [llength $points]}]
-  set y [expr {([join [lmap point $points {lindex $point 1}] +]) / [llength $points]}]
+  set x 0
+  set y 0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0] / [llength $points]}]
+    set y [expr {$y + [lindex $point 1] / [llength $points]}]
+  }
   set base [regsub {_[0-9]+$} $master_name ""]
   set best ""
   foreach spare $free_spares {
@@ -211,9 +221,12 @@ foreach entry $eco_cells {
   set free_spares [lsearch -all -inline -not -exact $free_spares $best]
 
   # Take the spare off its tie net and join it to the change
+  # The spare is held by dont_touch, which is lifted only while its pins move.
+  $best setDoNotTouch 0
   foreach {pin reference} $pins {
     patch_connect $best $pin [patch_net $reference]
   }
+  $best setDoNotTouch 1
   foreach iterm [$best getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
       set driver ""
