@@ -56,11 +56,14 @@ $(PLACED_GRID_DIR)/passed: $(PLACED_GRID_DIR).sha
 	@touch $@
 
 # Floorplan and scan targets on the starting floorplan and the placed layout
-$(FLOW_BUILD)/scan_chains.txt: $(FLOW_BUILD)/4_2_scan_stitch.odb
+$(FLOW_BUILD)/scan_chains.txt: $(FLOW_BUILD)/4_3_scan_stitch.odb
+	@test -f $@ || { echo "$@ is missing: remove $< and run again"; exit 1; }
+
+$(FLOW_BUILD)/spare_clusters.txt: $(FLOW_BUILD)/4_2_spares.odb
 	@test -f $@ || { echo "$@ is missing: remove $< and run again"; exit 1; }
 
 $(FLOW_BUILD)/check_floorplan.sha: $(FLOW_BUILD)/3_pdn.def $(FLOW_BUILD)/5_detail_place.def $(FLOW_BUILD)/scan_chains.txt \
-		scripts/check_floorplan.tcl flow/settings.tcl stamp-always
+		$(FLOW_BUILD)/spare_clusters.txt scripts/check_floorplan.tcl flow/settings.tcl stamp-always
 	$(call stamp,$^,$(OPENROAD_RUN))
 
 $(FLOW_BUILD)/check_floorplan.passed: $(FLOW_BUILD)/check_floorplan.sha

@@ -6,13 +6,13 @@ set_thread_count $threads
 # Read the global placement
 read_liberty $slow_lib
 read_liberty $macro_lib
-read_db $build_dir/4_2_scan_stitch.odb
+read_db $build_dir/4_3_scan_stitch.odb
 set ::SIGNOFF_MODE func
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $routing_layers
-puts "detail_place: read $build_dir/4_2_scan_stitch.odb"
+puts "detail_place: read $build_dir/4_3_scan_stitch.odb"
 set block [ord::get_db_block]
 
 # Open the driver sites beside the SRAM pins

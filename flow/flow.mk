@@ -56,8 +56,9 @@ $(eval $(call layout_stage,1_2_scan_swap,flow/swap_flops.tcl,$(FLOW_BUILD)/1_1_f
 $(eval $(call layout_stage,2_taps,flow/taps.tcl,$(FLOW_BUILD)/1_2_scan_swap.odb))
 $(eval $(call layout_stage,3_pdn,flow/pdn.tcl,$(FLOW_BUILD)/2_taps.odb))
 $(eval $(call layout_stage,4_1_global_place,flow/global_place.tcl,$(FLOW_BUILD)/3_pdn.odb))
-$(eval $(call layout_stage,4_2_scan_stitch,flow/stitch_chains.tcl,$(FLOW_BUILD)/4_1_global_place.odb flow/scan_stitch.tcl))
-$(eval $(call layout_stage,5_detail_place,flow/detail_place.tcl,$(FLOW_BUILD)/4_2_scan_stitch.odb))
+$(eval $(call layout_stage,4_2_spares,flow/spares.tcl,$(FLOW_BUILD)/4_1_global_place.odb))
+$(eval $(call layout_stage,4_3_scan_stitch,flow/stitch_chains.tcl,$(FLOW_BUILD)/4_2_spares.odb flow/scan_stitch.tcl))
+$(eval $(call layout_stage,5_detail_place,flow/detail_place.tcl,$(FLOW_BUILD)/4_3_scan_stitch.odb))
 
 # The grid stage also writes the starting floorplan as DEF, and detailed placement its DEF and netlist.
 $(FLOW_BUILD)/3_pdn.def: $(FLOW_BUILD)/3_pdn.odb

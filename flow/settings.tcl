@@ -82,6 +82,32 @@ set place_density 0.5
 set place_seed 1
 set routing_layers met1-met4
 
+# Spare cells
+# NOR, XOR, XNOR and the and-or-invert gates are taken at size 2, because at size 1 they cannot
+# drive the reach within the slew limit at ss.
+set spare_prefix spare_
+set spare_pitch 146.0
+set spare_reach 150.0
+set spare_gates {
+  nand2 sky130_fd_sc_hd__nand2_1
+  nor2 sky130_fd_sc_hd__nor2_2
+  inv sky130_fd_sc_hd__inv_1
+  mux2 sky130_fd_sc_hd__mux2_1
+  xor2 sky130_fd_sc_hd__xor2_2
+}
+set spare_rotation {
+  o21ba sky130_fd_sc_hd__o21ba_1
+  o22ai sky130_fd_sc_hd__o22ai_2
+  ha sky130_fd_sc_hd__ha_1
+  a22oi sky130_fd_sc_hd__a22oi_2
+  xnor2 sky130_fd_sc_hd__xnor2_2
+  a21oi sky130_fd_sc_hd__a21oi_2
+  buf sky130_fd_sc_hd__buf_2
+}
+set spare_flop sky130_fd_sc_hd__sdfrtp_1
+set spare_writer_registers {u_turn_writer.* u_west_rx.*}
+set spare_writer_extra {mux2 sky130_fd_sc_hd__mux2_1}
+
 # Scan stitch
 set scan_clock_chains {clk 7 hclk 1}
 

@@ -42,6 +42,13 @@ set turn_bank_count 4
 set coef_bank_count 3
 set pin_counts {west 50 east 47 ahb 92 clock 2 test 18}
 set chain_clocks {clk clk clk clk clk clk clk hclk}
+set target_spare_gates {nand2 nand2_1 nor2 nor2_2 inv inv_1 mux2 mux2_1 xor2 xor2_2}
+set target_spare_rotation {o21ba o21ba_1 o22ai o22ai_2 ha ha_1 a22oi a22oi_2 xnor2 xnor2_2 a21oi a21oi_2 buf buf_2}
+set target_spare_flop sdfrtp
+set target_spare_share {1.5 2.5}
+set target_spare_reach 150.0
+set target_spare_spread 40.0
+set target_writer_muxes 4
 set first_stage_patterns {*.first_stage$* *.first_stage}
 
 # Print one result
@@ -61,7 +68,7 @@ proc report {name passed figure} {
 proc check {name needs body} {
   foreach input $needs {
     if {![set ::have_$input]} {
-      report $name 0 "cannot run, no [string map {chains {chain list} lef {kit views}} $input]"
+      report $name 0 "cannot run, no [string map {chains {chain list} lef {kit views} spares {spare list}} $input]"
       return
     }
   }
@@ -209,6 +216,7 @@ if {$have_settings} {
 set def_file [input_path def_file CHECK_DEF $build_dir/5_detail_place.def]
 set floorplan_file [input_path floorplan_file CHECK_FLOORPLAN $build_dir/3_pdn.def]
 set chain_file [input_path chain_file CHECK_CHAINS $build_dir/scan_chains.txt]
+set spare_file [input_path spare_file CHECK_SPARES $build_dir/spare_clusters.txt]
 
 # Read the kit views and the layout
 set have_lef 0
@@ -287,6 +295,27 @@ if {[file readable $chain_file]} {
   set have_chains 1
 } else {
   puts "check_floorplan: no chain list at $chain_file"
+}
+
+# Read the spare clusters
+set have_spares 0
+if {[file readable $spare_file]} {
+  puts "check_floorplan: spare list $spare_file"
+  set planned_clusters [dict create]
+  set handle [open $spare_file r]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*(#.*)?$} $line]} continue
+    if {![regexp {^(\S+) ([-0-9.]+) ([-0-9.]+) (\S+) ([01])$} $line -> tag x y clock writer]} {
+      puts "check_floorplan: spare list line unreadable: $line"
+      set planned_clusters {}
+      break
+    }
+    dict set planned_clusters $tag [list $x $y $clock $writer]
+  }
+  close $handle
+  set have_spares [expr {[dict size $planned_clusters] > 0}]
+} else {
+  puts "check_floorplan: no spare list at $spare_file"
 }
 
 # Check the inputs
@@ -1431,6 +1460,382 @@ check scan.sync_ends {chains layout} {
     append figure ": [join $ending {, }]"
   }
   list [expr {[llength $ending] == 0 && [llength $first_stages] > 0}] $figure
+}
+
+# Collect the spare cells by cluster
+# A spare is named PREFIXcNN_TYPE_N and its tie cell PREFIXcNN_tie.
+if {$have_layout && $have_settings} {
+  set spare_prefix $::settings::spare_prefix
+  set spare_members [dict create]
+  set spare_ties [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string first $spare_prefix $name] != 0} continue
+    set rest [string range $name [string length $spare_prefix] end]
+    if {[regexp {^(c[0-9]+)_tie$} $rest -> cluster]} {
+      dict set spare_ties $spare_prefix$cluster $inst
+    } elseif {[regexp {^(c[0-9]+)_(.+)_([0-9]+)$} $rest -> cluster type number]} {
+      dict lappend spare_members $spare_prefix$cluster [list $type $inst]
+    }
+  }
+
+  # Take each cluster's centre from its cells
+  set spare_centres [dict create]
+  dict for {tag members} $spare_members {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach member $members {
+      lassign [rect_of [[lindex $member 1] getBBox]] x0 y0 x1 y1
+      set sum_x [expr {$sum_x + ($x0 + $x1) / 2.0}]
+      set sum_y [expr {$sum_y + ($y0 + $y1) / 2.0}]
+    }
+    dict set spare_centres $tag [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+  }
+}
+
+# Find the nearest cluster of a point, in um
+proc nearest_spares {x y} {
+  set best ""
+  set best_distance inf
+  dict for {tag centre} $::spare_centres {
+    lassign $centre cx cy
+    set distance [expr {(abs($x - $cx) + abs($y - $cy)) / $::dbu}]
+    if {$distance < $best_distance} {
+      set best $tag
+      set best_distance $distance
+    }
+  }
+  list $best $best_distance
+}
+
+# Find the cell that drives a net
+proc net_driver {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# List the logic cells
+# Cells that the tools added (buffers, tie cells, the clock trees, diodes) carry a source type of
+# their own or a name of the flow, and are left out with taps, fill and the spares.
+proc logic_cells {} {
+  if {[info exists ::logic_cache]} {
+    return $::logic_cache
+  }
+  set ::logic_cache {}
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst getSourceType] in {TIMING DIST} || [$inst getPlacementStatus] in {NONE UNPLACED}} continue
+    if {[regexp {__(tapvpwrvgnd|fill|decap|diode|conb)} [$master getName]]} continue
+    if {[regexp "^($::settings::spare_prefix|sram_pin_driver_|macro_clock_|scan_out_buffer_|ANTENNA_|antbuf|antload|FILLER_|TAP_)" [$inst getName]]} continue
+    lappend ::logic_cache $inst
+  }
+  return $::logic_cache
+}
+
+# Check the mix of every cluster and the share of the logic
+# The flops are left free for the tree builder, so repair may give one a larger drive where its
+# chain link is long; any drive of the flop counts.
+proc drive_family {master} {
+  regsub {_[0-9]+$} $master {} family
+  return $family
+}
+
+check spares.count {settings layout spares} {
+  set problems {}
+  set gates [dict create {*}$::settings::spare_gates]
+  set rotation [dict create {*}$::settings::spare_rotation]
+  set short_names {sky130_fd_sc_hd__ {}}
+  if {[lrange [string map $short_names $::settings::spare_gates] 0 end] ne $target_spare_gates
+      || [lrange [string map $short_names $::settings::spare_rotation] 0 end] ne $target_spare_rotation
+      || [drive_family [string map $short_names $::settings::spare_flop]] ne $target_spare_flop} {
+    lappend problems "settings mix [string map $short_names $gates], rotation [string map $short_names $rotation]"
+  }
+  set totals [dict create]
+  set spare_total 0
+  dict for {tag plan} $planned_clusters {
+    lassign $plan x y clock writer
+    regexp {c([0-9]+)$} $tag -> index
+    set index [scan $index %d]
+    set wanted $gates
+    set rotated [lindex [dict keys $rotation] [expr {$index % [dict size $rotation]}]]
+    dict set wanted $rotated [dict get $rotation $rotated]
+    set expected [dict create]
+    dict for {type master} $wanted {
+      dict set expected $type [list $master 1]
+    }
+    lassign $::settings::spare_writer_extra extra_type extra_master
+    if {$writer} {
+      dict set expected $extra_type [list $extra_master [expr {[dict exists $expected $extra_type] ? 2 : 1}]]
+    }
+    dict set expected flop [list $::settings::spare_flop 1]
+    set found [dict create]
+    foreach member [dict_value $spare_members $tag {}] {
+      lassign $member type inst
+      set master [[$inst getMaster] getName]
+      dict lappend found $type $master
+      dict incr totals $master
+      incr spare_total
+    }
+    dict for {type entry} $expected {
+      lassign $entry master count
+      set have [dict_value $found $type {}]
+      if {$type eq "flop"} {
+        set have [lmap found_master $have { drive_family $found_master }]
+        set master [drive_family $master]
+      }
+      if {[llength $have] == 0} {
+        lappend problems "$tag $type missing"
+      } elseif {[llength $have] != $count || [lsort -unique $have] ne $master} {
+        lappend problems "$tag $type: [llength $have] of [string map {sky130_fd_sc_hd__ {}} [lsort -unique $have]], want $count of [string map {sky130_fd_sc_hd__ {}} $master]"
+      }
+    }
+    foreach type [dict keys $found] {
+      if {![dict exists $expected $type]} {
+        lappend problems "$tag has an extra $type"
+      }
+    }
+    if {![dict exists $spare_ties $tag]} {
+      lappend problems "$tag has no tie cell"
+    }
+  }
+  foreach tag [dict keys $spare_members] {
+    if {![dict exists $planned_clusters $tag]} {
+      lappend problems "$tag is in no plan"
+    }
+  }
+  set logic_count [llength [logic_cells]]
+  set share [expr {$logic_count > 0 ? 100.0 * $spare_total / $logic_count : 0}]
+  lassign $target_spare_share share_low share_high
+  if {$share < $share_low || $share > $share_high} {
+    lappend problems [format "share %.2f%% outside %.1f to %.1f%%" $share $share_low $share_high]
+  }
+  set mix {}
+  foreach master [lsort [dict keys $totals]] {
+    lappend mix "[dict get $totals $master] [string map {sky130_fd_sc_hd__ {}} $master]"
+  }
+  set figure [format "%d spares in %d clusters, %.2f%% of %d logic cells: %s" $spare_total [dict size $spare_members] \
+    $share $logic_count [join $mix {, }]]
+  if {[llength $problems] > 0} {
+    set figure "[llength $problems] problems: [join [lrange $problems 0 3] {; }]; $figure"
+  }
+  list [expr {[llength $problems] == 0 && $spare_total > 0}] $figure
+}
+
+# Check that every spare stayed beside its planned cluster centre
+check spares.clusters {settings layout spares} {
+  set problems {}
+  set worst 0.0
+  set worst_name ""
+  set window_clusters 0
+  dict for {tag plan} $planned_clusters {
+    lassign $plan x y clock
+    if {$clock eq $::settings::ahb_clock} {
+      incr window_clusters
+    }
+    if {![dict exists $spare_members $tag]} {
+      lappend problems "$tag missing"
+      continue
+    }
+    set insts [lmap member [dict get $spare_members $tag] { lindex $member 1 }]
+    if {[dict exists $spare_ties $tag]} {
+      lappend insts [dict get $spare_ties $tag]
+    }
+    foreach inst $insts {
+      lassign [rect_of [$inst getBBox]] x0 y0 x1 y1
+      set distance [expr {abs(($x0 + $x1) / 2.0 / $dbu - $x) + abs(($y0 + $y1) / 2.0 / $dbu - $y)}]
+      if {$distance > $worst} {
+        set worst $distance
+        set worst_name [$inst getName]
+      }
+      if {$distance > $target_spare_spread} {
+        lappend problems [format "%s %.1f um from its cluster" [$inst getName] $distance]
+      }
+    }
+  }
+  set figure [format "%d clusters planned, %d in the AHB window, %d found; worst cell %.1f um from its planned centre (%s), at most %.1f um" \
+    [dict size $planned_clusters] $window_clusters [dict size $spare_members] $worst $worst_name $target_spare_spread]
+  if {[llength $problems] > 0} {
+    append figure "; [llength $problems] problems: [join [lrange $problems 0 3] {; }]"
+  }
+  list [expr {[llength $problems] == 0}] $figure
+}
+
+# Check the reach from the logic to the nearest cluster
+# Logic in the channels and gaps, at the port 0 pins of the corner-turn banks, is reported apart.
+check spares.reach {settings layout spares} {
+  if {[dict size $spare_centres] == 0} {
+    error "no spare cells in the layout"
+  }
+  set keepouts [lmap {label region} [keepout_regions] { set region }]
+  set worst 0.0
+  set worst_name ""
+  set channel_worst 0.0
+  set channel_name ""
+  set channel_cells 0
+  set counted 0
+  foreach inst [logic_cells] {
+    lassign [rect_of [$inst getBBox]] x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2.0}]
+    set y [expr {($y0 + $y1) / 2.0}]
+    set distance [lindex [nearest_spares $x $y] 1]
+    set in_channel 0
+    foreach region $keepouts {
+      lassign $region rx0 ry0 rx1 ry1
+      if {$x >= $rx0 && $x <= $rx1 && $y >= $ry0 && $y <= $ry1} {
+        set in_channel 1
+        break
+      }
+    }
+    if {$in_channel} {
+      incr channel_cells
+      if {$distance > $channel_worst} {
+        set channel_worst $distance
+        set channel_name [$inst getName]
+      }
+    } else {
+      incr counted
+      if {$distance > $worst} {
+        set worst $distance
+        set worst_name [$inst getName]
+      }
+    }
+  }
+  puts [format "INFO %-22s %d logic cells in the channels and gaps, worst %.1f um from a cluster (%s)" \
+    spares.reach_channels $channel_cells $channel_worst $channel_name]
+  list [expr {$counted > 0 && $worst <= $target_spare_reach}] \
+    [format "%d logic cells in the band and the AHB window, worst %.1f um (Manhattan) from the centre of a cluster (%s), at most %.1f um" \
+      $counted $worst $worst_name $target_spare_reach]
+}
+
+# Check that every spare input is tied or driven
+# An unused gate has every input on its own cluster's tie cell and an open output, and an unused
+# flop its data and reset. A spare that a change has taken into use needs every input driven.
+check spares.ties {settings layout spares} {
+  set problems {}
+  set tied 0
+  set used 0
+  dict for {tag members} $spare_members {
+    set tie [dict_value $spare_ties $tag ""]
+    foreach member $members {
+      lassign $member type inst
+      set in_use 0
+      if {$type eq "flop"} {
+        set driver [net_driver [[$inst findITerm D] getNet]]
+        set in_use [expr {$driver ne "" && [$driver getInst] ne $tie}]
+      } else {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            incr in_use [expr {[llength [[$iterm getNet] getITerms]] + [llength [[$iterm getNet] getBTerms]] > 1}]
+          }
+        }
+      }
+      if {$in_use} {
+        incr used
+      }
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [[$iterm getMTerm] getName]
+        if {$type eq "flop" && $pin in {CLK SCD SCE}} continue
+        set driver [net_driver [$iterm getNet]]
+        if {$driver eq ""} {
+          lappend problems "[$inst getName]/$pin floating"
+          continue
+        }
+        if {$in_use} continue
+        set wanted [expr {$type eq "flop" && $pin eq "RESET_B" ? "HI" : "LO"}]
+        if {$tie eq "" || [$driver getInst] ne $tie || [[$driver getMTerm] getName] ne $wanted} {
+          lappend problems "[$inst getName]/$pin on [[$driver getInst] getName]/[[$driver getMTerm] getName], not its tie cell's $wanted"
+        } else {
+          incr tied
+        }
+      }
+    }
+  }
+  set figure "$tied spare inputs tied to their cluster's tie cell, $used spares in use, [llength $problems] faults"
+  if {[llength $problems] > 0} {
+    append figure ": [join [lrange $problems 0 3] {; }]"
+  }
+  list [expr {[llength $problems] == 0 && $tied > 0}] $figure
+}
+
+# Check that every spare flop is in a chain of its clock and on an ungated leaf
+check spares.flops {settings layout spares chains} {
+  set problems {}
+  set chain_of [dict create]
+  dict for {chain names} $chain_members {
+    foreach name $names {
+      dict set chain_of $name $chain
+    }
+  }
+  set flops 0
+  dict for {tag members} $spare_members {
+    set clock [lindex [dict_value $planned_clusters $tag {0 0 none}] 2]
+    foreach member $members {
+      lassign $member type inst
+      if {$type ne "flop"} continue
+      incr flops
+      set name [$inst getName]
+      if {[$inst findITerm SCD] eq "NULL" || [$inst findITerm RESET_B] eq "NULL"} {
+        lappend problems "$name is no scan flop with reset"
+        continue
+      }
+      if {![dict exists $chain_of $name]} {
+        lappend problems "$name in no chain"
+      } elseif {[lindex $chain_clocks [dict get $chain_of $name]] ne $clock} {
+        lappend problems "$name in chain [dict get $chain_of $name], not on $clock"
+      }
+      set net [[$inst findITerm CLK] getNet]
+      if {$net eq "NULL"} {
+        lappend problems "$name has no clock"
+        continue
+      }
+      lassign [net_source $net] kind source
+      if {$kind ne "port" || $source ne $clock} {
+        set through [expr {$kind eq "cell" ? [[$source getInst] getName] : "nothing"}]
+        lappend problems "$name clocked through $through, not from $clock by buffers alone"
+      }
+    }
+  }
+  set figure "$flops spare flops, [llength $problems] faults (each in a chain of its clock, on a leaf that reaches the clock port through buffers alone)"
+  if {[llength $problems] > 0} {
+    append figure ": [join [lrange $problems 0 3] {; }]"
+  }
+  list [expr {[llength $problems] == 0 && $flops > 0}] $figure
+}
+
+# Count the 2-to-1 muxes beside the writer and the receiver
+check spares.writer {settings layout spares} {
+  set beside [dict create]
+  set registers 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    foreach pattern $::settings::spare_writer_registers {
+      if {[string match $pattern $name]} {
+        lassign [rect_of [$inst getBBox]] x0 y0 x1 y1
+        dict set beside [lindex [nearest_spares [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] 0] 1
+        incr registers
+        break
+      }
+    }
+  }
+  lassign $::settings::spare_writer_extra extra_type
+  set muxes 0
+  foreach tag [dict keys $beside] {
+    foreach member [dict_value $spare_members $tag {}] {
+      if {[lindex $member 0] eq $extra_type} {
+        incr muxes
+      }
+    }
+  }
+  list [expr {$registers > 0 && $muxes >= $target_writer_muxes}] \
+    "$registers writer and receiver registers, nearest to [dict size $beside] clusters, which hold $muxes 2-to-1 muxes (at least $target_writer_muxes)"
 }
 
 # Print the summary

@@ -14,7 +14,7 @@ read_liberty $slow_lib
 read_liberty $macro_lib
 read_db $layout
 set ::SIGNOFF_MODE func
-set tree_built [expr {[lsearch -exact {1_1_floorplan 1_2_scan_swap 2_taps 3_pdn 4_1_global_place 4_2_scan_stitch 5_detail_place} $stage] < 0}]
+set tree_built [expr {[lsearch -exact {1_1_floorplan 1_2_scan_swap 2_taps 3_pdn 4_1_global_place 4_2_spares 4_3_scan_stitch 5_detail_place} $stage] < 0}]
 if {$tree_built} {
   set ::clock_tree_built 1
 }
