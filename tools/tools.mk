@@ -35,7 +35,9 @@ pnr_run = mkdir -p $(2) && FLOW_BUILD=$(2) FLOW_NETLIST=$(3) FLOW_THREADS=$(PNR_
 # Equivalence of the placed netlist with the RTL (eqcheck)
 # The checker refuses inputs through a symbolic link or in its working folder, so it runs in the
 # real path of its folder with the inputs one folder below. The scan outputs are taken off both
-# sides, since the RTL ties them low until the chains are stitched.
+# sides, since the RTL ties them low until the chains are stitched. A spare flop whose D is still
+# tied has no partner in the RTL and feeds only scan data, so the copy of the netlist drives its
+# output low. A spare that a change has taken keeps its flop.
 EQCHECK ?= taskset -c $(EQCHECK_CPUS) eqcheck
 EQCHECK_JOB := tools/eqcheck_job.yaml
 EQUIVALENCE_DIR ?= build/eqcheck
@@ -49,7 +51,8 @@ equivalence_run = rm -rf $(5) && mkdir -p $(5)/in && \
 	$(call EQCHECK_REF,$(1),$(2),$(3),$(5)/in/reference.v) > $(5)/reference.log 2>&1 \
 	|| { tail -20 $(5)/reference.log; exit 1; }; \
 	sed -e '/^module $(1) (/,/);/{/^ *scan_out,$$/d;}' -e 's/^ *output \[7:0\] scan_out;/ wire [7:0] scan_out;/' \
-	$(4) > $(5)/in/netlist.v && \
+	$(4) | perl -0pe 's/\n *sky130_fd_sc_hd__sdfrtp_\d+ spare_c\d+_flop_\d+ \((?=(?:(?!\);).)*\.D\(spare_c\d+_low\))(?:(?!\);).)*?\.Q\(([^)]*)\)(?:(?!\);).)*\);/\n assign $$1 = 1\x27b0;/gs' \
+	> $(5)/in/netlist.v && \
 	if grep -q 'output.*scan_out' $(5)/in/netlist.v; then echo "eqcheck: scan_out is still a port"; exit 1; fi; \
 	sed -e 's|@TOP@|$(1)|g' -e 's|@THREADS@|$(EQCHECK_THREADS)|g' \
 	-e "s|@LIBS@|$(foreach lib,$(2),'$(abspath $(lib))',)|" -e "s|,\]|]|" $(EQCHECK_JOB) > $(5)/job.yaml && \
