@@ -14,7 +14,7 @@ SIGNOFF_CONFIG := signoff/loksa_bf.toml
 SIGNOFF_OUT := build/signoff
 
 .PHONY: help ci ci-bench bench sim picture placement-report check-x check-latency check-clocks check-floorplan-cases \
-	check-density check-density-cases signoff clean
+	check-density check-density-cases check-gating-cases signoff clean
 
 help:
 	@echo "make ci          checks of every landing: lock, design, bench, coverage, mutants, flow to placement, bad-input cases"
@@ -27,6 +27,7 @@ help:
 	@echo "make check-latency  latency of every beam step of the workload"
 	@echo "make check-clocks   insertion, skew and clock-path slew of a layout"
 	@echo "make check-density  metal density of a final GDS by the kit's density rules (DENSITY_GDS=FILE)"
+	@echo "make check-gating-cases  the bank read and lane gate checks against their wrong designs in tests/cases"
 	@echo "make picture     the layout picture of the placed design"
 	@echo "make placement-report  worst path of each class, its wire and the cell density (PLACEMENT_STAGE=7_global_route)"
 	@echo "make signoff     the routed block, the whole sign-off and the project's own checks"
@@ -139,6 +140,29 @@ signoff: final views eco-reva1 views-reva1 eco-flag eco-revb views-revb
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# The bank read and lane gate checks on wrong designs, each of which must fail its named check
+# The unchanged RTL runs first and must pass, so that a broken copy is never taken for a catch.
+GATING_CASES := none:BENCH gating_lane_gate_open:lane_gate gating_turn_bank3_read:turn_port1 gating_coef_read_always:coef_port1
+GATING_CASE_DIR := $(CHECKS_DIR)/gating_cases
+check-gating-cases: $(RTL_FILES) tb/files.f tb/loksa_bf_model.sv tb/loksa_bf_tb.sv tests/lane_gate_check.sv \
+		$(wildcard tb/models/*.v) $(wildcard tests/cases/gating_*.patch)
+	@for entry in $(GATING_CASES); do \
+		name=$${entry%%:*}; check=$${entry#*:}; copy=$(GATING_CASE_DIR)/$$name; \
+		echo "check-gating-cases: $$name at $$(date +%T)"; \
+		rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/; \
+		if [ $$name != none ]; then patch -s -p1 --no-backup-if-mismatch -d $$copy < tests/cases/$$name.patch || exit 1; fi; \
+		sed "s|^rtl/|$$copy/rtl/|" tb/files.f > $$copy/files.f; echo tests/lane_gate_check.sv >> $$copy/files.f; \
+		$(CHECK_SIM) -f $$copy/files.f --top loksa_bf_tb --seed 1 +test=backpressure +period_ns=$(CHECK_PERIOD_NS) \
+			> $$copy/run.log 2>&1; \
+		if [ $$name = none ]; then \
+			grep -q '^BENCH PASS$$' $$copy/run.log || { echo "check-gating-cases: the unchanged RTL failed, log in $$copy/run.log"; exit 1; }; \
+		else \
+			grep -E "^check $$check passed [0-9]+ failed [1-9]" $$copy/run.log && grep -q '^BENCH FAIL' $$copy/run.log \
+			|| { echo "check-gating-cases: $$name did not fail $$check, log in $$copy/run.log"; exit 1; }; \
+		fi; \
+	done
+	@echo "check-gating-cases: the unchanged RTL passed and every wrong design failed its check"
 
 # The floorplan check on bad inputs, each of which must fail the named lines
 FLOORPLAN_CASE_DIR := build/checks/floorplan_cases

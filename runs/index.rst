@@ -234,6 +234,17 @@ and utilization counts cells, taps and macros over the core.
      - 0 (router and DRC deck)
      - 234,890 / 235,566 / 237,147 um2
      - 47.25% / 47.27% / 47.30%
+   * - Lane clock gate and bank read checks
+     - 2026-12-25
+     - 2ebe139 + edits
+     - Sign-off lock, design, bench, coverage and mutants of rev A: PASS, 28 of 30 and 20 of 20 mutants caught
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - no layout
+     - no layout
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` run and
 holds the figures that later runs are compared with.
@@ -242,3 +253,5 @@ The records of checks that are not layout runs:
 
 * ``2026-12-23-bench``: the testbench, coverage and the mutant draw, with the
   tests added for three survivors.
+* ``2026-12-25-gating-checks``: checks of the lane clock gates and the port 1
+  bank reads, and the mutant survivors that they catch.

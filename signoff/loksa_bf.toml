@@ -52,6 +52,12 @@ sdc = ["constraints/loksa_bf.sdc"]
 name = "shift"
 sdc = ["constraints/loksa_bf.sdc"]
 
+# lane clock gates, judged at the gate cells inside the design, so on the RTL alone
+[[extra_bench]]
+top = "loksa_bf_tb"
+files = ["tb/loksa_bf_model.sv", "tb/loksa_bf_tb.sv", "tests/lane_gate_check.sv"]
+plusargs = ["+test=backpressure", "+test=resets +verilator+rand+reset+2 +verilator+seed+7"]
+
 # SRAM macros, with a quiet simulation model of the same pins
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
