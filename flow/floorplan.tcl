@@ -251,6 +251,25 @@ $ahb_group addInst $first_stage
 puts [format "floorplan: %d %s registers and %s held in the AHB window, %.1f x %.2f um" \
   [expr {[llength [$ahb_group getInsts]] - 1}] $ahb_clock [$first_stage getName] $ahb_window $ahb_register_depth]
 
+# Hold the east transmitter's registers together at the east end of the placed logic
+# Left free, global placement may pull the east port registers to the east edge and leave the
+# output format stretched over a millimetre, where rev B's rounding cannot be added.
+set east_tx_x1 [expr {$core_x0 + 2 * $core_width / 3}]
+set east_tx_x0 [expr {$east_tx_x1 - $east_tx_width}]
+set east_tx_y0 [expr {($band_y0 + $band_y1 - $east_tx_height) / 2}]
+set east_tx_region [odb::dbRegion_create $block east_tx]
+odb::dbBox_create $east_tx_region [expr {round($east_tx_x0 * $dbu)}] [expr {round($east_tx_y0 * $dbu)}] \
+  [expr {round($east_tx_x1 * $dbu)}] [expr {round(($east_tx_y0 + $east_tx_height) * $dbu)}]
+set east_tx_group [odb::dbGroup_create $block east_tx]
+$east_tx_region addGroup $east_tx_group
+foreach inst [$block getInsts] {
+  if {[string match $east_tx_cells [$inst getName]]} {
+    $east_tx_group addInst $inst
+  }
+}
+puts [format "floorplan: %d cells of the east transmitter held in %.1f x %.1f um at x %.1f to %.1f" \
+  [llength [$east_tx_group getInsts]] $east_tx_width $east_tx_height $east_tx_x0 $east_tx_x1]
+
 # Reserve driver sites beside the slew-limited SRAM pins
 # Each group of limited pins on one macro edge gets a hard blockage just outside the halo, which
 # global placement leaves empty; detailed placement lifts it and puts the drivers there.

@@ -17,6 +17,19 @@ puts "global_place: read $build_dir/3_pdn.odb"
 # Place
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
+# Free the east transmitter's registers after global placement
+# The region only gathers them. Detailed placement keeps every other cell out of a region, which
+# would push the transmitter's logic, and the cells of a later ECO, away from its registers.
+set block [ord::get_db_block]
+set east_tx_group [$block findGroup east_tx]
+set east_tx_region [$block findRegion east_tx]
+foreach inst [$east_tx_group getInsts] {
+  $east_tx_group removeInst $inst
+}
+odb::dbGroup_destroy $east_tx_group
+odb::dbRegion_destroy $east_tx_region
+puts "global_place: east transmitter region released"
+
 # Report
 estimate_parasitics -placement
 report_worst_slack -max -digits 3

@@ -44,6 +44,11 @@ set bridge_reset_port hresetn
 # The AHB region takes the top of the north channel and leaves about 20 um above the coefficient
 # row to the port and repair buffers, which detailed placement keeps out of a region.
 set ahb_register_depth 44.0
+# The east transmitter's registers are held at the east end of the middle third of the core, so
+# that the path into the east port register, which rev B extends, stays within one region.
+set east_tx_cells u_east_tx.*
+set east_tx_width 300.0
+set east_tx_height 260.0
 set driver_site_depth 40.0
 set driver_site_reach 6.0
 # The kit's SRAM view limits the slew of these pins only (0.04 ns); the chip selects carry the
