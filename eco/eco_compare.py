@@ -151,7 +151,7 @@ def split_connection(text):
 
 
 class Netlist:
-    def __init__(self, path, top, skip=None):
+    def __init__(self, path, top):
         with open(path) as handle:
             text = handle.read()
         text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
@@ -164,7 +164,6 @@ class Netlist:
         self.ports = {}
         self.escaped = {}
         self.instances = {}
-        self.skipped = 0
         statements = re.split(r";", body)
         for statement in statements:
             statement = statement.strip()
@@ -203,9 +202,6 @@ class Netlist:
                 elif nets:
                     for index, net in enumerate(reversed(nets)):
                         pins[f"{pin}[{index}]"] = net
-            if skip is not None and re.search(skip, name):
-                self.skipped += 1
-                continue
             self.instances[name] = {"master": master, "pins": pins, "escaped": escaped}
 
     def database_name(self, name, escaped):
@@ -454,7 +450,7 @@ def main():
     parser.add_argument("--keep-cell-types", action="store_true",
                         help="copied cells keep their types, where spare cells of those types build the change")
     parser.add_argument("--skip-cells", default=None,
-                        help="layout instances left out of the comparison, such as spare cells (regular expression)")
+                        help="spare cells of the layout, left out while every input is on their tie cell (regular expression)")
     parser.add_argument("--plan", required=True, help="Tcl file of the patch")
     parser.add_argument("--inverter", default="sky130_fd_sc_hd__inv_1")
     parser.add_argument("--width", type=int, default=8192)
@@ -469,9 +465,32 @@ def main():
         port, _, value = item.partition("=")
         holds[port] = int(value, 0)
     seeds = Seeds(args.width, args.seed)
-    layout_netlist = Netlist(args.layout, args.top, args.skip_cells)
+    layout_netlist = Netlist(args.layout, args.top)
+
+    # Leave out the free spare cells
+    # A spare is free while every data input is on a tie cell of the spares. One that an earlier
+    # change took is logic like any other, and the tie cells stay, since a taken spare flop keeps
+    # its reset on one.
     if args.skip_cells is not None:
-        log(f"layout {args.layout}: {layout_netlist.skipped} instances left out by --skip-cells {args.skip_cells}")
+        ties = set()
+        for name, instance in layout_netlist.instances.items():
+            if re.search(args.skip_cells, name) and "__conb_" in instance["master"]:
+                ties.update(instance["pins"].values())
+        free = []
+        for name, instance in layout_netlist.instances.items():
+            if not re.search(args.skip_cells, name) or "__conb_" in instance["master"]:
+                continue
+            cell = cells.get(instance["master"])
+            if cell is None:
+                fail(f"no liberty cell {instance['master']} for {name}")
+            inputs = [net for pin, net in instance["pins"].items()
+                      if pin in cell["pins"] and cell["pins"][pin]["direction"] == "input"
+                      and not cell["pins"][pin]["clock"] and pin not in ("SCD", "SCE")]
+            if all(net in ties for net in inputs):
+                free.append(name)
+        for name in free:
+            del layout_netlist.instances[name]
+        log(f"layout {args.layout}: {len(free)} free spare cells left out by --skip-cells {args.skip_cells}")
     synth_netlist = Netlist(args.synth, args.top)
 
     # Take the other output of a tie cell where the new netlist loads it

@@ -483,15 +483,44 @@ foreach inst $added {
 }
 legalize_unlocked 1
 
-# Rewire dead gates in place for placed copies of the same function within 50 um
-# A reused gate keeps its name and place, so the patch adds and moves fewer cells.
+# Rewire dead gates and free spare gates in place for placed copies of the same function within
+# 50 um
+# A reused gate keeps its name and place, so the patch adds and moves fewer cells. A spare gate is
+# free while every input is on its cluster's tie cell.
 proc gate_centre {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+array set free_spares {}
+foreach inst [$block getInsts] {
+  if {![string match ${spare_prefix}* [$inst getName]]} continue
+  if {[[$inst getMaster] isSequential] || [string match *__conb_* [[$inst getMaster] getName]]} continue
+  set free 1
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    set tie ""
+    if {$net ne "NULL"} {
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match *__conb_* [[[$other getInst] getMaster] getName]]} {
+          set tie [$other getInst]
+        }
+      }
+    }
+    if {$tie eq ""} {
+      set free 0
+    }
+  }
+  if {$free} {
+    set free_spares([$inst getName]) $inst
+  }
+}
+puts "eco_patch: [array size free_spares] free spare gates"
+
 set reuse_reach [expr {50 * [$block getDbUnitsPerMicron]}]
 set reused 0
+set spares_taken 0
 array set rewired {}
 set kept_added {}
 foreach inst $added {
@@ -502,8 +531,8 @@ foreach inst $added {
   }
   lassign [gate_centre $inst] x y
   set best ""
-  foreach name [array names dead] {
-    set candidate $dead($name)
+  foreach name [concat [array names dead] [array names free_spares]] {
+    set candidate [expr {[info exists dead($name)] ? $dead($name) : $free_spares($name)}]
     if {[regsub {_[0-9]+$} [[$candidate getMaster] getName] ""] ne [regsub {_[0-9]+$} [$master getName] ""]} continue
     lassign [gate_centre $candidate] cx cy
     set distance [expr {abs($cx - $x) + abs($cy - $y)}]
@@ -516,11 +545,18 @@ foreach inst $added {
     lappend kept_added $inst
     continue
   }
+  # A spare and its tie net are held by dont_touch, which is lifted only while its pins move
+  set spare [info exists free_spares([$best getName])]
+  $best setDoNotTouch 0
   foreach iterm [$best getITerms] {
     if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-      touch [$iterm getNet]
-      lappend freed [$iterm getNet]
+      set net [$iterm getNet]
+      touch $net
+      lappend freed $net
+      set kept [$net isDoNotTouch]
+      $net setDoNotTouch 0
       $iterm disconnect
+      $net setDoNotTouch $kept
     }
   }
   foreach iterm [$inst getITerms] {
@@ -530,14 +566,19 @@ foreach inst $added {
     $iterm disconnect
     [$best findITerm $pin] connect $net
   }
-  unset dead([$best getName])
+  if {$spare} {
+    unset free_spares([$best getName])
+    incr spares_taken
+  } else {
+    unset dead([$best getName])
+  }
   unset movable([$inst getName])
   set rewired([$best getName]) 1
   odb::dbInst_destroy $inst
   incr reused
 }
 set added $kept_added
-puts "eco_patch: $reused copied cells take dead gates in place"
+puts "eco_patch: $reused copied cells take dead gates or spare gates in place, $spares_taken of them spares"
 
 # Sweep the dead gates that are left, with their diodes and nets
 set removed {}

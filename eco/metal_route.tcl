@@ -170,6 +170,18 @@ read_def $final_def
 puts "metal_route: read $final_def"
 set block [ord::get_db_block]
 
+# Connect the supply pins again
+# The DEF's wildcard supply connections are not kept as rules by the reader, so the database of a
+# later stage would find every supply pin open.
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VPWR$} -power
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VPB$}
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^vccd1$}
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VGND$} -ground
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VNB$}
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^vssd1$}
+global_connect
+check_supplies metal_route
+
 # Count the pieces of a net that its metal leaves apart, beyond the first
 # Pins, wires and the boxes of each via are joined where they touch on a layer.
 proc net_opens {net} {
