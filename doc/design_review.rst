@@ -6,8 +6,9 @@ The plan of Loksa-BF was reviewed before design work against the requirements
 alone. Each finding was shown with a concrete case worked through the plan,
 and the plan was fixed as stated before the RTL was written. DR-1 to DR-11
 come from the first review. R2-1 to R2-5 come from a second review of the
-fixed plan, and R3-1 to R3-4 from a review of the changed power grid, sizing
-and rev B plan after the first routed layout. The fixes are part of *Loksa-BF specification* and
+fixed plan, R3-1 to R3-4 from a review of the changed power grid, sizing
+and rev B plan after the first routed layout, and R4-1 to R4-10 from a review
+of the plan for spare cells and the metal-only change rev A1. The fixes are part of *Loksa-BF specification* and
 *Loksa-BF interface*.
 
 A row names the run or check that covers it once that run has passed, and
@@ -253,6 +254,95 @@ testbench, and each passes in its last recorded run.
      - The region table gives the frozen figures.
      - *Loksa-BF specification*, section Floorplan (regions), checked by the
        floorplan check's macro rows and outline lines
+   * - R4-1
+     - Spare flops with their clock tied off and out of the chains cannot
+       pass the flow or be used: the scan stitch stops on them, a flop added
+       after stitching fails scan coverage, and joining a clock pin in metal
+       adds a sink to the frozen clock tree, on a gated leaf near the lanes.
+     - serious
+     - Spare flops are scan flops with reset, added before stitching with D
+       tied, reset held inactive and the clock pin on the root of their
+       domain's clock, so the tree builder hangs them on an ungated leaf. They
+       are not dont_touch. A change reconnects only D and Q.
+     - floorplan check ``spares.flops`` (46 flops, each in a chain of its
+       clock on an ungated leaf) and the scan shift check of every revision
+   * - R4-2
+     - The flag stage's comparison stops when a register of the layout is
+       missing from the patched netlist, which every spare flop is, so
+       ``make signoff`` would build no ECO stage.
+     - serious
+     - The comparison leaves out every spare whose inputs are all on its tie
+       cell, the sweep of dead gates never takes a spare, and an ECO may take
+       a free spare gate as it takes a dead gate.
+     - ``make eco-flag`` and ``make eco-revb`` on rev A1 with spares, and
+       sign-off's goals of both stages (at most 200 cells added or moved)
+   * - R4-3
+     - The flag stage and rev B were built from rev A without the zone
+       patch, so a sample with another zone sets SEQ_ERR on rev A1 but not on
+       the later steppings.
+     - serious
+     - The flag stage is built on rev A1's final database and rev B on the
+       flag stage's, with the zone patch first in both patch lists and a
+       REVISION of each stage's own (0x3A, 0x1B).
+     - run zone_a1 of the flag stage and rev B, on the patched RTL and in
+       sign-off's gate-level runs of their final netlists
+   * - R4-4
+     - The ECO route step repairs antennas with diodes, which are new cells,
+       and reroutes neighbouring nets and clock trunks, and the patch step
+       removes and replaces the fill, so no metal-only change could pass.
+     - serious
+     - Rev A1 is routed by the held-net method: every untouched net, clock
+       nets included, is held as special wiring, only the changed nets are
+       routed and spliced in, the fill stays, and antennas are met by layer
+       changes alone.
+     - sign-off's frozen check of rev A1 (base layers, pins, pin order,
+       outline, clock tree, met5 and via4) and its antenna and DRC checks
+   * - R4-5
+     - A 150 um grid over the whole band needs about 84 clusters, and 320
+       spares on it give a reach near 170 um.
+     - minor
+     - The grid covers only the placed logic (the middle third of the band
+       and the AHB window), and the reach is 150 um Manhattan.
+     - floorplan check ``spares.reach`` (worst 142.4 um in 46 clusters)
+   * - R4-6
+     - No net holds the writer's window zone, because the sequencer's zone
+       mux runs on its own parity, a window behind.
+     - minor
+     - The clusters beside the writer hold at least four 2-to-1 muxes.
+     - floorplan check ``spares.writer`` (10 muxes in the five clusters beside
+       the writer), and rev A1's patch log (4 muxes taken)
+   * - R4-7
+     - A size-1 spare cannot drive the mismatch across the band to the
+       control registers within the 0.75 ns slew limit, and no buffer may be
+       added.
+     - minor
+     - The mismatch joins the set term of SEQ_ERR beside the writer, before
+       that term crosses the band.
+     - rev A1's patch log (joined at the set term's buffer beside the
+       writer), and sign-off's slew and setup checks of rev A1
+   * - R4-8
+     - Synthesis folds ID.REVISION into the read mux, where a metal change
+       would sit on the bank read path.
+     - minor
+     - Each REVISION bit comes from its own tie cell on the register branch
+       of the mux, kept by synthesis and the floorplan; rev A's netlist is
+       proved equal to the RTL.
+     - equivalence of rev A's netlists and the ID reads of run ahb; rev A1
+       flips bit 5 by a tie output swap alone
+   * - R4-9
+     - Spares placed in the AHB window are moved out by detailed placement
+       unless they join its group, and a tie cell beside ``o21ai`` or
+       ``and3`` breaks npc.2.
+     - minor
+     - Spares in the window join its group, and every tie cell is padded.
+     - floorplan check ``spares.clusters`` (3 clusters in the window, every
+       spare within 40 um of its planned centre) and sign-off's DRC
+   * - R4-10
+     - The interface description said that later zone fields serve only the
+       repeat check, which rev A1 changes.
+     - minor
+     - The interface description gives rev A1's rule.
+     - *Loksa-BF interface*, section West stream
 
 The first review also worked through the following and found them sound: the
 address rotation (each read finds its written address, and the j-th write of

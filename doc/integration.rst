@@ -253,24 +253,34 @@ the core registers. In functional use tie ``scan_en`` and ``test_mode`` to 0.
 Revisions
 =========
 
-Three revisions of the block are built from one frozen design. Each has its
+Four revisions of the block are built from one frozen design. Each has its
 own database, views and sign-off. They have the same ports, pins, outline,
-power grid and clock trees, and differ only in the values on the east stream
-and in two registers.
+power grid and clock trees, and differ only in the values on the east stream,
+in two registers and in the sequence errors that rev A1 adds. Rev A1 is rev A
+changed in metal only, so rev A's base masks serve it.
 
 .. list-table:: Differences at the ports and registers
    :header-rows: 1
-   :widths: 22 26 26 26
+   :widths: 16 21 21 21 21
 
    * - Item
      - Rev A
+     - Rev A1
      - Flag stage
      - Rev B
    * - ID.REVISION
      - 0x0A
-     - 0x1A
-     - 0x0B
+     - 0x2A
+     - 0x3A
+     - 0x1B
+   * - STATUS.SEQ_ERR
+     - Set by the writer rules
+     - Also set by a sample written into an open window with a zone field
+       other than the window's
+     - as rev A1
+     - as rev A1
    * - STATUS bit 2
+     - Reserved, reads 0
      - Reserved, reads 0
      - OVERFLOW, sticky, write 1 to clear; set by a truncated value outside
        16 bits
@@ -278,23 +288,51 @@ and in two registers.
    * - East I and Q
      - acc >>> SCALE, low 16 bits (wraps)
      - as rev A
+     - as rev A
      - acc / 2^SCALE rounded half to even, saturated to 16 bits
 
-*Loksa-BF interface* gives the exact rules of the flag and the rounding.
-Take rev A by default. Its truncated output is what the detector's CFAR
-thresholds were tuned on, and rev B's rounding waits on the detector team's
-approval. Take the flag stage where the overflow flag is wanted without the
-rounding, as for the next stepping, and rev B once the rounding is approved.
+*Loksa-BF interface* gives the exact rules of the zone check, the flag and the
+rounding. Take rev A1 by default. Its east stream is rev A's, which the
+detector's CFAR thresholds were tuned on, and it reports a zone field that
+changes inside a window, which rev A passes silently. Take rev A only where
+firmware must see exactly rev A's SEQ_ERR. Take the flag stage where the
+overflow flag is wanted without the rounding, as for the next stepping, and
+rev B once the detector team approves the rounding.
+
+Spare cells
+===========
+
+Rev A's layout carries 327 spare cells in 46 clusters for later metal-only
+changes: 43 clusters on a grid of about 146 um over the logic of the band and
+3 in the AHB window, so that no logic cell there is more than 150 um from a
+cluster. Each cluster holds a NAND2, a NOR2, an inverter, a 2-to-1 mux, an
+XOR2, one more gate in turn (``o21ba``, ``o22ai``, half adder, ``a22oi``,
+XNOR2, ``a21oi`` or a buffer), a scan flop with reset and its own tie cell.
+The five clusters beside the writer hold a second mux. The cells are named
+``spare_cNN_TYPE_N``, their planned centres are listed in
+``build/flow/spare_clusters.txt``, and *Loksa-BF specification*, section
+Spare cells, gives the mix, the reach and how a spare is taken into use.
+
+Rev A1 took 17 spare gates beside the writer (4 muxes, 4 XOR2, 4 NOR2,
+2 NAND2 and 3 inverters) and the other output of the tie cell of REVISION
+bit 5. The other 264 gates and all 46 flops are free in rev A1, the flag
+stage and rev B, apart from the gates that an ECO stage takes (named in its
+patch log). A spare flop is already on an ungated clock leaf and in a scan
+chain, so a change that uses one moves only D and Q. Every bit of
+ID.REVISION comes from its own tie cell, so the next metal change can take its
+own revision value in metal too.
 
 Views
 =====
 
 Each revision of the block is handed over as the set of views below, all
-written from its final layout by ``make views`` (rev A, from ``build/flow``)
-or ``make views-revb`` (rev B, from ``build/eco/revb/flow``) into
-``build/views/reva`` or ``build/views/revb``. The abstract and the three
-Liberty views are also committed under ``views/reva`` (``make views-commit``),
-and sign-off holds the committed copies equal to the rebuilt ones.
+written from its final layout by ``make views`` (rev A, from ``build/flow``),
+``make views-reva1`` (rev A1, from ``build/eco/reva1/flow``) or
+``make views-revb`` (rev B, from ``build/eco/revb/flow``) into
+``build/views/reva``, ``build/views/reva1`` or ``build/views/revb``. The
+abstract and the three Liberty views are also committed under ``views/``
+(``make views-commit``, ``views-commit-reva1``, ``views-commit-revb``), and
+sign-off holds the committed copies equal to the rebuilt ones.
 
 .. list-table:: Views of one revision
    :header-rows: 1

@@ -205,12 +205,14 @@ and ``west_tready`` are both 1.
 A window is 2,048 samples sent in channel order. The sample of position
 p = 64 channel + bin comes p-th, so the 64 bins of channel 0 come first and
 bin 63 of channel 31 comes last. The zone field should be the same in each
-sample of a window. The first sample written into a window sets its zone, and
-the zone fields of later samples are used only in the comparison for repeated
-samples. The block places each sample by its tuser. Lost, repeated and
-misordered samples, a mismatched tlast and a start in mid-window are handled as
-given in *Loksa-BF specification*, section Writer rules, and set
-STATUS.SEQ_ERR.
+sample of a window. The first sample written into a window sets its zone. In
+rev A the zone fields of later samples are used only in the comparison for
+repeated samples. From rev A1 on, a later sample that is written into the
+window with another zone also sets STATUS.SEQ_ERR, and it is written as usual
+(section Zone check). The block places each sample by its tuser. Lost,
+repeated and misordered samples, a mismatched tlast and a start in mid-window
+are handled as given in *Loksa-BF specification*, section Writer rules, and
+set STATUS.SEQ_ERR.
 
 ``west_tready`` comes from a flop behind a two-entry skid register, so it may
 be 0 before ``west_tvalid`` rises. It is 0 during core reset, and it falls
@@ -379,14 +381,14 @@ effect in one core cycle once the request reaches ``control_regs``.
      - REVISION
      - RO
      - 0x0A
-     - Revision, 0x0A for rev A
+     - Revision, 0x0A for rev A (section Overflow flag for the others)
    * -
      -
      - [7:0]
      - LANES
      - RO
      - 0x03
-     - Number of lanes. ID reads 0x4C420A03.
+     - Number of lanes. ID reads 0x4C420A03 in rev A.
    * - 0x0004
      - CTRL
      - [0]
@@ -454,13 +456,54 @@ clear RUN, and set FLUSH as well if the FFT may have stopped in mid-window,
 then poll STATUS until BUSY is 0.
 
 
+Zone check
+==========
+
+From rev A1 on, the block also checks the zone field of the samples that it
+writes into an open window. A sample written by rule 6 or rule 7 of the
+writer (*Loksa-BF specification*, section Writer rules) whose zone field
+differs from its window's zone sets STATUS.SEQ_ERR. It is written and sent as
+in rev A, and the window keeps its zone. The window's zone is the zone field
+of the first sample written into it, and that sample is not compared. Samples
+that are dropped or that close a window are not compared either, nor are
+samples while no window is open. Every case is given in *Loksa-BF
+specification*, section Rev A1 changes. Rev A1 reads ID.REVISION = 0x2A, and
+the flag stage and rev B, which are built on rev A1, make the same check.
+
+.. list-table:: Outcomes for the zone check
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Case
+     - Outcome
+   * - Zone mismatch and SEQ_ERR clear in one core cycle
+     - SEQ_ERR stays set. A clear removes only sets of earlier cycles.
+   * - Zone mismatch while a clear crosses the bridge
+     - The order is free. A mismatch written before the core cycle that
+       serves the clear is cleared, one written in that cycle or later leaves
+       SEQ_ERR set.
+   * - STATUS read against a zone mismatch
+     - The order is free. The read returns SEQ_ERR as it stands in the core
+       cycle that serves it, so a mismatch written in that cycle or later is
+       seen by the next read.
+   * - Zone mismatch against FLUSH
+     - The order is free. A sample handled before the FLUSH takes effect is
+       compared. A sample handled after it falls under the sync rule and is
+       dropped with SEQ_ERR.
+   * - Zone mismatch after RUN is cleared
+     - Compared as while running, as long as the window stays open
+   * - Core reset
+     - Clears SEQ_ERR and the zone of both windows in the store. The first
+       window after the reset takes its zone from its channel 0, bin 0.
+
+
 Overflow flag
 =============
 
 In the flag stage and in rev B, STATUS bit 2 is the sticky OVERFLOW flag and
 ID.REVISION names the revision. Rev B also rounds and saturates I and Q of
 ``east_tdata`` (*Loksa-BF specification*, section Output rounding). The rest
-of the register map is as in rev A.
+of the register map is as in rev A1.
 
 .. list-table:: Fields that differ from rev A
    :header-rows: 1
@@ -477,8 +520,9 @@ of the register map is as in rev A.
      - REVISION
      - RO
      - constant
-     - 0x0A for rev A, 0x1A for the flag stage and 0x0B for rev B. ID reads
-       0x4C420A03, 0x4C421A03 and 0x4C420B03.
+     - 0x0A for rev A, 0x2A for rev A1, 0x3A for the flag stage and 0x1B
+       for rev B. ID reads 0x4C420A03, 0x4C422A03, 0x4C423A03 and
+       0x4C421B03.
    * - STATUS
      - [2]
      - OVERFLOW

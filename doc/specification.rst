@@ -100,8 +100,8 @@ multiply-accumulate and each lane's clock gate follow these valid bits.
    * - -4
      - Coefficient capture register at the macro pins
    * - -3 to 2
-     - Phase pipeline, in order: focus multiply, tau add, bin multiply,
-       quadrant and index, table, sign
+     - Phase pipeline, in order: focus multiply (two halves), focus add, tau
+       add, bin multiply, quadrant and index, table
    * - 0
      - Corner-turn address enters the macro (port 1, only the addressed bank
        enabled)
@@ -110,7 +110,7 @@ multiply-accumulate and each lane's clock gate follow these valid bits.
    * - 2
      - Bank select and broadcast register (sample, valid, first, last)
    * - 3
-     - Lane input register and phasor register
+     - Lane input register and phasor register (sign)
    * - 4
      - Partial products xI C, xQ S, xI S and xQ C
    * - 5
@@ -255,7 +255,9 @@ The following also apply.
   window its zone (the tuser zone field). The zone goes into a two-entry zone
   store indexed by the window's parity, so the next window's zone cannot
   replace the one that the sequencer is still using. When channel 0, bin 0 of
-  a window is lost, the first sample written after it gives the zone.
+  a window is lost, the first sample written after it gives the zone. Rev A
+  does not compare the zone fields of later samples with it, and rev A1 does
+  (section Rev A1 changes).
 * Positions that count as written keep stale data and need no free check.
   Writer and sequencer therefore always share one window count and one
   rotation.
@@ -305,6 +307,33 @@ the sequencer only at a step boundary.
 Each issue sends the coefficient address {m, c} to port 1 of each lane's bank
 together with the bin, invR and a valid bit. The corner-turn read address is
 rotated at issue time and carried along the five-stage delay.
+
+Port 1 reads
+------------
+
+Only the issue stream reads port 1 of the banks, so you can check every port 1
+enable and address at the macro pins, cycle by cycle. Issues and reads are
+counted from 0 after each core reset, because the reset restarts the sequencer
+at window 0, bin 0, step 0, channel 0 and clears the issue valid bit and the
+read delay.
+
+* Issue q enables port 1 of every lane's coefficient bank at the same edge
+  (edge -5 of its channel) with the word address q mod 512, which equals
+  {m, c}. A coefficient bank's port 1 is enabled at no other edge.
+* Exactly five edges after issue q, read q enters the corner-turn macros
+  (edge 0). Read n belongs to window n / 32,768 (integer division), bin
+  (n / 512) mod 64 and channel n mod 32, so its address is
+  rotl11({bin, channel}, 6(n / 32,768 + 1) mod 11). Port 1 is enabled on the
+  bank that address bits [10:9] select, with bits [8:0] on its address pins,
+  and on none of the other three banks.
+* At an edge that is not five edges after an issue, no corner-turn bank has
+  port 1 enabled. At most one corner-turn bank is therefore read in any cycle.
+* While the core reset is asserted, no port 1 is enabled.
+
+Port 0 serves the writer and the control port and is outside these rules. The
+testbench checks them in every run, on the RTL and on the netlists, from the
+enable and address that each macro's simulation model samples at its rising
+edge.
 
 BUSY
 ----
@@ -557,6 +586,44 @@ You should measure that skew on each routed layout.
 valid bit or any valid bit inside the lane, so a lane keeps its clock until
 its last product has left), each ZONE entry, the CTRL register and each east
 queue slot.
+
+Lane clock gates
+----------------
+
+Each lane's pipeline, from the coefficient capture at edge -4 to the
+accumulator at edge 6, runs on the lane's gated clock. The gate's enable is
+the issue valid bit or any of the twelve valid bits that carry an issued
+channel through the lane, one for each edge of the pipeline table from -5 to
+6. The phasor's sign register at edge 3 has no valid bit of its own. The
+latch of ``clock_gate`` passes the enable while ``clk`` is low, so the lane
+clock rises at an edge exactly when the enable was high in the cycle that ends
+at that edge. In this section the gate is open at an edge when the lane clock
+rises there.
+
+Counted in the edges of the pipeline table from a channel's own edge 0, a
+channel opens the gate at edges -5 to 6, the edges that carry it from the
+lane's copy of the coefficient address to the accumulator. Channel 31 also
+opens it at edge 7, which clears the accumulator's valid bit after the result
+has been taken. A beam step issues its 32 channels on consecutive cycles, so
+with the edges counted from its channel 0 the gate is open at exactly the 44
+edges from -5 to 38. Channel 31 is accumulated at edge 37, and edge 38 clears
+the accumulator's valid bit. The gate is closed at every other edge. Between
+two steps with g idle issue cycles between them the gate stays open when g is
+12 or less, and is closed for g - 12 edges otherwise. It closes, for example,
+at a window boundary where the sequencer waits for the writer at the FFT's own
+rate.
+
+A core reset clears the issue valid bit and every valid bit of the lanes at
+once. The gate is therefore closed from the first edge after the reset is
+asserted until the first issue after it, whatever step the reset cut short.
+These rules hold with ``scan_en`` at 0. With ``scan_en`` at 1 the test enable
+holds every gate open.
+
+Sign-off runs the testbench a second time, on the RTL only, with a checker
+bound to the clock gate cells, in the back-pressure run and a reset run. At
+every edge after the first core reset the checker compares each lane's clock
+with these rules. It takes the issue cycles from port 1 of the lane's
+coefficient bank (section Port 1 reads).
 
 Clock crossing
 --------------
@@ -912,10 +979,19 @@ the port and repair buffers, because detailed placement keeps every cell that
 is not a member out of a region. A region over the whole channel depth pushed
 those buffers west of the window and overflowed global routing at its edge.
 
-The rest of the band logic is not guided. Global placement gathers it in the
-middle third of the core, which holds 88% of the cell area, rather than under
-each lane's coefficient bank. You should keep it so, because no path gains
-from spreading it. At global route the densest 100 um bin of the band is at
+The rest of the band logic is not guided, apart from the east transmitter.
+Global placement gathers it in the middle third of the core, which holds 88%
+of the cell area, rather than under each lane's coefficient bank. You should
+keep it so, because no path gains from spreading it.
+
+The 438 registers of ``east_tx`` are held in a region of 300 x 260 um at the
+east end of the middle third, centred on the band, during global placement
+only. The region is released before detailed placement, which would keep every
+other cell, and every cell that a later ECO adds, out of it. Left free, global
+placement of the netlist with the revision tie cells pulled the 32 east port
+data registers to the east edge, 1.2 mm from the lane select, and rev B's
+rounding on that path then needed 231 cells against the ECO limit of 200
+(run record 2026-12-25 release 1.2). At global route the densest 100 um bin of the band is at
 0.53 and none reaches 0.60. The paths with the least slack (multiply 0.35 ns,
 phase path 0.53 ns, accumulator loop 0.50 ns) are bound by logic, and no net
 on them is longer than 152 um. The paths that carry long wires have slack to
@@ -1176,11 +1252,312 @@ gate through its test enable. ``test_mode`` = 1 passes the raw resets straight
 to the flops, so you must hold ``rst_n`` and ``hresetn`` high while shifting.
 
 
+Spare cells
+===========
+
+Rev A carries spare cells, so that a change after its base masks are made
+can be taken in metal alone. The spares stage of the flow adds them after
+global placement and before the scan chains are stitched. They stand in
+clusters of eight or nine cells on a grid over the placed logic, each cluster
+with its own tie cell. No later stage changes them, apart from the drive of a
+spare flop (see Connections).
+
+Mix
+---
+
+The mix follows the cells that the two ECOs of release 1.1 added, counted
+over all drives in their final netlists: 103 cells that the flag stage added
+to rev A and 190 that rev B added to the flag stage. The most frequent were ``o21ba`` (32), XOR2 (26),
+``o22ai`` (23), the half adder (22), inverters (19), NAND2 and NOR2 (13 and
+11, with the ``b`` forms 16 and 13) and ``a22oi`` and ``a222oi`` (11), besides
+40 buffers of timing repair, 8 2-to-1 muxes and one flop with reset. Every
+cluster holds the usual fix gates and one of the other types in turn, by
+cluster number.
+
+.. list-table:: Cells of a cluster
+   :header-rows: 1
+   :widths: 34 14 22 30
+
+   * - Function
+     - Type name
+     - Cell
+     - Count
+   * - 2-input NAND
+     - ``nand2``
+     - ``nand2_1``
+     - 1
+   * - 2-input NOR
+     - ``nor2``
+     - ``nor2_2``
+     - 1
+   * - Inverter
+     - ``inv``
+     - ``inv_1``
+     - 1
+   * - 2-to-1 mux
+     - ``mux2``
+     - ``mux2_1``
+     - 1, and 2 in a cluster beside the writer or the receiver
+   * - XOR2
+     - ``xor2``
+     - ``xor2_2``
+     - 1
+   * - One of seven in turn: ``o21ba``, ``o22ai``, half adder, ``a22oi``,
+       XNOR2, ``a21oi``, buffer
+     - ``o21ba``, ``o22ai``, ``ha``, ``a22oi``, ``xnor2``, ``a21oi``, ``buf``
+     - ``o21ba_1``, ``o22ai_2``, ``ha_1``, ``a22oi_2``, ``xnor2_2``,
+       ``a21oi_2``, ``buf_2``
+     - 1
+   * - Scan flop with reset
+     - ``flop``
+     - ``sdfrtp_1``
+     - 1
+   * - Tie cell
+     -
+     - ``conb_1``
+     - 1
+
+A cluster beside the writer or the receiver is one that is the nearest
+cluster of a ``turn_writer`` or ``west_rx`` register. These clusters hold at
+least four 2-to-1 muxes between them, which the zone check of rev A1 needs
+(section Zone check) to read the zone store by the writer's window parity.
+
+Reach
+-----
+
+A change joins a spare's input to a net near the fix and its output to the
+pin that it mends, so both new wires are about as long as the distance from
+the fix to the cluster. The output wire is limited by the spare's drive,
+because no buffer can be added in metal. The input wire loads the tapped net,
+whose driver is often a size-1 gate with part of its drive already used.
+
+The table gives the load that each cell drives at ss within the slew limit of
+0.75 ns, with an input slew of 0.3 ns. The wire is routed on met2 and met3,
+0.176 fF/um on average with the flow's layer values for the kit (0.136 and
+0.215 fF/um), beside the load of one input of 2.4 fF. Wire resistance adds
+less than 5 ps at these lengths, so the drive sets the reach, not the wire
+delay.
+
+.. list-table:: Drive at ss within 0.75 ns
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Cell
+     - Load
+     - Wire length
+   * - ``inv_1``
+     - 60.8 fF
+     - 332 um
+   * - ``mux2_1``
+     - 53.5 fF
+     - 291 um
+   * - ``nand2_1``
+     - 46.7 fF
+     - 252 um
+   * - ``nor2_1``
+     - 25.0 fF
+     - 129 um
+   * - ``xor2_1``, ``a21oi_1``, ``xnor2_1``
+     - 21.6, 21.3, 19.6 fF
+     - 109, 108, 98 um
+   * - ``o22ai_1``, ``a22oi_1``
+     - 19.5, 19.3 fF
+     - 97, 96 um
+   * - ``nor2_2``, ``xor2_2``, ``a21oi_2``
+     - 42.0, 38.2, 37.5 fF
+     - 225, 204, 200 um
+   * - ``o22ai_2``, ``xnor2_2``, ``a22oi_2``
+     - 37.1, 35.7, 35.0 fF
+     - 198, 189, 186 um
+
+The reach is 150 um (Manhattan) from any logic cell in the band or the AHB
+window to the centre of the nearest cluster, a little over half of what a size-1 NAND2 drives, so that
+the driver of the tapped net keeps room for its 26 fF of new wire. The
+single-stage gates that cannot drive 150 um at size 1 are taken at size 2.
+
+At ss a ``nand2_1`` at the end of 150 um of wire switches in 0.50 ns and a
+``mux2_1`` in 1.03 ns. The control paths of rev A's routed layout, timed with
+the flow's extraction, keep at least 2.90 ns of setup slack at ss (control registers), 3.71 ns (receiver),
+3.79 ns (writer) and 4.54 ns (the SEQ_ERR set), so a change of one or two
+spare levels fits on them.
+
+Clusters
+--------
+
+The spares stage divides the band between the macro rows into 22 x 4 tiles
+of 141.51 x 145.99 um and the AHB placement region into three tiles of
+106.67 x 44 um, the largest tiles of at most 146 um on a side that divide
+them evenly. It places a cluster at the centre of every tile that holds logic
+after global placement. No point of a tile is then more than 143.75 um from
+its centre, which leaves 6 um of the reach to legalization.
+
+On the layout of the flow the logic lies in the middle third of the band,
+with the writer and the receiver at its west end, and ``east_tx`` reaching to
+the east edge where the east port register sits. It takes 43 clusters in the
+band and 3 in the AHB window, 327 spares and 46 tie cells, 2.1% of the
+15,683 logic cells of the global placement. In the final layout no spare lies
+more than 40 um from its planned centre (32.3 um at most), and the worst
+distance from a logic cell to a cluster is 142.2 um.
+
+Another 48 logic cells stand in the channels and gaps: the write multiplexers
+at port 0 of the corner-turn banks and a few inverters. They lie up to
+561 um from a cluster. A change there is taken through a spare inverter pair
+or buffer.
+
+Spares in the AHB window join its placement group, so that detailed
+placement keeps them in the region.
+
+Connections
+-----------
+
+Every spare is named ``spare_cNN_TYPE_N``, with the cluster number ``NN``, a
+type name of the table and a number within the cluster, for example
+``spare_c07_nand2_0`` or ``spare_c07_flop_0``. The tie cell is
+``spare_c07_tie``, and its outputs drive the nets ``spare_c07_low`` and
+``spare_c07_high``. ECO scripts find and skip spares by the prefix
+``spare_``. The stage writes each cluster's planned centre, clock and writer
+mark to ``spare_clusters.txt`` in the build folder.
+
+Each gate input is on the tie cell's low output, so every output is
+constant, and every output is open. The gates, the tie cell and its nets are
+dont_touch, so that repair and buffering leave them alone. The tie cell is
+padded against npc.2 like every other tie cell.
+
+Each flop has D on the low output and RESET_B on the high output. Its clock
+pin is joined to the root net of ``clk`` in the band, or of ``hclk`` in the
+AHB window, before the tree is built, so that the tree builder hangs it on an
+ungated leaf. The scan stitch puts it in a chain of its clock by location
+(chains 0 to 6 for ``clk``, chain 7 for ``hclk``). A flop is not dont_touch,
+because that stops the tree builder, so repair may give it a larger drive
+where its chain link is long (6 of 46 on the layout of the flow). In
+functional mode a spare flop is unobservable, because its Q drives only the
+scan input of the next flop of its chain.
+
+To take a spare into use, you move its inputs from the low net to the nets of
+the change and connect its output. A flop is taken into use by its D and Q
+alone, so its clock leaf and its place in the chain stay as they are.
+
+Each bit of ID.REVISION comes from its own tie cell
+(``u_control_regs.revision_tie[N].u_tie.u_cell``) on the register branch of
+the read mux. Synthesis and the floorplan keep these eight cells as written,
+so a metal-only change flips a bit by moving its load to the cell's other
+output, with no spare and no gate on the bank read path. This is the only
+change to rev A's RTL after the freeze, and rev A's final netlist is proved
+equal to it.
+
+The floorplan check holds a layout to this section: the cells of every
+cluster against the table, the place of each spare against its planned
+centre, the reach from every logic cell in the band and the AHB window,
+every input of an unused spare on its own tie cell and every input of a used
+one driven, each spare flop in a chain of its clock and on a leaf that reaches
+the clock port through buffers alone, and the muxes beside the writer.
+
+
+Rev A1 changes
+==============
+
+Rev A1 is rev A with one change, the zone check, made in metal only on rev
+A's layout. It uses spare cells that were placed with rev A and keeps every
+cell, pin and clock tree of rev A where it is. ID.REVISION reads 0x2A. The
+flag stage and rev B are built on rev A1, so they make the same check.
+
+Zone check
+----------
+
+In rev A1 every sample that the writer writes into an open window, by rule 6
+or rule 7 of section Writer rules, is compared with the window's zone. If its
+zone field differs, SEQ_ERR is set. The sample is still written as its rule
+says, and the window keeps its zone, so the data on the east stream is the
+same as in rev A. The window's zone is the zone field of the first sample
+written into it. That sample opens the window and is not compared, and no
+sample is compared while no window is open.
+
+The comparison is made in the core cycle in which the sample is written, and
+SEQ_ERR is set at the edge that ends that cycle. A sample that finds the skid
+empty and its location free is written in the cycle that begins at its
+transfer edge on the west port. Like every other set of SEQ_ERR, it survives a
+STATUS write that clears SEQ_ERR in the same cycle. A STATUS read returns
+SEQ_ERR as it stands in the cycle that serves the read, so a set in that cycle
+is seen by the next read. Where a sample breaks another rule as well, SEQ_ERR
+is set once and the sample is handled as the rule says.
+
+.. list-table:: Zone check of each case
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Sample at the head of the skid
+     - Compared
+     - Outcome
+   * - Channel 0, bin 0 with no window open (rule 5)
+     - no
+     - Written as the first sample of window kw. Its zone field becomes the
+       window's zone in the store entry kw[0].
+   * - Position p > 0 with no window open and the writer out of sync state,
+       after a lost channel 0, bin 0 (rule 7)
+     - no
+     - Positions 0 to p - 1 count as written and SEQ_ERR is set by rule 7.
+       The sample is written and gives the window its zone.
+   * - Position p = j > 0 in the open window (rule 6)
+     - yes
+     - Written. SEQ_ERR is set when the zone field differs.
+   * - Position p > j in the open window (rule 7)
+     - yes
+     - Positions j to p - 1 count as written and p is written. SEQ_ERR is set
+       once, whatever the zone field.
+   * - Rule 6 or 7 with a wrong ``west_tlast`` and another zone
+     - yes
+     - Written. SEQ_ERR is set once.
+   * - Position 2047 with another zone
+     - yes
+     - Written, SEQ_ERR is set, and the window is complete.
+   * - Repeated, late or out-of-sync samples (rules 2, 3 and 8)
+     - no
+     - Dropped with SEQ_ERR. The window and its zone stay as they were.
+   * - Channel 0, bin 0 in an open window (rule 4)
+     - no
+     - Closes the window with SEQ_ERR, then is written as the first sample of
+       the next window and gives it its zone.
+   * - Samples waiting with RUN = 0 and no window open (rule 1)
+     - no
+     - They wait. Once RUN is set, the first of them is handled as the first
+       sample of a window.
+   * - Samples of a window that is open when RUN is cleared
+     - yes
+     - As in a running window, until the window is complete or FLUSH closes
+       it.
+   * - Samples after FLUSH
+     - no
+     - FLUSH closes the window. The sync rule drops every sample until
+       channel 0, bin 0, each with SEQ_ERR, and that sample gives the next
+       window its zone.
+   * - Samples after a core reset
+     - no
+     - The reset clears SEQ_ERR and both store entries and puts the writer in
+       sync state, so the first window after it takes its zone from its
+       channel 0, bin 0.
+
+Each window's zone is kept in the store entry of its own parity, and the
+comparison reads the entry of the writer's window count kw. A window that is
+being written is therefore compared with its own zone also while the
+sequencer still reads the previous window, whose zone is in the other entry.
+The check covers both parities alike.
+
+Four 2-to-1 muxes select the window's zone from the store by kw[0]. The
+sequencer's own zone mux cannot serve, because it is selected by the
+sequencer's count kr, which is a window behind kw while a window is being
+written. Four XOR gates compare the selected zone with the zone field of the
+sample at the head of the skid, and the mismatch, qualified by the write of
+the sample into an open window, joins the set term of SEQ_ERR beside the
+writer. No register is added, and the SEQ_ERR register is the only one whose
+next state changes. REVISION bit 5 takes the other output of its tie cell.
+
+
 Rev B changes
 =============
 
 Rev A ships without the two changes below. Each is an ECO of at most 200 cells
-on the frozen rev A database, with macros, power grid and clock tree unchanged.
+on the frozen database of the stage before it (rev A1 for the flag, the flag
+stage for the rounding), with macros, power grid and clock tree unchanged.
 New flops join existing clock leaves and scan chains, and each ECO is proved
 equivalent to its patched RTL.
 
@@ -1199,37 +1576,52 @@ logic (about 150 cells for rounding and saturation, about 70 for the flag).
 STATUS bit 2 is reserved and reads 0. The path into the east port register
 keeps at least 3 ns of setup slack at ss (+4.167 ns on the routed rev A of
 the run record 2026-12-24 rev A closure), and free placement sites are left
-beside ``east_tx`` and ``control_regs``. The ID revision field reads 0x0B in
+beside ``east_tx`` and ``control_regs``. The ID revision field reads 0x1B in
 rev B.
 
 
 Revisions
 ---------
 
-Rev A is the shipped revision. The flag stage is rev A with the overflow flag
-alone, the stepping that the SoC integrator asked for, and rev B adds the
-rounding to it. Each has its own database, built by make from rev A and the
-patches in ``eco/``, and its own sign-off. Software tells them apart by
-ID.REVISION (*Loksa-BF interface*, section Overflow flag).
+Rev A is the shipped revision, and rev A1 adds the zone check to it in metal
+only. The flag stage is rev A1 with the overflow flag, the stepping that the
+SoC integrator asked for, and rev B adds the rounding to it. Each has its own
+database, built by make from rev A and the patches in ``eco/``, and its own
+sign-off. Software tells them apart by ID.REVISION (*Loksa-BF interface*,
+section Overflow flag).
 
 .. list-table:: Revisions
    :header-rows: 1
-   :widths: 20 20 30 30
+   :widths: 12 14 26 12 18 18
 
    * - Revision
+     - ID
      - Patches on rev A
+     - Zone check
      - East output
      - STATUS.OVERFLOW
    * - Rev A
+     - 0x4C420A03
      - none
+     - no
+     - Truncated, wraps
+     - Reserved, reads 0
+   * - Rev A1
+     - 0x4C422A03
+     - ``zone.patch``
+     - yes
      - Truncated, wraps
      - Reserved, reads 0
    * - Flag stage
-     - ``flag.patch``
+     - 0x4C423A03
+     - ``zone.patch``, ``flag.patch``
+     - yes
      - Truncated, wraps
      - Set by a truncated value outside 16 bits
    * - Rev B
-     - ``flag.patch``, ``rounding.patch``
+     - 0x4C421B03
+     - ``zone.patch``, ``flag.patch``, ``rounding.patch``
+     - yes
      - Rounded, saturated
      - Set by a rounded value outside 16 bits
 
