@@ -17,7 +17,7 @@ SIGNOFF_OUT := build/signoff
 	check-density check-density-cases check-gating-cases signoff clean
 
 help:
-	@echo "make ci          checks of every landing: lock, design, bench, coverage, mutants, flow to placement, bad-input cases"
+	@echo "make ci          checks of every landing: lock, design, bench, coverage, mutants, flow to placement, bad-input cases, rev A1 bench"
 	@echo "make bench       the testbench through sign-off, on the RTL"
 	@echo "make sim         the testbench in the project's simulator, every run"
 	@echo "make synth       synthesis"
@@ -32,7 +32,7 @@ help:
 	@echo "make placement-report  worst path of each class, its wire and the cell density (PLACEMENT_STAGE=7_global_route)"
 	@echo "make signoff     the routed block, the whole sign-off and the project's own checks"
 	@echo "make views       GDS, netlist, LEF, Liberty, SPEF, SDC and pin order of rev A in build/views/reva"
-	@echo "make views-revb  the same for rev B, from build/eco/revb/flow"
+	@echo "make views-reva1 the same for rev A1, from build/eco/reva1/flow (views-revb for rev B)"
 	@echo "make views-commit  copy rev A's LEF and Liberty views to views/reva (views-commit-revb for rev B)"
 	@echo "make views-cases   the views check against its bad inputs in tests/cases/views"
 
@@ -60,7 +60,7 @@ $(SIM_DIR)/%.passed: $(RTL_FILES) tb/files.f tb/loksa_bf_model.sv tb/loksa_bf_tb
 	@touch $@
 
 ci: ci-bench ci-flow
-	@$(MAKE) --no-print-directory check-floorplan-cases views-cases check-density-cases
+	@$(MAKE) --no-print-directory check-floorplan-cases views-cases check-density-cases check-gating-cases eco-bench-reva1
 	@echo "ci: all checks passed"
 
 # Four-state check of the control outputs after reset (XCHECK_NETLIST=FILE for a netlist)
