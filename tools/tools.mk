@@ -32,6 +32,11 @@ pnr_run = mkdir -p $(2) && FLOW_BUILD=$(2) FLOW_NETLIST=$(3) FLOW_THREADS=$(PNR_
 	grep -E '^[a-z_]+: (check|known open item|all checks)' $(4) || true; \
 	$(call sdc_log_check,$(4),$(PNR_SDC_UNMATCHED))
 
+# Run one layout stage script and return its status, for a step that may try again:
+# $(call pnr_try,SCRIPT,BUILD_DIR,NETLIST,LOG)
+pnr_try = mkdir -p $(2) && FLOW_BUILD=$(2) FLOW_NETLIST=$(3) FLOW_THREADS=$(PNR_THREADS) \
+	REPORTS_DIR=$(2) RESULTS_DIR=$(2) $(PNR) $(1) > $(4) 2>&1
+
 # Equivalence of the placed netlist with the RTL (eqcheck)
 # The checker refuses inputs through a symbolic link or in its working folder, so it runs in the
 # real path of its folder with the inputs one folder below. The scan outputs are taken off both
