@@ -14,7 +14,10 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(EAST_PATH_DB).spef
+read_spef $::env(EAST_PATH_DB).spef
 
 # Report the paths into the east port register, its data bits alone too, and the worst slacks
 foreach {label registers} [list register $east_port_registers data {u_east_tx.east_tdata*}] {

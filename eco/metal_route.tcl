@@ -299,6 +299,29 @@ close $handle
 stage_result metal_route final_drc [expr {$markers == 0}] "$markers violations in the final layout, report in $final_drc"
 set antenna_nets [check_antennas -report_file $build_dir/final_antennas.rpt]
 stage_result metal_route final_antennas [expr {$antenna_nets == 0}] "$antenna_nets nets over the antenna rules in the final layout"
+
+# Check slew and capacitance at ss on extracted wires
+# A spare that joins an existing net lengthens it, and only the driver that the start gave that
+# net drives the longer wire. The kit's largest-capacitance rules are used, as in sign-off, and
+# the timer reads them back from a SPEF, because the extraction alone leaves its wires out.
+read_liberty $slow_lib
+read_liberty $macro_lib
+set ::SIGNOFF_MODE func
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $slow_rc_rules
+write_spef $build_dir/metal_route_ss.spef
+read_spef $build_dir/metal_route_ss.spef
+set slew_faults [sta::max_slew_violation_count]
+set capacitance_faults [sta::max_capacitance_violation_count]
+stage_result metal_route electrical [expr {$slew_faults == 0 && $capacitance_faults == 0}] \
+  "$slew_faults pins over their slew limit and $capacitance_faults over their capacitance limit at ss"
+if {$slew_faults > 0} {
+  report_check_types -max_slew -violators
+}
 puts "metal_route: run time [expr {[clock seconds] - $start}] s"
 
 # Keep a failed layout for diagnosis only

@@ -43,9 +43,23 @@ proc inst_centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Read the spares that an earlier routing attempt could not reach
+set avoided {}
+if {[info exists ::env(ECO_AVOID)] && [file exists $::env(ECO_AVOID)]} {
+  set handle [open $::env(ECO_AVOID) r]
+  foreach line [split [read $handle] "\n"] {
+    if {[string trim $line] ne "" && ![string match #* $line]} {
+      lappend avoided [string trim $line]
+    }
+  }
+  close $handle
+  puts "spare_patch: [llength $avoided] spares left out after an earlier routing attempt"
+}
+
 set free_spares {}
 foreach inst [$block getInsts] {
   if {![string match ${spare_prefix}* [$inst getName]]} continue
+  if {[$inst getName] in $avoided} continue
   set master [$inst getMaster]
   if {[$master isSequential] || [string match *__conb_* [$master getName]]} continue
   set tied 1
@@ -123,23 +137,6 @@ proc patch_connect {inst pin net} {
   touch $net
 }
 
-# Locate a copied cell by the drivers of the old nets that it reads and the pins it feeds
-proc net_centre {net} {
-  set sum_x 0
-  set sum_y 0
-  set count 0
-  foreach iterm [$net getITerms] {
-    lassign [inst_centre [$iterm getInst]] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-    incr count
-  }
-  if {$count == 0} {
-    return ""
-  }
-  list [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-}
-
 # Swap the outputs of the tie cells that the change flips
 foreach name $eco_tie_swaps {
   set inst [$block findInst $name]
@@ -162,52 +159,149 @@ foreach name $eco_tie_swaps {
   puts "spare_patch: tie cell $name outputs swapped"
 }
 
-# Anchor each copied cell at the pins that it will join
-# Registers and pins that the change reconnects anchor the cells that feed them, and each cell's
-# old input nets pull it towards their logic.
-set anchors [dict create]
+# Collect the fixed points of every net that the change joins
+# An old net grows from its nearest pin. A new net reaches the pins that the change moves onto it,
+# and the other spares on it.
+proc net_points {net} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    lappend points [inst_centre [$iterm getInst]]
+  }
+  return $points
+}
+
+set fixed [dict create]
 foreach entry $eco_reconnects {
   lassign $entry name pin reference
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     error "spare_patch: no instance $name"
   }
-  dict set anchors [lindex $reference 1] [inst_centre $inst]
+  dict lappend fixed $reference [inst_centre $inst]
 }
-
-# Map each copied cell onto the nearest free spare of its type
-# Cells come in the order of the patch, outputs first, so each cell's output anchor is known
-# before the cell is placed.
-set used {}
-set worst_distance 0
+set cells {}
 foreach entry $eco_cells {
   lassign $entry name master_name anchor_name pins
+  foreach {pin reference} $pins {
+    if {[lindex $reference 0] eq "old" && ![dict exists $fixed $reference]} {
+      dict set fixed $reference [net_points [patch_net $reference]]
+    }
+  }
+  lappend cells [list $name [regsub {_[0-9]+$} $master_name ""] $pins]
+}
+
+# Cost of a cell on a spare: the wire that each of its nets needs to reach the spare
+proc cell_cost {cell spare_x spare_y} {
+  global fixed placed
+  lassign $cell name base pins
+  set cost 0
+  set longest 0
+  foreach {pin reference} $pins {
+    set points [expr {[dict exists $fixed $reference] ? [dict get $fixed $reference] : {}}]
+    dict for {other position} $placed {
+      if {$other eq $name} continue
+      foreach {other_pin other_reference} [lindex [dict get $::cell_index $other] 2] {
+        if {$other_reference eq $reference} {
+          lappend points $position
+        }
+      }
+    }
+    set nearest ""
+    foreach point $points {
+      set distance [expr {abs($spare_x - [lindex $point 0]) + abs($spare_y - [lindex $point 1])}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest ne ""} {
+      set cost [expr {$cost + $nearest + $::overreach_weight * max(0, $nearest - $::spare_reach_dbu)}]
+      set longest [expr {max($longest, $nearest)}]
+    }
+  }
+  list $cost $longest
+}
+
+# Each cell already taken in a cluster counts as 40 um more wire, because the nets of a crowded
+# cluster must all be routed through the gaps between held wires around it. A connection longer
+# than the specification's reach counts ten times over, because a size-1 gate of the start or a
+# spare cannot drive it within the slew limit.
+set crowd_penalty [expr {40 * $dbu}]
+set spare_reach_dbu [expr {$spare_reach * $dbu}]
+set overreach_weight 10
+proc cluster_of {spare} {
+  regsub {_[a-z0-9]+_[0-9]+$} [$spare getName] ""
+}
+
+set cell_index [dict create]
+foreach cell $cells {
+  dict set cell_index [lindex $cell 0] $cell
+}
+# Find where each cell would sit with its nets pulled tight
+# Each cell starts at the mean of the fixed points of its nets and then moves, 50 times over, to the
+# mean of every point on its nets, the other cells' places included.
+set ideal [dict create]
+set all_fixed {}
+dict for {reference points} $fixed {
+  lappend all_fixed {*}$points
+}
+foreach cell $cells {
+  lassign $cell name base pins
   set points {}
   foreach {pin reference} $pins {
-    lassign $reference kind target
-    if {$kind eq "new" && [dict exists $anchors $target]} {
-      lappend points [dict get $anchors $target]
-    }
-    if {$kind eq "old"} {
-      set centre [net_centre [patch_net $reference]]
-      if {$centre ne ""} {
-        lappend points $centre
-      }
+    if {[dict exists $fixed $reference]} {
+      lappend points {*}[dict get $fixed $reference]
     }
   }
   if {[llength $points] == 0} {
-    error "spare_patch: cell $name has no anchor"
+    set points $all_fixed
   }
-  set x 0
-  set y 0
+  set sum_x 0.0
+  set sum_y 0.0
   foreach point $points {
-    set x [expr {$x + [lindex $point 0] / [llength $points]}]
-    set y [expr {$y + [lindex $point 1] / [llength $points]}]
+    set sum_x [expr {$sum_x + [lindex $point 0]}]
+    set sum_y [expr {$sum_y + [lindex $point 1]}]
   }
-  set base [regsub {_[0-9]+$} $master_name ""]
+  dict set ideal $name [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+for {set round 0} {$round < 50} {incr round} {
+  foreach cell $cells {
+    lassign $cell name base pins
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach {pin reference} $pins {
+      set points [expr {[dict exists $fixed $reference] ? [dict get $fixed $reference] : {}}]
+      foreach other $cells {
+        lassign $other other_name other_base other_pins
+        if {$other_name eq $name} continue
+        foreach {other_pin other_reference} $other_pins {
+          if {$other_reference eq $reference} {
+            lappend points [dict get $ideal $other_name]
+          }
+        }
+      }
+      foreach point $points {
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
+        incr count
+      }
+    }
+    if {$count > 0} {
+      dict set ideal $name [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+  }
+}
+
+# Give each cell the nearest free spare of its type to its ideal place
+set placed [dict create]
+set mapping [dict create]
+foreach cell $cells {
+  lassign $cell name base pins
+  lassign [dict get $ideal $name] x y
+  set taken [dict values $mapping]
   set best ""
   foreach spare $free_spares {
-    if {[regsub {_[0-9]+$} [[$spare getMaster] getName] ""] ne $base} continue
+    if {[regsub {_[0-9]+$} [[$spare getMaster] getName] ""] ne $base || $spare in $taken} continue
     lassign [inst_centre $spare] spare_x spare_y
     set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
@@ -218,10 +312,84 @@ foreach entry $eco_cells {
   if {$best eq ""} {
     error "spare_patch: no free spare of type $base for $name"
   }
-  set free_spares [lsearch -all -inline -not -exact $free_spares $best]
+  dict set mapping $name $best
+  dict set placed $name [inst_centre $best]
+}
 
-  # Take the spare off its tie net and join it to the change
-  # The spare is held by dont_touch, which is lifted only while its pins move.
+# Move each cell to the spare of least cost given the others, until no cell moves
+for {set pass 0} {$pass < 8} {incr pass} {
+  set moves 0
+  foreach cell $cells {
+    lassign $cell name base pins
+    set taken [dict values $mapping]
+    set current [expr {[dict exists $mapping $name] ? [dict get $mapping $name] : ""}]
+    set crowd [dict create]
+    dict for {other spare} $mapping {
+      if {$other ne $name} {
+        dict incr crowd [cluster_of $spare]
+      }
+    }
+    set best ""
+    foreach spare $free_spares {
+      if {[regsub {_[0-9]+$} [[$spare getMaster] getName] ""] ne $base} continue
+      if {$spare ne $current && $spare in $taken} continue
+      lassign [inst_centre $spare] spare_x spare_y
+      lassign [cell_cost $cell $spare_x $spare_y] cost longest
+      set cluster [cluster_of $spare]
+      if {[dict exists $crowd $cluster]} {
+        set cost [expr {$cost + $crowd_penalty * [dict get $crowd $cluster]}]
+      }
+      if {$best eq "" || $cost < $best_cost} {
+        set best $spare
+        set best_cost $cost
+      }
+    }
+    if {$best eq ""} {
+      error "spare_patch: no free spare of type $base for $name"
+    }
+    if {$best ne $current} {
+      incr moves
+    }
+    dict set mapping $name $best
+    dict set placed $name [inst_centre $best]
+  }
+
+  # Swap two cells of one type where that shortens their wires together
+  foreach cell $cells {
+    foreach other $cells {
+      lassign $cell name base
+      lassign $other other_name other_base
+      if {$base ne $other_base || [string compare $name $other_name] >= 0} continue
+      set spare [dict get $mapping $name]
+      set other_spare [dict get $mapping $other_name]
+      lassign [inst_centre $spare] x y
+      lassign [inst_centre $other_spare] other_x other_y
+      set before [expr {[lindex [cell_cost $cell $x $y] 0] + [lindex [cell_cost $other $other_x $other_y] 0]}]
+      dict set placed $name [list $other_x $other_y]
+      dict set placed $other_name [list $x $y]
+      set after [expr {[lindex [cell_cost $cell $other_x $other_y] 0] + [lindex [cell_cost $other $x $y] 0]}]
+      if {$after < $before} {
+        dict set mapping $name $other_spare
+        dict set mapping $other_name $spare
+        incr moves
+      } else {
+        dict set placed $name [list $x $y]
+        dict set placed $other_name [list $other_x $other_y]
+      }
+    }
+  }
+  puts "spare_patch: mapping pass $pass moved $moves cells"
+  if {$moves == 0} break
+}
+
+# Take each spare off its tie net and join it to the change
+# The spare is held by dont_touch, which is lifted only while its pins move.
+set used {}
+set worst_distance 0
+foreach cell $cells {
+  lassign $cell name base pins
+  set best [dict get $mapping $name]
+  set free_spares [lsearch -all -inline -not -exact $free_spares $best]
   $best setDoNotTouch 0
   foreach {pin reference} $pins {
     patch_connect $best $pin [patch_net $reference]
@@ -240,19 +408,13 @@ foreach entry $eco_cells {
       }
     }
   }
-
-  # Anchor the cells that feed this one at the spare
-  foreach {pin reference} $pins {
-    lassign $reference kind target
-    if {$kind eq "new" && ![dict exists $anchors $target]} {
-      dict set anchors $target [inst_centre $best]
-    }
-  }
-  set distance_um [expr {double($best_distance) / $dbu}]
+  lassign [inst_centre $best] spare_x spare_y
+  lassign [cell_cost $cell $spare_x $spare_y] cost longest
+  set distance_um [expr {double($longest) / $dbu}]
   set worst_distance [expr {max($worst_distance, $distance_um)}]
-  lassign [$best getLocation] spare_x spare_y
-  puts [format "spare_patch: %s (%s) serves %s at (%.1f, %.1f) um, %.1f um from the logic it joins" \
-    [$best getName] [[$best getMaster] getName] $name [expr {double($spare_x) / $dbu}] [expr {double($spare_y) / $dbu}] $distance_um]
+  lassign [$best getLocation] x y
+  puts [format "spare_patch: %s (%s) serves %s at (%.1f, %.1f) um, at most %.1f um from a net it joins" \
+    [$best getName] [[$best getMaster] getName] $name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $distance_um]
   lappend used [list $name [$best getName]]
 }
 
@@ -297,7 +459,7 @@ foreach name $changed_nets {
   puts $handle $name
 }
 close $handle
-puts [format "spare_patch: %d changed nets, worst distance from a spare to its logic %.1f um" [llength $changed_nets] $worst_distance]
+puts [format "spare_patch: %d changed nets, a spare at most %.1f um from a net it joins" [llength $changed_nets] $worst_distance]
 
 # Check and save
 finish_stage spare_patch

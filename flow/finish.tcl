@@ -54,7 +54,10 @@ write_verilog $build_dir/final.v
 puts "finish: wrote $build_dir/final.odb, .def and .v"
 
 # Report timing at both corners on extracted wires
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
 report_wns -max -digits 3
 report_tns -max -digits 3
 set report $build_dir/final_timing.rpt

@@ -16,6 +16,8 @@ set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
 set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set macro_lef $kit_dir/sky130_sram_macros/lef/$macro_master.lef
 set slow_lib $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+# The kit's extraction rules at the largest capacitance, for checks that must match sign-off at ss
+set slow_rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 # Run-time copy of the SRAM view without its 0.04 ns pin limit, which stops slew repair at ss.
 # The placement stage drives those pins itself and checks them against 0.04 ns.
 set macro_lib $build_dir/lib/${macro_master}_TT_1p8V_25C.lib
@@ -111,7 +113,9 @@ set spare_rotation {
 }
 set spare_flop sky130_fd_sc_hd__sdfrtp_1
 set spare_writer_registers {u_turn_writer.* u_west_rx.*}
-set spare_writer_extra {mux2 sky130_fd_sc_hd__mux2_1}
+# The clusters beside the writer also hold a second XOR2, because the zone bits at the head of the
+# west skid come from size-1 gates that drive no further than about 90 um within the slew limit.
+set spare_writer_extra {mux2 sky130_fd_sc_hd__mux2_1 xor2 sky130_fd_sc_hd__xor2_2}
 
 # Scan stitch
 set scan_clock_chains {clk 7 hclk 1}

@@ -49,6 +49,7 @@ set target_spare_share {1.5 2.5}
 set target_spare_reach 150.0
 set target_spare_spread 40.0
 set target_writer_muxes 4
+set target_writer_xors 4
 set first_stage_patterns {*.first_stage$* *.first_stage}
 
 # Print one result
@@ -1570,9 +1571,10 @@ check spares.count {settings layout spares} {
     dict for {type master} $wanted {
       dict set expected $type [list $master 1]
     }
-    lassign $::settings::spare_writer_extra extra_type extra_master
     if {$writer} {
-      dict set expected $extra_type [list $extra_master [expr {[dict exists $expected $extra_type] ? 2 : 1}]]
+      foreach {extra_type extra_master} $::settings::spare_writer_extra {
+        dict set expected $extra_type [list $extra_master [expr {[dict exists $expected $extra_type] ? 2 : 1}]]
+      }
     }
     dict set expected flop [list $::settings::spare_flop 1]
     set found [dict create]
@@ -1825,17 +1827,18 @@ check spares.writer {settings layout spares} {
       }
     }
   }
-  lassign $::settings::spare_writer_extra extra_type
   set muxes 0
+  set xors 0
   foreach tag [dict keys $beside] {
     foreach member [dict_value $spare_members $tag {}] {
-      if {[lindex $member 0] eq $extra_type} {
-        incr muxes
+      switch [lindex $member 0] {
+        mux2 { incr muxes }
+        xor2 { incr xors }
       }
     }
   }
-  list [expr {$registers > 0 && $muxes >= $target_writer_muxes}] \
-    "$registers writer and receiver registers, nearest to [dict size $beside] clusters, which hold $muxes 2-to-1 muxes (at least $target_writer_muxes)"
+  list [expr {$registers > 0 && $muxes >= $target_writer_muxes && $xors >= $target_writer_xors}] \
+    "$registers writer and receiver registers, nearest to [dict size $beside] clusters, which hold $muxes 2-to-1 muxes and $xors XOR2 (at least $target_writer_muxes and $target_writer_xors)"
 }
 
 # Print the summary
