@@ -48,6 +48,20 @@ foreach inst [$block getInsts] {
   lappend logic [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] [$inst getName]]
 }
 
+set logic_cells [llength $logic]
+
+# Count the reserved driver sites beside the SRAM pins as logic
+# Detailed placement moves each pin's inverter into its site later, so a tile that holds only
+# such sites still needs a cluster.
+set driver_sites 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
+  lassign [box_list [$blockage getBBox]] x0 y0 x1 y1
+  lappend logic [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] driver_site]
+  incr driver_sites
+}
+puts "spares: $driver_sites reserved driver sites counted with the logic"
+
 # Divide the band and the window into tiles
 # Tiles are at most the pitch on a side, so that a cluster at the centre of a tile lies within
 # the reach of every cell in it, with room left for legalization.
@@ -78,7 +92,7 @@ foreach cell $logic {
     incr outside
   }
 }
-puts "spares: [llength $logic] logic cells, $outside of them in the channels, the gaps or over a macro"
+puts "spares: $logic_cells logic cells and $driver_sites driver sites, $outside of them in the channels, the gaps or over a macro"
 
 # Put a cluster at the centre of every tile that holds logic
 set clusters {}
@@ -235,23 +249,31 @@ foreach cluster $clusters {
   $low setDoNotTouch 1
   $high setDoNotTouch 1
 
-  # Lay the cluster out in two rows about its centre
-  # Detailed placement legalizes the cells later together with the logic around them.
-  set widths {0 0}
+  # Lay the cluster out in rows about its centre, three for a cluster beside the writer
+  # Detailed placement legalizes the cells later together with the logic around them. A shorter
+  # span keeps the larger clusters, in the densest logic, near their centres.
+  set row_count [expr {$writer ? 3 : 2}]
+  set widths [lrepeat $row_count 0]
   for {set position 0} {$position < [llength $members]} {incr position} {
-    set side [expr {$position % 2}]
+    set side [expr {$position % $row_count}]
     lset widths $side [expr {[lindex $widths $side] + [[[lindex $members $position] getMaster] getWidth]}]
   }
-  set span [expr {max([lindex $widths 0], [lindex $widths 1])}]
+  set span [tcl::mathfunc::max {*}$widths]
   set left [expr {$core_x0 + (($x - $span / 2 - $core_x0) / $site_width) * $site_width}]
-  lassign [row_for $left [expr {$left + $span}] [expr {$y - $row_height}]] lower_y lower_orient
-  lassign [row_for $left [expr {$left + $span}] [expr {$lower_y + $row_height}]] upper_y upper_orient
-  set next [list $left $left]
+  set row_places {}
+  set row_y [expr {$y - $row_count * $row_height / 2}]
+  for {set side 0} {$side < $row_count} {incr side} {
+    lassign [row_for $left [expr {$left + $span}] $row_y] row_y row_orient
+    lappend row_places [list $row_y $row_orient]
+    set row_y [expr {$row_y + $row_height}]
+  }
+  set next [lrepeat $row_count $left]
   for {set position 0} {$position < [llength $members]} {incr position} {
     set inst [lindex $members $position]
-    set side [expr {$position % 2}]
-    $inst setOrient [expr {$side ? $upper_orient : $lower_orient}]
-    $inst setLocation [lindex $next $side] [expr {$side ? $upper_y : $lower_y}]
+    set side [expr {$position % $row_count}]
+    lassign [lindex $row_places $side] row_y row_orient
+    $inst setOrient $row_orient
+    $inst setLocation [lindex $next $side] $row_y
     $inst setPlacementStatus PLACED
     lset next $side [expr {[lindex $next $side] + [[$inst getMaster] getWidth]}]
     if {$area eq "window"} {
@@ -274,7 +296,7 @@ foreach master_name [lsort [dict keys $type_counts]] {
   incr spare_total [dict get $type_counts $master_name]
 }
 puts [format "spares: %d spare cells and %d tie cells, %.2f%% of %d logic cells" $spare_total [llength $clusters] \
-  [expr {100.0 * $spare_total / [llength $logic]}] [llength $logic]]
+  [expr {100.0 * $spare_total / $logic_cells}] $logic_cells]
 
 # Check the reach from the logic in the band and the window
 set worst 0

@@ -174,11 +174,11 @@ proc net_source {net {through_gates 0}} {
     set inst [$driver getInst]
     set master [$inst getMaster]
     set name [$master getName]
-    if {[regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)[0-9a-z]*_[0-9]+$} $name]} {
-      set next [$inst findITerm A]
-    } elseif {[regexp {__(inv|clkinv|clkinvlp)_[0-9]+$} $name]} {
+    if {[regexp {__(inv|clkinv|clkinvlp|bufinv)_[0-9]+$} $name]} {
       set next [$inst findITerm A]
       set inverted [expr {!$inverted}]
+    } elseif {[regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)[0-9a-z]*_[0-9]+$} $name]} {
+      set next [$inst findITerm A]
     } elseif {$through_gates && [$master findMTerm GCLK] ne "NULL"} {
       set next [$inst findITerm CLK]
     } else {
