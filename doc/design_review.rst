@@ -274,8 +274,8 @@ testbench, and each passes in its last recorded run.
      - The comparison leaves out every spare whose inputs are all on its tie
        cell, the sweep of dead gates never takes a spare, and an ECO may take
        a free spare gate as it takes a dead gate.
-     - ``make eco-flag`` and ``make eco-revb`` on rev A1 with spares, and
-       sign-off's goals of both stages (at most 200 cells added or moved)
+     - ``make eco-flag`` and ``make eco-revb`` on rev A1 with spares (101 and
+       192 cells added), and sign-off's goals of both stages (at most 200)
    * - R4-3
      - The flag stage and rev B were built from rev A without the zone
        patch, so a sample with another zone sets SEQ_ERR on rev A1 but not on
@@ -303,23 +303,28 @@ testbench, and each passes in its last recorded run.
      - minor
      - The grid covers only the placed logic (the middle third of the band
        and the AHB window), and the reach is 150 um Manhattan.
-     - floorplan check ``spares.reach`` (worst 142.4 um in 46 clusters)
+     - floorplan check ``spares.reach`` (worst 142.5 um in 46 clusters)
    * - R4-6
      - No net holds the writer's window zone, because the sequencer's zone
        mux runs on its own parity, a window behind.
      - minor
      - The clusters beside the writer hold at least four 2-to-1 muxes.
-     - floorplan check ``spares.writer`` (10 muxes in the five clusters beside
-       the writer), and rev A1's patch log (4 muxes taken)
+     - floorplan check ``spares.writer`` (10 muxes and 10 XOR2 in the five
+       clusters beside the writer), and rev A1's patch log (4 muxes taken)
    * - R4-7
      - A size-1 spare cannot drive the mismatch across the band to the
        control registers within the 0.75 ns slew limit, and no buffer may be
        added.
      - minor
-     - The mismatch joins the set term of SEQ_ERR beside the writer, before
-       that term crosses the band.
-     - rev A1's patch log (joined at the set term's buffer beside the
-       writer), and sign-off's slew and setup checks of rev A1
+     - The mismatch joins the set term of SEQ_ERR. Rev A's netlist holds no
+       such net beside the writer, so the join is made at the first net of
+       the SEQ_ERR register's logic whose other loads reach no other register,
+       and spares are chosen within about 160 um of every net they join. The
+       writer's clusters hold a second XOR2, because the zone bits come from
+       size-1 gates.
+     - sign-off's slew and setup checks of rev A1, which failed once on two
+       zone bits joined 190 and 230 um away and pass since (run record
+       2026-12-25 release 1.2)
    * - R4-8
      - Synthesis folds ID.REVISION into the read mux, where a metal change
        would sit on the bank read path.

@@ -302,25 +302,27 @@ rev B once the detector team approves the rounding.
 Spare cells
 ===========
 
-Rev A's layout carries 327 spare cells in 46 clusters for later metal-only
+Rev A's layout carries 332 spare cells in 46 clusters for later metal-only
 changes: 43 clusters on a grid of about 146 um over the logic of the band and
 3 in the AHB window, so that no logic cell there is more than 150 um from a
 cluster. Each cluster holds a NAND2, a NOR2, an inverter, a 2-to-1 mux, an
 XOR2, one more gate in turn (``o21ba``, ``o22ai``, half adder, ``a22oi``,
 XNOR2, ``a21oi`` or a buffer), a scan flop with reset and its own tie cell.
-The five clusters beside the writer hold a second mux. The cells are named
-``spare_cNN_TYPE_N``, their planned centres are listed in
+The five clusters beside the writer hold a second mux and a second XOR2. The
+cells are named ``spare_cNN_TYPE_N``, their planned centres are listed in
 ``build/flow/spare_clusters.txt``, and *Loksa-BF specification*, section
 Spare cells, gives the mix, the reach and how a spare is taken into use.
 
 Rev A1 took 17 spare gates beside the writer (4 muxes, 4 XOR2, 4 NOR2,
 2 NAND2 and 3 inverters) and the other output of the tie cell of REVISION
-bit 5. The other 264 gates and all 46 flops are free in rev A1, the flag
-stage and rev B, apart from the gates that an ECO stage takes (named in its
-patch log). A spare flop is already on an ungated clock leaf and in a scan
-chain, so a change that uses one moves only D and Q. Every bit of
-ID.REVISION comes from its own tie cell, so the next metal change can take its
-own revision value in metal too.
+bit 5. The other 269 gates and all 46 flops are free in rev A1. The flag stage
+took 5 more spare gates and rev B 3 (named in each stage's patch log). A spare
+flop is already on an ungated clock leaf and in a scan chain, so a change that
+uses one moves only D and Q. A net of the logic that a spare joins is driven
+by the gate that rev A gave it, often of size 1, so keep each added
+connection within about 90 um of such a net, or take a spare buffer. Every bit
+of ID.REVISION comes from its own tie cell, so the next metal change can take
+its own revision value in metal too.
 
 Views
 =====

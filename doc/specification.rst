@@ -1301,7 +1301,7 @@ cluster number.
    * - XOR2
      - ``xor2``
      - ``xor2_2``
-     - 1
+     - 1, and 2 in a cluster beside the writer or the receiver
    * - One of seven in turn: ``o21ba``, ``o22ai``, half adder, ``a22oi``,
        XNOR2, ``a21oi``, buffer
      - ``o21ba``, ``o22ai``, ``ha``, ``a22oi``, ``xnor2``, ``a21oi``, ``buf``
@@ -1320,7 +1320,13 @@ cluster number.
 A cluster beside the writer or the receiver is one that is the nearest
 cluster of a ``turn_writer`` or ``west_rx`` register. These clusters hold at
 least four 2-to-1 muxes between them, which the zone check of rev A1 needs
-(section Zone check) to read the zone store by the writer's window parity.
+(section Zone check) to read the zone store by the writer's window parity,
+and at least four XOR2. The zone bits at the head of the west skid come from
+size-1 gates (``a22o_1``), which drive about 90 um of added wire within the
+slew limit at ss, so each of the four comparisons must find an XOR2 that
+close. With one XOR2 in each cluster, the first build of rev A1 joined two zone
+bits to XOR2 spares 190 and 230 um away, and sign-off read 0.863 and 1.021 ns
+of slew on them (run record 2026-12-25 release 1.2).
 
 Reach
 -----
@@ -1388,20 +1394,24 @@ The spares stage divides the band between the macro rows into 22 x 4 tiles
 of 141.51 x 145.99 um and the AHB placement region into three tiles of
 106.67 x 44 um, the largest tiles of at most 146 um on a side that divide
 them evenly. It places a cluster at the centre of every tile that holds logic
-after global placement. No point of a tile is then more than 143.75 um from
-its centre, which leaves 6 um of the reach to legalization.
+after global placement or a reserved driver site beside an SRAM pin, because
+detailed placement later moves each pin's inverter into its site. No point of
+a tile is then more than 143.75 um from its centre, which leaves 6 um of the
+reach to legalization. A cluster is laid out in two rows about its centre,
+and a cluster beside the writer, which holds ten cells in the densest logic,
+in three.
 
 On the layout of the flow the logic lies in the middle third of the band,
-with the writer and the receiver at its west end, and ``east_tx`` reaching to
-the east edge where the east port register sits. It takes 43 clusters in the
-band and 3 in the AHB window, 327 spares and 46 tie cells, 2.1% of the
-15,683 logic cells of the global placement. In the final layout no spare lies
-more than 40 um from its planned centre (32.3 um at most), and the worst
-distance from a logic cell to a cluster is 142.2 um.
+with the writer and the receiver at its west end and ``east_tx`` at its east
+end. It takes 43 clusters in the band and 3 in the AHB window, 332 spares and
+46 tie cells, 2.2% of the 15,175 logic cells of the final layout. No spare
+lies more than 40 um from its planned centre (33.2 um at most), and the worst
+distance from a logic cell of the band or the window to a cluster is
+142.5 um.
 
-Another 48 logic cells stand in the channels and gaps: the write multiplexers
+Another 62 logic cells stand in the channels and gaps: the write multiplexers
 at port 0 of the corner-turn banks and a few inverters. They lie up to
-561 um from a cluster. A change there is taken through a spare inverter pair
+574 um from a cluster. A change there is taken through a spare inverter pair
 or buffer.
 
 Spares in the AHB window join its placement group, so that detailed
@@ -1429,7 +1439,7 @@ AHB window, before the tree is built, so that the tree builder hangs it on an
 ungated leaf. The scan stitch puts it in a chain of its clock by location
 (chains 0 to 6 for ``clk``, chain 7 for ``hclk``). A flop is not dont_touch,
 because that stops the tree builder, so repair may give it a larger drive
-where its chain link is long (6 of 46 on the layout of the flow). In
+where its chain link is long (5 of 46 on the layout of the flow). In
 functional mode a spare flop is unobservable, because its Q drives only the
 scan input of the next flop of its chain.
 
@@ -1547,9 +1557,18 @@ sequencer's own zone mux cannot serve, because it is selected by the
 sequencer's count kr, which is a window behind kw while a window is being
 written. Four XOR gates compare the selected zone with the zone field of the
 sample at the head of the skid, and the mismatch, qualified by the write of
-the sample into an open window, joins the set term of SEQ_ERR beside the
-writer. No register is added, and the SEQ_ERR register is the only one whose
-next state changes. REVISION bit 5 takes the other output of its tie cell.
+the sample into an open window, joins the set term of SEQ_ERR. No register is
+added, and the SEQ_ERR register is the only one whose next state changes.
+REVISION bit 5 takes the other output of its tie cell.
+
+In rev A's netlist the set term has no net of its own beside the writer,
+because synthesis merged it into the logic of the SEQ_ERR register in
+``control_regs``. The metal change therefore joins the mismatch, by a NOR2 and
+an inverter, at the first net of that logic whose other loads reach no other
+register, about 85 um from the register and 150 um from the writer's nearest
+registers. The spares are chosen so that none stands more than about 160 um
+from a net that it joins, and every pin of the change meets the slew limit
+without a buffer (run record 2026-12-25 release 1.2).
 
 
 Rev B changes
