@@ -352,8 +352,21 @@ foreach inst [lrange $added 0 [expr {[llength $eco_registers] - 1}]] {
   [$inst findITerm SCD] connect $shift_net
   set q_net [[$inst findITerm Q] getNet]
   [$next findITerm SCD] connect $q_net
-  [$inst findITerm SCE] connect [[$previous findITerm SCE] getNet]
-  touch [[$previous findITerm SCE] getNet]
+  # Take the scan enable of the nearest scan flop of any chain
+  # The chain's neighbour can lie far off in the shortest chain, and its enable leaf would then
+  # drive the new flop over that distance.
+  set enable_net ""
+  foreach other [$block getInsts] {
+    if {$other eq $inst || [$other findITerm SCE] eq "NULL" || [[$other findITerm SCE] getNet] eq "NULL"} continue
+    lassign [$other getLocation] ox oy
+    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+    if {$enable_net eq "" || $distance < $enable_distance} {
+      set enable_net [[$other findITerm SCE] getNet]
+      set enable_distance $distance
+    }
+  }
+  [$inst findITerm SCE] connect $enable_net
+  touch $enable_net
   dict set chains $shortest [linsert $members [expr {$best + 1}] [$inst getName]]
   puts "eco_patch: [$inst getName] in chain $shortest at [expr {$best + 1}], behind [$previous getName]"
 }
