@@ -263,13 +263,14 @@ foreach entry $eco_reconnects {
 # Antenna diodes are no loads: a net that reaches only diodes and dead gates is dead. Spare cells
 # drive nothing by design and are never swept.
 array set dead {}
+array set returned {}
 proc net_is_read {net} {
   if {[llength [$net getBTerms]] > 0} {
     return 1
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && ![info exists ::dead([$inst getName])]
+    if {[$iterm isInputSignal] && ![info exists ::dead([$inst getName])] && ![info exists ::returned([$inst getName])]
         && ![string match *__diode_* [[$inst getMaster] getName]]} {
       return 1
     }
@@ -287,9 +288,19 @@ while {[llength $worklist] > 0} {
       set driver [$iterm getInst]
     }
   }
-  if {$driver eq "" || [info exists dead([$driver getName])]} continue
-  if {[string match ${spare_prefix}* [$driver getName]]} continue
+  if {$driver eq "" || [info exists dead([$driver getName])] || [info exists returned([$driver getName])]} continue
   set master [$driver getMaster]
+  if {[string match ${spare_prefix}* [$driver getName]]} {
+    if {![$master isSequential] && ![string match *__conb_* [$master getName]]} {
+      set returned([$driver getName]) $driver
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend worklist [$iterm getNet]
+        }
+      }
+    }
+    continue
+  }
   if {[$master isBlock] || [$master isSequential] || [$master findMTerm GCLK] ne "NULL"} continue
   set live 0
   foreach iterm [$driver getITerms] {
@@ -306,6 +317,41 @@ while {[llength $worklist] > 0} {
   }
 }
 puts "eco_patch: [array size dead] gates of the start drive nothing"
+
+# Tie the inputs of taken spares that drive nothing any more back to their cluster's tie cell
+# A spare that an earlier stage took and this one leaves dead is a free spare again, rather than
+# a gate that switches for nothing.
+foreach name [lsort [array names returned]] {
+  set inst $returned($name)
+  set low [$block findNet "[regsub {_[a-z0-9]+_[0-9]+$} $name ""]_low"]
+  if {$low eq "NULL"} {
+    error "eco_patch: no tie net for the spare $name"
+  }
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    touch $net
+    lappend freed $net
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm disconnect
+    $net setDoNotTouch $kept
+    set kept [$low isDoNotTouch]
+    $low setDoNotTouch 0
+    $iterm connect $low
+    $low setDoNotTouch $kept
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      touch [$iterm getNet]
+      lappend freed [$iterm getNet]
+    }
+  }
+  touch $low
+  $inst setDoNotTouch 1
+  puts "eco_patch: spare $name drives nothing now and is tied again"
+}
 
 
 
