@@ -274,8 +274,8 @@ testbench, and each passes in its last recorded run.
      - The comparison leaves out every spare whose inputs are all on its tie
        cell, the sweep of dead gates never takes a spare, and an ECO may take
        a free spare gate as it takes a dead gate.
-     - ``make eco-flag`` and ``make eco-revb`` on rev A1 with spares (101 and
-       192 cells added), and sign-off's goals of both stages (at most 200)
+     - ``make eco-flag`` and ``make eco-revb`` on rev A1 with spares (102 and
+       188 cells added), and sign-off's goals of both stages (at most 200)
    * - R4-3
      - The flag stage and rev B were built from rev A without the zone
        patch, so a sample with another zone sets SEQ_ERR on rev A1 but not on

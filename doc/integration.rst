@@ -316,7 +316,8 @@ Spare cells, gives the mix, the reach and how a spare is taken into use.
 Rev A1 took 17 spare gates beside the writer (4 muxes, 4 XOR2, 4 NOR2,
 2 NAND2 and 3 inverters) and the other output of the tie cell of REVISION
 bit 5. The other 269 gates and all 46 flops are free in rev A1. The flag stage
-took 5 more spare gates and rev B 3 (named in each stage's patch log). A spare
+took 5 more spare gates, and rev B took 5 and tied 2 of the flag stage's
+again, whose logic it removes (each stage's patch log names them). A spare
 flop is already on an ungated clock leaf and in a scan chain, so a change that
 uses one moves only D and Q. A net of the logic that a spare joins is driven
 by the gate that rev A gave it, often of size 1, so keep each added
@@ -429,12 +430,14 @@ with ``read_spef -path`` on the block's instance.
 
 These files are more pessimistic than the block's sign-off, whose extraction
 reads the flow platform's technology LEF, which gives the cuts no resistance.
-Timed with them at ss in the view sessions of the release build, the worst
-setup slack is +0.189 ns in both revisions, on the phase path of lane 1
-(``lanes[1].u_beam_lane.u_phase_unit.phase[15]``), against +0.290 ns in
+Timed with them at ss in the view sessions of the release 1.2 build, the
+worst setup slack of rev A and rev A1 is +0.278 ns, on lane 0's multiply
+(``lanes[0].u_beam_lane.u_complex_mac.product_ic[23]``), against +0.322 ns in
 sign-off, where the ``hresetn`` crossing is the worst. Rev B's overflow flag
-path reads +0.354 ns with these files. At tt and ff both revisions meet
-(+1.089 and +1.317 ns).
+path (``u_east_tx.lane[0]`` to ``u_east_tx.overflow``) reads -0.082 ns with
+these files, against +0.139 ns in sign-off. Flat timing at the top with rev B
+and these files will therefore show that path short by 82 ps at ss. At tt and
+ff every revision meets (+1.096 and +1.322 ns).
 
 Constraints
 -----------

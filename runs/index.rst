@@ -234,6 +234,61 @@ and utilization counts cells, taps and macros over the core.
      - 0 (router and DRC deck)
      - 234,890 / 235,566 / 237,147 um2
      - 47.25% / 47.27% / 47.30%
+   * - Spare cells and rev A1, first whole sign-off
+     - 2026-12-25
+     - f588133
+     - Whole sign-off of rev A, rev A1, flag stage and rev B: rev A failed record only, the others electrical (zone bit slew 1.021 ns)
+     - +0.278 (rev A)
+     - 0.000
+     - +0.111 (ff, rev A)
+     - 0
+     - 0 (router and DRC deck)
+     - not read
+     - not read
+   * - Revised spare mix
+     - 2026-12-25
+     - 00bb826
+     - Record run: SIGNOFF PASS for all four; floorplan check failed on reach, cluster places and scan links
+     - +0.328 / +0.328 / +0.328 / +0.328
+     - 0.000
+     - +0.117 (ff)
+     - 0
+     - 0 (router and DRC deck)
+     - 239,860 um2 (rev A)
+     - not read
+   * - Release 1.2, record run
+     - 2026-12-25
+     - ef7e9d9
+     - Record run of rev A, rev A1, flag stage and rev B: SIGNOFF PASS for all four
+     - +0.322 / +0.322 / +0.322 / +0.155
+     - 0.000
+     - +0.103 / +0.103 / +0.102 / +0.104 (ff)
+     - 0
+     - 0 (router and DRC deck)
+     - 242,903 / 242,903 / 243,838 / 245,609 um2
+     - not read
+   * - Release 1.2, release run
+     - 2026-12-25
+     - 208845f
+     - Clean checkout, ``--release`` of all four: SIGNOFF PASS for all four; own checks 24 passed, rev B floorplan check failed (spare ties)
+     - +0.322 / +0.322 / +0.322 / +0.155
+     - 0.000
+     - +0.103 / +0.103 / +0.102 / +0.104 (ff)
+     - 0
+     - 0 (router and DRC deck)
+     - 242,903 / 242,903 / 243,838 / 245,609 um2
+     - not read
+   * - Release 1.2, rev B after the re-tie
+     - 2026-12-25
+     - 74dcffc
+     - ``--release`` of rev B in the working tree: SIGNOFF PASS, 32 passed; its own checks passed
+     - +0.139
+     - 0.000
+     - +0.105 (ff)
+     - 0
+     - 0 (router and DRC deck)
+     - 245,355 um2
+     - not read
    * - Lane clock gate and bank read checks
      - 2026-12-25
      - 2ebe139 + edits
