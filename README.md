@@ -25,8 +25,8 @@ ID.REVISION bit, so that a metal change can flip it.
 One clean checkout of commit 208845f ran `make signoff SIGNOFF_RELEASE=1`: it built rev A,
 rev A1, the flag stage and rev B to GDS with their views, ran the four sign-off configurations
 side by side with `--release` and then the project's own checks. `runs/signoff.csv` comes from
-the record run of the same sources (commit ef7e9d9, with `SIGNOFF_RECORD`). That run's own
-checks failed once, on two spares that the flag stage took and rev B left dead with driven
+the record run of the same sources (commit ef7e9d9, with `SIGNOFF_RECORD`). The own checks of
+both runs failed once, on two spares that the flag stage took and rev B left dead with driven
 inputs. Commit c476cd3 ties such spares back to their cluster's tie cell, which changes rev B
 alone, and rev B's configuration and own checks were run again with `--release` in the working
 tree at commit 74dcffc. The verdicts are (the first three from the clean checkout, which has no
@@ -131,7 +131,10 @@ its inputs changes.
 
 ## Open items
 
-Nothing of the specification is open. These weaknesses stand:
+Nothing of the specification is open. No single clean `make signoff` has yet run at the latest
+commit: rev A, rev A1 and the flag stage passed everything in the clean run of 208845f, and
+rev B, changed after it, passed its sign-off and own checks alone in the working tree. These
+weaknesses stand:
 
 - The tight paths are rev B's overflow flag path (+0.139 ns at ss, from lane 0's raw register
   through the saturation detect), the `hresetn` crossing into the bridge reset synchronizer
