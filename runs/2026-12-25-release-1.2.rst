@@ -192,9 +192,9 @@ clock tree, met5 and via4.
 Runs
 ====
 
-Five whole runs were made, the first four in the working tree with
-``make signoff`` (each build redone by content) and the last in a clean
-checkout.
+Six whole runs were made, the first four in the working tree with
+``make signoff`` (each build redone by content) and the last two in clean
+checkouts, besides one run of rev B alone.
 
 .. list-table:: Whole runs
    :header-rows: 1
@@ -235,6 +235,11 @@ checkout.
        SIGNOFF PASS (32 passed, 188 cells added, setup +0.139 ns), and its
        own checks (equivalence and scan shift, four-state outputs, clock
        trees, floorplan check 40 of 40, metal density) passed.
+   * - 1392f84
+     - Clean checkout, ``SIGNOFF_RELEASE=1``: all four SIGNOFF PASS with the
+       release bars (30, 31, 30 and 31 passed; the lock is not applicable in a
+       clone without the lock's folder), and all 25 own checks passed. This is
+       release 1.2.
 
 The record run's verdicts:
 

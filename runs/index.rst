@@ -289,6 +289,17 @@ and utilization counts cells, taps and macros over the core.
      - 0 (router and DRC deck)
      - 245,355 um2
      - not read
+   * - Release 1.2, clean run
+     - 2026-12-25
+     - 1392f84
+     - Clean checkout, ``--release`` of all four: SIGNOFF PASS for all four, 25 own checks passed
+     - +0.322 / +0.322 / +0.322 / +0.139
+     - 0.000
+     - +0.103 / +0.103 / +0.102 / +0.105 (ff)
+     - 0
+     - 0 (router and DRC deck)
+     - 242,903 / 242,903 / 243,838 / 245,355 um2
+     - not read
    * - Lane clock gate and bank read checks
      - 2026-12-25
      - 2ebe139 + edits

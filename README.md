@@ -22,20 +22,18 @@ field other than its window's sets STATUS.SEQ_ERR, and ID.REVISION reads 0x2A. T
 and rev B are built on rev A1. Rev A's RTL changed only in the tie cells that give each
 ID.REVISION bit, so that a metal change can flip it.
 
-One clean checkout of commit 208845f ran `make signoff SIGNOFF_RELEASE=1`: it built rev A,
+One clean checkout of commit 1392f84 ran `make signoff SIGNOFF_RELEASE=1`: it built rev A,
 rev A1, the flag stage and rev B to GDS with their views, ran the four sign-off configurations
-side by side with `--release` and then the project's own checks. `runs/signoff.csv` comes from
-the record run of the same sources (commit ef7e9d9, with `SIGNOFF_RECORD`). The own checks of
-both runs failed once, on two spares that the flag stage took and rev B left dead with driven
-inputs. Commit c476cd3 ties such spares back to their cluster's tie cell, which changes rev B
-alone, and rev B's configuration and own checks were run again with `--release` in the working
-tree at commit 74dcffc. The verdicts are (the first three from the clean checkout, which has no
-copy of the lock to compare, and rev B's from the working tree):
+side by side with `--release`, and then the 25 own checks, which all passed. The clone has no
+copy of the lock to compare, so the lock check reads not applicable there; it passes in the
+working tree. `runs/signoff.csv` comes from the record run at commit ef7e9d9 (`SIGNOFF_RECORD`).
+An earlier clean run, at 208845f, had failed one own check on rev B, fixed in c476cd3 (record
+`runs/2026-12-25-release-1.2.rst`). The verdicts of 1392f84 are:
 
     SIGNOFF PASS loksa_bf: 30 passed; not applicable: lock, frozen, levels, faults
     SIGNOFF PASS loksa_bf_reva1: 31 passed; not applicable: lock, levels, faults
     SIGNOFF PASS loksa_bf_flag: 30 passed; not applicable: lock, rebuilt, levels, faults
-    SIGNOFF PASS loksa_bf_revb: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS loksa_bf_revb: 31 passed; not applicable: lock, levels, faults
 
 Each revision has its own database, views (`views/reva`, `views/reva1`, `views/revb`) and
 sign-off. Take rev A1 by default: its east stream is rev A's, which the detector's thresholds
@@ -43,7 +41,7 @@ were tuned on (`doc/integration.rst`).
 
 | Target | Specification | Rev A | Rev A1 | Flag stage | Rev B |
 |---|---|---|---|---|---|
-| Sign-off verdict, release bars | SIGNOFF PASS | PASS, 30 checks | PASS, 31 checks | PASS, 30 checks | PASS, 32 checks |
+| Sign-off verdict, release bars | SIGNOFF PASS | PASS, 30 checks | PASS, 31 checks | PASS, 30 checks | PASS, 31 checks |
 | Setup at ss_100C_1v60, 5% OCV, 0.35 ns uncertainty | 11.764 ns, slack >= 0 | +0.322 ns | +0.322 ns | +0.322 ns | +0.139 ns |
 | Setup in shift mode, ss | 40 ns, slack >= 0 | +11.84 ns | +11.84 ns | +11.73 ns | +11.73 ns |
 | Hold at ss and ff | slack >= 0 | +0.481 / +0.103 ns | +0.480 / +0.103 ns | +0.483 / +0.102 ns | +0.485 / +0.105 ns |
@@ -131,10 +129,7 @@ its inputs changes.
 
 ## Open items
 
-Nothing of the specification is open. No single clean `make signoff` has yet run at the latest
-commit: rev A, rev A1 and the flag stage passed everything in the clean run of 208845f, and
-rev B, changed after it, passed its sign-off and own checks alone in the working tree. These
-weaknesses stand:
+Nothing of the specification is open. These weaknesses stand:
 
 - The tight paths are rev B's overflow flag path (+0.139 ns at ss, from lane 0's raw register
   through the saturation detect), the `hresetn` crossing into the bridge reset synchronizer
