@@ -72,3 +72,6 @@ SIM_RANDOM_START = --two-state=random:$(1) --two-state-module loksa_bf
 
 # Run one test: $(call sim_run,TEST,OPTIONS,LOG)
 sim_run = $(SIM) -f tb/files.f --top loksa_bf_tb --seed 1 $(2) +test=$(1) +period_ns=11.764 > $(3) 2>&1
+
+# Run one test from a file list at a clock period: $(call sim_list_run,TEST,OPTIONS,LOG,FILE_LIST,PERIOD_NS)
+sim_list_run = $(SIM) -f $(4) --top loksa_bf_tb --seed 1 $(2) +test=$(1) +period_ns=$(5) > $(3) 2>&1
