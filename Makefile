@@ -9,6 +9,7 @@ include tools/checks.mk
 include flow/views.mk
 include eco/eco.mk
 include eco/layout.mk
+include grade100/grade.mk
 
 SIGNOFF_CONFIG := signoff/loksa_bf.toml
 SIGNOFF_OUT := build/signoff
