@@ -120,8 +120,16 @@ if {$mode eq "func"} {
 # Clock crossing
 # The held request bus (address, write flag, write data) is stable from the request toggle until
 # the acknowledge comes back, three synchronizer stages later, so one core period bounds its skew.
-# The toggle and the reset into the bridge synchronizer cross under the same bound.
+# The toggle crosses under the same bound.
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks hclk] -to [get_clocks clk]
+# The AHB reset is bounded by the bridge's ordering, not by one core period, which its input
+# delay would fill. It must reach the bridge reset synchronizer within one core period of the
+# port, because hresetn also clears the request toggle at once and the toggle has one stage
+# more. The release then also lands ahead of the first toggle, which is launched one hclk
+# period after the release at the earliest.
+if {$mode eq "func"} {
+  set_max_delay -ignore_clock_latency [expr {10.0 + $core_period}] -from [get_ports hresetn] -to [get_clocks clk]
+}
 # Hold has no meaning on this crossing, since the capture is asynchronous.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # The core half holds the response (error flag, read data) while the acknowledge toggle crosses

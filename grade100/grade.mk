@@ -18,6 +18,7 @@ G100_OWN_SCRIPTS := $(filter-out grade100/flow/settings.tcl,$(wildcard grade100/
 G100_SCRIPTS := $(addprefix $(G100_FLOW)/,$(sort $(notdir $(wildcard flow/*.tcl) $(G100_OWN_SCRIPTS))))
 G100_COMMON := $(G100_FLOW)/settings.tcl $(G100_FLOW)/stage_checks.tcl $(G100_SDC) tools/tools.mk
 G100_MACRO_LIB := $(G100_FLOW_BUILD)/lib/$(notdir $(MACRO_LIB))
+G100_SYNTH_SCRIPT := tools/synth_100.tcl
 G100_MACRO_LEF := $(G100_FLOW_BUILD)/lef/$(notdir $(MACRO_LEF))
 
 .PHONY: g100-scripts g100-synth g100-floorplan g100-place g100-cts g100-groute g100-route g100-final
@@ -50,10 +51,11 @@ $(G100_MACRO_LEF): $(MACRO_LEF)
 # Synthesis
 g100-synth: $(G100_NETLIST)
 
-$(G100_SYNTH_DIR)/synth.sha: $(G100_RTL_FILES) $(SYNTH_SCRIPT) $(G100_DESIGN) $(G100_COMMON) $(G100_FLOW)/check_netlist.tcl \
+$(G100_SYNTH_DIR)/synth.sha: $(G100_RTL_FILES) $(G100_SYNTH_SCRIPT) $(G100_DESIGN) $(G100_COMMON) $(G100_FLOW)/check_netlist.tcl \
 		$(G100_MACRO_LIB) stamp-always
 	$(call stamp,$^,$(SYNTH) $(SYNTH_THREADS))
 
+$(G100_NETLIST): SYNTH_SCRIPT := $(G100_SYNTH_SCRIPT)
 $(G100_NETLIST): $(G100_SYNTH_DIR)/synth.sha
 	@echo "synthesis: $(DESIGN_TOP), 100 MHz grade, at $$(date +%T)"
 	@$(call synth_run,$(DESIGN_TOP),$@,$(G100_SYNTH_DIR)/reports,$(G100_SDC),$(G100_RTL_FILES))
