@@ -147,3 +147,4 @@ $(G100_SIM_DIR)/%.passed: $(G100_RTL_FILES) $(G100_FILE_LIST) tb/loksa_bf_model.
 	tail -1 $(G100_SIM_DIR)/$*.log; \
 	if [ $$status -ne 0 ] || [ "$$(tail -1 $(G100_SIM_DIR)/$*.log)" != "BENCH PASS" ]; then echo "g100-sim: $* failed"; exit 1; fi
 	@touch $@
+include grade100/views.mk

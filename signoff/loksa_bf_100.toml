@@ -118,8 +118,8 @@ reason = "held response, stable from the acknowledge toggle until the next reque
 # abstract and timing views for the SoC top, committed and rebuilt by make g100-views
 [[rebuilt]]
 committed = "views/g100/*.lef"
-built = "build/g100/views/*.lef"
+built = "build/views/g100/*.lef"
 
 [[rebuilt]]
 committed = "views/g100/*.lib"
-built = "build/g100/views/*.lib"
+built = "build/views/g100/*.lib"
