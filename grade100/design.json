@@ -15,7 +15,7 @@
     "grade100/rtl/phasor_table.v",
     "grade100/rtl/complex_mac.v",
     "rtl/beam_lane.v",
-    "rtl/east_tx.v",
+    "grade100/rtl/east_tx.v",
     "rtl/ahb_port.v",
     "rtl/cdc_bridge.v",
     "grade100/rtl/control_regs.v",

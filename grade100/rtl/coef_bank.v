@@ -14,6 +14,9 @@ module coef_bank (
 );
 
   wire [31:0] read_data;
+  wire [31:0] port0_dout;
+  reg         port0_read;
+  reg  [31:0] port0_data;
 
   // Port 0 for register access, port 1 for the beam steps
   sram_512x32 u_sram (
@@ -22,7 +25,7 @@ module coef_bank (
     .write0   (bank_write),
     .address0 (bank_address),
     .wdata0   (bank_wdata),
-    .rdata0   (bank_rdata),
+    .rdata0   (port0_dout),
     .enable1  (read_enable),
     .address1 (read_address),
     .rdata1   (read_data)
@@ -33,5 +36,16 @@ module coef_bank (
   always @(posedge gated_clk) begin
     coefficient <= read_data;
   end
+
+  // Capture a port 0 read at the macro pins
+  // The word is held only until just after the next rising edge, so it is taken at that edge on
+  // the ungated clock and loaded only after a read, never from a write or an idle cycle.
+  always @(posedge clk) begin
+    port0_read <= bank_enable & ~bank_write;
+    if (port0_read)
+      port0_data <= port0_dout;
+  end
+
+  assign bank_rdata = port0_data;
 
 endmodule

@@ -38,6 +38,7 @@ module control_regs #(
   reg         sequence_error;
   reg  [15:0] windows;
   reg  [2:0]  bank_index;
+  reg         bank_read;
   reg         bank_wait;
   reg  [31:0] register_data;
   reg  [31:0] bank_data;
@@ -195,13 +196,16 @@ module control_regs #(
     end
   endgenerate
 
+  // Wait one cycle more for a read, whose word is captured beside the bank first
   always @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       bank_enable <= {(LANES+4){1'b0}};
+      bank_read <= 1'b0;
       bank_wait <= 1'b0;
     end else begin
       bank_enable <= bank_decode & {(LANES+4){request_valid & bank_allowed}};
-      bank_wait <= |bank_enable;
+      bank_read <= |bank_enable & ~bank_write;
+      bank_wait <= (|bank_enable & bank_write) | bank_read;
     end
   end
 
@@ -225,8 +229,8 @@ module control_regs #(
         bank_data = coef_rdata[index*32 +: 32];
   end
 
-  // Respond, registers at once and banks after the macro read
-  // Bank read data is captured at the rising edge after the macro sampled the access.
+  // Respond, registers at once and banks after the macro access
+  // A bank read takes the word that the bank captured at its pins, a full cycle earlier.
   always @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       response_valid <= 1'b0;

@@ -39,6 +39,9 @@ module turn_buffer (
     for (bank = 0; bank < 4; bank = bank + 1) begin : g_bank
       wire writer_selected = write_valid & (write_address[10:9] == bank);
       wire reader_selected = read_valid & (read_address[10:9] == bank);
+      wire [31:0] port0_dout;
+      reg         port0_read;
+      reg  [31:0] port0_data;
 
       // Give register access priority on port 0
       sram_512x32 u_sram (
@@ -47,7 +50,7 @@ module turn_buffer (
         .write0   (bank_enable[bank] ? bank_write : 1'b1),
         .address0 (bank_enable[bank] ? bank_address : write_address[8:0]),
         .wdata0   (bank_enable[bank] ? bank_wdata : write_word),
-        .rdata0   (turn_rdata[32 * bank +: 32]),
+        .rdata0   (port0_dout),
         .enable1  (reader_selected),
         .address1 (read_address[8:0]),
         .rdata1   (read_data[bank])
@@ -57,6 +60,16 @@ module turn_buffer (
       always @(posedge clk) begin
         capture[bank] <= {read_data[bank][27:16], read_data[bank][11:0]};
       end
+
+      // Capture a register read at the bank pins
+      // Only a register read loads it, so the word stays put through the writer's port 0 writes.
+      always @(posedge clk) begin
+        port0_read <= bank_enable[bank] & ~bank_write;
+        if (port0_read)
+          port0_data <= port0_dout;
+      end
+
+      assign turn_rdata[32 * bank +: 32] = port0_data;
     end
   endgenerate
 
