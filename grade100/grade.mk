@@ -110,9 +110,9 @@ g100-route: $(G100_FLOW_BUILD)/8_detail_route.odb
 g100-final: $(G100_FLOW_BUILD)/final.def $(G100_FLOW_BUILD)/final.v $(G100_FLOW_BUILD)/final.gds
 
 # Worst setup path of each class at ss of a stage of the grade (G100_STAGE=5_detail_place)
-# The report script is rev A's, run beside the grade's scripts so that it reads their settings.
+# The grade's report script runs beside the grade's layout scripts, so that it reads their settings.
 G100_STAGE ?= 7_global_route
-$(G100_BUILD)/src/scripts/placement_report.tcl: scripts/placement_report.tcl
+$(G100_BUILD)/src/scripts/placement_report.tcl: grade100/scripts/placement_report.tcl
 	@mkdir -p $(@D)
 	@cp $< $@
 
@@ -131,7 +131,9 @@ $(G100_FILE_LIST): $(G100_DESIGN) tb/files.f
 	@mkdir -p $(@D)
 	@{ python3 -c 'import json; print("\n".join(json.load(open("$(G100_DESIGN)"))["files"]))'; grep -v '^rtl/' tb/files.f; } > $@
 
-g100-sim: $(addprefix $(G100_SIM_DIR)/,$(addsuffix .passed,$(SIM_TESTS) resets_random2))
+G100_SIM_TESTS := workload backpressure ahb resets late_reset faults scale dr1 zone resets_random2
+
+g100-sim: $(addprefix $(G100_SIM_DIR)/,$(addsuffix .passed,$(G100_SIM_TESTS)))
 	@echo "g100-sim: $(words $^) runs passed"
 
 .PRECIOUS: $(G100_SIM_DIR)/%.passed
@@ -148,3 +150,4 @@ $(G100_SIM_DIR)/%.passed: $(G100_RTL_FILES) $(G100_FILE_LIST) tb/loksa_bf_model.
 	if [ $$status -ne 0 ] || [ "$$(tail -1 $(G100_SIM_DIR)/$*.log)" != "BENCH PASS" ]; then echo "g100-sim: $* failed"; exit 1; fi
 	@touch $@
 include grade100/views.mk
+include grade100/checks.mk

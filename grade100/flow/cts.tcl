@@ -247,9 +247,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repair limits, setup and hold at both corners
-# Scan enable is held by case analysis in both modes, which hides its slew from the repair, so the
-# case is lifted for the limits and set again by the constraints.
-unset_case_analysis [get_ports $scan_enable_port]
+# Scan enable and test mode are held by case analysis in both modes, which hides their slew from
+# the repair, so the case is lifted for the limits and set again by the constraints.
+unset_case_analysis [get_ports [list $scan_enable_port $test_mode_port]]
 # Bound the fanout too, so that no leaf of the scan enable tree takes more flops than the check allows.
 set_max_fanout $scan_enable_fanout [current_design]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
@@ -275,32 +275,36 @@ foreach corner {ss ff} {
 }
 
 # Check each macro clock against its capture registers
-# The late arrival of the macro clock is held against the early arrival of each port 1 capture
-# register, corner by corner.
+# The late arrival of each macro clock is held against the early arrival of the capture registers
+# of its port, corner by corner, for the coefficient or corner-turn reads and the register reads.
 set late_macros 0
 set channel [open $report a]
 foreach inst [macro_insts] {
   set name [$inst getName]
-  set registers [lmap clock_pin [capture_registers $inst dout1*] { get_pins [[$clock_pin getInst] getName]/CLK }]
-  foreach corner {ss ff} {
-    set port0 [lindex [rise_arrival [get_pins $name/clk0] $corner] 1]
-    set port1 [lindex [rise_arrival [get_pins $name/clk1] $corner] 1]
-    set earliest inf
-    foreach pin $registers {
-      set earliest [expr {min($earliest, [lindex [rise_arrival $pin $corner] 0])}]
+  foreach port {0 1} {
+    set registers [lmap clock_pin [capture_registers $inst dout$port*] { get_pins [[$clock_pin getInst] getName]/CLK }]
+    if {[llength $registers] == 0} {
+      error "no port $port capture register found for $name"
     }
-    set line [format "%-48s %s clk0 %.3f clk1 %.3f ns, %d capture registers from %.3f ns, lead %.3f ns" \
-      $name $corner $port0 $port1 [llength $registers] $earliest [expr {$earliest - $port1}]]
-    puts "cts: $line"
-    puts $channel $line
-    if {$port1 > $earliest} {
-      incr late_macros
+    foreach corner {ss ff} {
+      set macro_clock [lindex [rise_arrival [get_pins $name/clk$port] $corner] 1]
+      set earliest inf
+      foreach pin $registers {
+        set earliest [expr {min($earliest, [lindex [rise_arrival $pin $corner] 0])}]
+      }
+      set line [format "%-48s %s clk%d %.3f ns, %d capture registers from %.3f ns, lead %.3f ns" \
+        $name $corner $port $macro_clock [llength $registers] $earliest [expr {$earliest - $macro_clock}]]
+      puts "cts: $line"
+      puts $channel $line
+      if {$macro_clock > $earliest} {
+        incr late_macros
+      }
     }
   }
 }
 close $channel
 stage_result cts macro_clocks [expr {$late_macros == 0}] \
-  "$late_macros late port 1 clocks over [llength [macro_insts]] macros and two corners"
+  "$late_macros late macro clocks over [llength [macro_insts]] macros, both ports and two corners"
 
 # Report the scan enable tree
 set scan_enable_buffers 0

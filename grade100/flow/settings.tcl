@@ -7,3 +7,11 @@ set sdc_file [file normalize constraints/loksa_bf_100.sdc]
 # The grade keeps no reserve for rev B's rounding on the east port path, only room for the tree.
 set east_port_margin 0.3
 set east_port_repair_margin 0.55
+
+# Floorplan
+# Pins take rev A's shapes from its committed abstract.
+set pin_source_lef [file normalize views/reva/loksa_bf.lef]
+
+# Clock tree
+# Test mode selects the reset bypasses all over the core, so its net is repaired with scan enable's.
+set test_mode_port test_mode
