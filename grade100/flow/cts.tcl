@@ -123,17 +123,19 @@ proc rise_arrival {pin corner} {
   error "no rising arrival of clk at [get_full_name $pin]"
 }
 
-# Measure the lead of a macro's port 1 clock over its capture registers
-# The late arrival of the macro clock is held against the early arrival of each capture register
-# at each corner, and the smallest lead is returned.
+# Measure the lead of a macro's clocks over their capture registers
+# The late arrival of each macro clock is held against the early arrival of each capture register
+# of its port at each corner, and the smallest lead is returned.
 proc macro_clock_lead {inst} {
   set name [$inst getName]
   set lead inf
-  set registers [lmap clock_pin [capture_registers $inst dout1*] { get_pins [[$clock_pin getInst] getName]/CLK }]
-  foreach corner {ss ff} {
-    set port1 [lindex [rise_arrival [get_pins $name/clk1] $corner] 1]
-    foreach pin $registers {
-      set lead [expr {min($lead, [lindex [rise_arrival $pin $corner] 0] - $port1)}]
+  foreach port {0 1} {
+    set registers [lmap clock_pin [capture_registers $inst dout$port*] { get_pins [[$clock_pin getInst] getName]/CLK }]
+    foreach corner {ss ff} {
+      set macro_clock [lindex [rise_arrival [get_pins $name/clk$port] $corner] 1]
+      foreach pin $registers {
+        set lead [expr {min($lead, [lindex [rise_arrival $pin $corner] 0] - $macro_clock)}]
+      }
     }
   }
   return $lead
