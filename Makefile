@@ -89,22 +89,23 @@ check-clocks: scripts/clock_report.tcl $(FLOW_SDC)
 	| grep -E '^(PASS|FAIL|clock_report:|Clock |  [a-z0-9])' || failed=1; done; done; \
 	if [ $$failed -ne 0 ]; then echo "check-clocks: failed, logs in build/checks/clocks_*.log"; exit 1; fi
 
-# Whole sign-off of rev A and of the three stages after it, then the project's own checks
-# The views of rev A, rev A1 and rev B are built and checked first. The four sign-off runs go side by
+# Whole sign-off of rev A, the three stages after it and the 100 MHz grade, then the own checks
+# The views of rev A, rev A1, rev B and the grade are built and checked first. The five runs go side by
 # side, each on its own processors, and every own check runs after them on the parasitics that
 # they extracted. Every step runs, and the summary counts the failures.
 SIGNOFF_FULL := $(SIGNOFF_OUT)/full
 SCAN_CHECK_DIR := build/scan_check
 SIGNOFF_RELEASE ?=
-# Names of the runs (reva, reva1, flag, revb) that rewrite their rows of runs/signoff.csv
+# Names of the runs (reva, reva1, flag, revb, g100) that rewrite their rows of runs/signoff.csv
 SIGNOFF_RECORD ?=
-SIGNOFF_RUNS := reva:$(SIGNOFF_CONFIG):$(SIGNOFF_FULL):0-3 \
-	reva1:signoff/loksa_bf_reva1.toml:$(SIGNOFF_OUT)/reva1_full:4-7 \
-	flag:signoff/loksa_bf_flag.toml:$(SIGNOFF_OUT)/flag_full:8-11 \
-	revb:signoff/loksa_bf_revb.toml:$(SIGNOFF_OUT)/revb_full:12-14
+SIGNOFF_RUNS := reva:$(SIGNOFF_CONFIG):$(SIGNOFF_FULL):0-2 \
+	reva1:signoff/loksa_bf_reva1.toml:$(SIGNOFF_OUT)/reva1_full:3-5 \
+	flag:signoff/loksa_bf_flag.toml:$(SIGNOFF_OUT)/flag_full:6-8 \
+	revb:signoff/loksa_bf_revb.toml:$(SIGNOFF_OUT)/revb_full:9-11 \
+	g100:signoff/loksa_bf_100.toml:$(SIGNOFF_OUT)/g100_full:12-14
 
-signoff: final views eco-reva1 views-reva1 eco-flag eco-revb views-revb
-	@echo "signoff: whole sign-off of rev A, rev A1, the flag stage and rev B at $$(date +%T)"
+signoff: final views eco-reva1 views-reva1 eco-flag eco-revb views-revb g100-final views-g100
+	@echo "signoff: whole sign-off of rev A, rev A1, the flag stage, rev B and Loksa-BF-100 at $$(date +%T)"
 	@failed=0; passed=0; \
 	step() { echo "signoff: $$1 at $$(date +%T)"; shift; if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: failed: $$*"; fi; }; \
 	for entry in $(SIGNOFF_RUNS); do \
@@ -139,6 +140,17 @@ signoff: final views eco-reva1 views-reva1 eco-flag eco-revb views-revb
 		step "metal density of $$stage" $(MAKE) --no-print-directory check-density DENSITY_GDS=$(ECO_DIR)/$$stage/flow/final.gds \
 			DENSITY_NAME=$$stage; \
 	done; \
+	step "release 1.2 layout of rev A rebuilt" $(MAKE) --no-print-directory check-release-layout; \
+	step "ECO patches on rev A with no offset or fuzz" $(MAKE) --no-print-directory check-eco-patches; \
+	step "equivalence of Loksa-BF-100 with its RTL" $(MAKE) --no-print-directory g100-equivalence; \
+	step "scan shift of Loksa-BF-100" $(MAKE) --no-print-directory g100-scan-shift; \
+	step "control outputs after reset, Loksa-BF-100" $(MAKE) --no-print-directory g100-check-x; \
+	step "latency of Loksa-BF-100, RTL" $(MAKE) --no-print-directory g100-check-latency; \
+	step "latency of Loksa-BF-100, final netlist" $(MAKE) --no-print-directory g100-check-latency-netlist; \
+	step "first-output latency of Loksa-BF-100 against rev A" $(MAKE) --no-print-directory g100-check-first-latency; \
+	step "clock trees of Loksa-BF-100" $(MAKE) --no-print-directory g100-check-clocks; \
+	step "floorplan and scan targets of Loksa-BF-100" $(MAKE) --no-print-directory g100-check-floorplan; \
+	step "metal density of Loksa-BF-100" $(MAKE) --no-print-directory g100-check-density; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 

@@ -151,3 +151,37 @@ $(G100_SIM_DIR)/%.passed: $(G100_RTL_FILES) $(G100_FILE_LIST) tb/loksa_bf_model.
 	@touch $@
 include grade100/views.mk
 include grade100/checks.mk
+
+# Equivalence of the grade's final netlist with its RTL in the functional mode
+G100_EQUIVALENCE_DIR := $(G100_BUILD)/eqcheck
+
+g100-equivalence: $(G100_FLOW_BUILD)/final.v $(G100_RTL_FILES) $(EQUIVALENCE_INPUTS)
+	@echo "equivalence: the grade's final netlist against its RTL at $$(date +%T)"
+	@$(call equivalence_run,$(DESIGN_TOP),$(CELL_LIB) $(MACRO_LIB),$(G100_RTL_FILES),$(G100_FLOW_BUILD)/final.v,$(G100_EQUIVALENCE_DIR))
+
+# Scan shift through the grade's eight chains
+g100-scan-shift: $(G100_FLOW_BUILD)/final.v
+	@python3 scripts/scan_shift_check.py --netlist $(G100_FLOW_BUILD)/final.v --chains $(G100_FLOW_BUILD)/scan_chains.txt \
+		--top $(DESIGN_TOP) --work $(G100_BUILD)/scan_check --model tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
+
+# Four-state check of the control outputs after reset, on the grade's final netlist
+g100-check-x: CHECKS_DIR = $(G100_BUILD)/checks
+g100-check-x: CHECK_PERIOD_NS = $(G100_PERIOD_NS)
+g100-check-x: XCHECK_NETLIST = $(G100_FLOW_BUILD)/final.v
+g100-check-x: $(XCHECK_BENCH) $(G100_FLOW_BUILD)/final.v
+	@echo "check-x: control outputs after reset on $(XCHECK_NETLIST) at $$(date +%T)"
+	@$(call xcheck_run,xcheck,$(XCHECK_OPTIONS))
+
+# Clock trees, floorplan and scan targets, and metal density of the grade's final layout
+g100-check-clocks:
+	@$(MAKE) --no-print-directory check-clocks CLOCK_DEF=$(G100_FLOW_BUILD)/final.def CLOCK_SDC=$(G100_SDC) \
+		CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/g100_full/parasitics
+
+g100-check-floorplan: $(G100_SCRIPTS)
+	@env CHECK_DEF=$(G100_FLOW_BUILD)/final.def CHECK_SETTINGS=$(G100_FLOW)/settings.tcl FLOW_BUILD=$(G100_FLOW_BUILD) \
+		openroad -exit -no_init scripts/check_floorplan.tcl
+
+g100-check-density:
+	@$(MAKE) --no-print-directory check-density DENSITY_GDS=$(G100_FLOW_BUILD)/final.gds DENSITY_NAME=g100
+
+.PHONY: g100-equivalence g100-scan-shift g100-check-x g100-check-clocks g100-check-floorplan g100-check-density
