@@ -290,6 +290,24 @@ set east_slack [expr {[dict exists $class_slack "east port register"] ? [dict ge
 stage_result detail_place east_margin [expr {$east_slack >= $east_port_margin}] \
   [format "setup slack into the east port register %.3f ns, at least %.1f ns" $east_slack $east_port_margin]
 
+# Check the placed slack before the clock tree
+# Routing starts only with no negative setup slack at ss, and the logic-bound paths keep a reserve
+# for the skew that the tree adds.
+set setup_path [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
+set worst_setup [get_property $setup_path slack]
+set logic_worst inf
+set logic_class "none found"
+foreach class $logic_bound_classes {
+  set slack [expr {[dict exists $class_slack $class] ? [dict get $class_slack $class] : -inf}]
+  if {$slack < $logic_worst} {
+    set logic_worst $slack
+    set logic_class $class
+  }
+}
+stage_result detail_place placed_slack [expr {$worst_setup >= 0 && $logic_worst >= $placed_skew_reserve}] \
+  [format "worst setup slack %.3f ns, at least 0; logic-bound worst %.3f ns (%s), at least %.2f ns" \
+    $worst_setup $logic_worst $logic_class $placed_skew_reserve]
+
 # Report area and the slews at the limited SRAM pins
 report_design_area
 set over 0

@@ -3,14 +3,17 @@
 # The grade's constraints: the core clock at 10.0 ns
 set sdc_file [file normalize constraints/loksa_bf_100.sdc]
 
+# Floorplan
+# Pins take rev A's shapes from its committed abstract.
+set pin_source_lef [file normalize views/reva/loksa_bf.lef]
+
 # Detailed placement
 # The grade keeps no reserve for rev B's rounding on the east port path, only room for the tree.
 set east_port_margin 0.3
 set east_port_repair_margin 0.55
-
-# Floorplan
-# Pins take rev A's shapes from its committed abstract.
-set pin_source_lef [file normalize views/reva/loksa_bf.lef]
+# The logic-bound classes of the placement report keep this much setup slack for the tree's skew.
+set logic_bound_classes {{phase path} {complex multiply} {accumulator loop}}
+set placed_skew_reserve 0.3
 
 # Clock tree
 # Test mode selects the reset bypasses all over the core, so its net is repaired with scan enable's.
