@@ -61,7 +61,7 @@ $(SIM_DIR)/%.passed: $(RTL_FILES) tb/files.f tb/loksa_bf_model.sv tb/loksa_bf_tb
 	@touch $@
 
 ci: ci-bench ci-flow
-	@$(MAKE) --no-print-directory check-floorplan-cases views-cases check-density-cases check-gating-cases eco-bench-reva1
+	@$(MAKE) --no-print-directory check-floorplan-cases views-cases check-density-cases check-gating-cases eco-bench-reva1 g100-ci
 	@echo "ci: all checks passed"
 
 # Four-state check of the control outputs after reset (XCHECK_NETLIST=FILE for a netlist)

@@ -185,3 +185,13 @@ g100-check-density:
 	@$(MAKE) --no-print-directory check-density DENSITY_GDS=$(G100_FLOW_BUILD)/final.gds DENSITY_NAME=g100
 
 .PHONY: g100-equivalence g100-scan-shift g100-check-x g100-check-clocks g100-check-floorplan g100-check-density
+
+# Checks of the grade in every landing: lock, design and bench at sign-off, latency on the RTL with
+# its bad input, the ECO patches, and the flow to detailed placement with its placed slack check
+g100-ci-bench:
+	signoff run signoff/loksa_bf_100.toml --only lock,design,bench --out $(SIGNOFF_OUT)/g100_bench
+
+g100-ci: g100-ci-bench g100-check-latency g100-check-latency-cases check-eco-patches g100-place
+	@echo "g100-ci: all checks passed"
+
+.PHONY: g100-ci g100-ci-bench
