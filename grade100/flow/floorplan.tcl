@@ -218,7 +218,57 @@ proc soft_blockage {x0 y0 x1 y1} {
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
   $blockage setSoft
 }
-soft_blockage $south_x0 $core_y0 $south_x1 $south_y
+
+# Find the channel beside each bank's port 0 read pins
+# A register read's word is valid only from the falling edge to just after the next rising edge,
+# so the grade captures it in registers that stand at the dout0 pins, in the outer channel. The
+# channel stays free of other logic, as in rev A.
+set ahb_y0 [expr {$core_y1 - $ahb_register_depth}]
+set port0_boxes [dict create]
+foreach inst [concat $turn_banks $coef_banks] {
+  set pin_x0 inf
+  set pin_x1 -inf
+  set pin_y 0
+  foreach iterm [$inst getITerms] {
+    if {![string match dout0* [[$iterm getMTerm] getName]]} continue
+    lassign [box_list [$iterm getBBox]] x0 y0 x1 y1
+    set pin_x0 [expr {min($pin_x0, $x0 / double($dbu))}]
+    set pin_x1 [expr {max($pin_x1, $x1 / double($dbu))}]
+    set pin_y [expr {$y0 / double($dbu)}]
+  }
+  set box [$inst getBBox]
+  set x0 [expr {$pin_x0 - $port0_side}]
+  set x1 [expr {$pin_x1 + $port0_side}]
+  if {$pin_y <= [$box yMin] / double($dbu) + 1.0} {
+    set y1 [expr {[$box yMin] / double($dbu) - [lindex $macro_halo 1]}]
+    set y0 [expr {max($core_y0, $y1 - $port0_depth)}]
+  } else {
+    set y0 [expr {[$box yMax] / double($dbu) + [lindex $macro_halo 1]}]
+    set y1 [expr {min($ahb_y0, $y0 + $port0_depth)}]
+  }
+  dict set port0_boxes [$inst getName] [list $x0 $y0 $x1 $y1]
+}
+
+# Block a channel for global placement, leaving out the port 0 capture boxes
+proc channel_blockage {x0 y0 x1 y1} {
+  global port0_boxes
+  set holes {}
+  dict for {name hole} $port0_boxes {
+    lassign $hole hx0 hy0 hx1 hy1
+    if {$hy1 > $y0 && $hy0 < $y1 && $hx1 > $x0 && $hx0 < $x1} {
+      lappend holes [list $hx0 $hx1]
+    }
+  }
+  set start $x0
+  foreach hole [lsort -real -index 0 $holes] {
+    lassign $hole hx0 hx1
+    soft_blockage $start $y0 [expr {min($x1, $hx0)}] $y1
+    set start [expr {max($start, $hx1)}]
+  }
+  soft_blockage $start $y0 $x1 $y1
+}
+
+channel_blockage $south_x0 $core_y0 $south_x1 $south_y
 for {set gap 1} {$gap < [llength $turn_banks]} {incr gap} {
   set x0 [expr {$south_x0 + $gap * $macro_width + ($gap - 1) * $bank_gap}]
   soft_blockage $x0 $south_y [expr {$x0 + $bank_gap}] $band_y0
@@ -231,8 +281,8 @@ for {set gap 1} {$gap < [llength $coef_banks]} {incr gap} {
 # Leave the AHB window open at the centre of the north channel
 set ahb_x0 [expr {($core_x0 + $core_x1 - $ahb_window) / 2}]
 set ahb_x1 [expr {$ahb_x0 + $ahb_window}]
-soft_blockage $north_x0 $north_top $ahb_x0 $core_y1
-soft_blockage $ahb_x1 $north_top $north_x1 $core_y1
+channel_blockage $north_x0 $north_top $ahb_x0 $core_y1
+channel_blockage $ahb_x1 $north_top $north_x1 $core_y1
 
 # Hold the AHB registers and the bridge reset's first stage in the AHB window
 # The hresetn crossing into the bridge reset synchronizer is bounded by one core period from the
@@ -269,6 +319,32 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: %d cells of the east transmitter held in %.1f x %.1f um at x %.1f to %.1f" \
   [llength [$east_tx_group getInsts]] $east_tx_width $east_tx_height $east_tx_x0 $east_tx_x1]
+
+# Hold each bank's port 0 capture registers in the channel at its dout0 pins
+# Like the east transmitter's, these regions only gather the registers during global placement.
+set bank_index 0
+dict for {name box} $port0_boxes {
+  set prefix [string range $name 0 [expr {[string last .u_sram.u_macro $name] - 1}]]
+  lassign $box x0 y0 x1 y1
+  set region [odb::dbRegion_create $block port0_$bank_index]
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set group [odb::dbGroup_create $block port0_$bank_index]
+  incr bank_index
+  $region addGroup $group
+  foreach inst [$block getInsts] {
+    set inst_name [$inst getName]
+    if {[string first $prefix.port0_ $inst_name] == 0} {
+      $group addInst $inst
+    }
+  }
+  set count [llength [$group getInsts]]
+  if {$count == 0} {
+    error "floorplan: no port 0 capture register found for $name"
+  }
+  puts [format "floorplan: %d port 0 capture registers of %s held at x %.1f to %.1f, y %.1f to %.1f" \
+    $count $prefix $x0 $x1 $y0 $y1]
+}
 
 # Reserve driver sites beside the slew-limited SRAM pins
 # Each group of limited pins on one macro edge gets a hard blockage just outside the halo, which

@@ -6,6 +6,10 @@ set sdc_file [file normalize constraints/loksa_bf_100.sdc]
 # Floorplan
 # Pins take rev A's shapes from its committed abstract.
 set pin_source_lef [file normalize views/reva/loksa_bf.lef]
+# Port 0 capture registers are gathered in the channel beside each bank's dout0 pins, this deep
+# and this far past the end pins.
+set port0_depth 20.0
+set port0_side 20.0
 
 # Detailed placement
 # The grade keeps no reserve for rev B's rounding on the east port path, only room for the tree.
