@@ -75,3 +75,20 @@ sim_run = $(SIM) -f tb/files.f --top loksa_bf_tb --seed 1 $(2) +test=$(1) +perio
 
 # Run one test from a file list at a clock period: $(call sim_list_run,TEST,OPTIONS,LOG,FILE_LIST,PERIOD_NS)
 sim_list_run = $(SIM) -f $(4) --top loksa_bf_tb --seed 1 $(2) +test=$(1) +period_ns=$(5) > $(3) 2>&1
+
+# Equivalence of two RTL versions of one module, register by register (eqcheck)
+# The golden RTL is read into a reference netlist and the revised RTL is synthesized with its
+# registers kept, and the module's clk is its only clock.
+EQCHECK_UNIT_JOB := tools/eqcheck_unit.yaml
+EQCHECK_UNIT_REF = taskset -c $(EQCHECK_CPUS) gatesyn ref --top $(1) --lib $(2) --findings $(4).findings -o $(4) $(3)
+EQCHECK_UNIT_SYNTH = taskset -c $(EQCHECK_CPUS) gatesyn --top $(1) --lib $(2) --threads $(EQCHECK_THREADS) \
+	--registers keep --same-polarity -o $(4) $(3)
+
+# Prove: $(call unit_equivalence_run,MODULE,LIB,GOLDEN_RTL,REVISED_RTL,DIR)
+unit_equivalence_run = rm -rf $(5) && mkdir -p $(5)/in && \
+	$(call EQCHECK_UNIT_REF,$(1),$(2),$(3),$(5)/in/golden.v) > $(5)/golden.log 2>&1 || { tail -20 $(5)/golden.log; exit 1; }; \
+	$(call EQCHECK_UNIT_SYNTH,$(1),$(2),$(4),$(5)/in/revised.v) > $(5)/revised.log 2>&1 || { tail -20 $(5)/revised.log; exit 1; }; \
+	sed -e "s|@TOP@|$(1)|g" -e 's|@THREADS@|$(EQCHECK_THREADS)|g' -e "s|@LIBS@|'$(abspath $(2))'|" $(EQCHECK_UNIT_JOB) > $(5)/job.yaml && \
+	cd $$(realpath $(5)) && start=$$(date +%s) && { $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; }; \
+	grep -E 'Verdict' eqcheck.log; echo "eqcheck: $(1) exit $$status after $$(( $$(date +%s) - start )) s"; \
+	[ $$status -eq 0 ]
