@@ -143,6 +143,7 @@ signoff: final views eco-reva1 views-reva1 eco-flag eco-revb views-revb g100-fin
 	step "release 1.2 layout of rev A rebuilt" $(MAKE) --no-print-directory check-release-layout; \
 	step "ECO patches on rev A with no offset or fuzz" $(MAKE) --no-print-directory check-eco-patches; \
 	step "equivalence of Loksa-BF-100 with its RTL" $(MAKE) --no-print-directory g100-equivalence; \
+	step "equivalence of Loksa-BF-100's east transmitter with rev A's" $(MAKE) --no-print-directory g100-equivalence-units; \
 	step "scan shift of Loksa-BF-100" $(MAKE) --no-print-directory g100-scan-shift; \
 	step "control outputs after reset, Loksa-BF-100" $(MAKE) --no-print-directory g100-check-x; \
 	step "latency of Loksa-BF-100, RTL" $(MAKE) --no-print-directory g100-check-latency; \

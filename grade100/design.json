@@ -12,7 +12,7 @@
     "rtl/beam_sequencer.v",
     "grade100/rtl/coef_bank.v",
     "grade100/rtl/phase_unit.v",
-    "grade100/rtl/phasor_table.v",
+    "rtl/phasor_table.v",
     "grade100/rtl/complex_mac.v",
     "rtl/beam_lane.v",
     "grade100/rtl/east_tx.v",

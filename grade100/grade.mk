@@ -191,7 +191,34 @@ g100-check-density:
 g100-ci-bench:
 	signoff run signoff/loksa_bf_100.toml --only lock,design,bench --out $(SIGNOFF_OUT)/g100_bench
 
-g100-ci: g100-ci-bench g100-check-latency g100-check-latency-cases check-eco-patches g100-place
+g100-ci: g100-ci-bench g100-check-latency g100-check-latency-cases check-eco-patches g100-equivalence-units \
+		g100-equivalence-units-cases g100-place
 	@echo "g100-ci: all checks passed"
 
 .PHONY: g100-ci g100-ci-bench
+
+# The grade's units that keep rev A's registers, proved equal to rev A's RTL, and a wrong copy of
+# one, which must fail
+G100_KEPT_UNITS := east_tx
+G100_UNIT_DIR := $(G100_BUILD)/eq_units
+G100_UNIT_CASE := tests/cases/g100_east_tx_pop.patch
+# Modules that the units instantiate
+G100_UNIT_SUPPORT := rtl/clock_gate.v
+
+g100-equivalence-units: $(foreach unit,$(G100_KEPT_UNITS),rtl/$(unit).v grade100/rtl/$(unit).v) $(EQUIVALENCE_INPUTS)
+	@for unit in $(G100_KEPT_UNITS); do \
+		echo "equivalence: the grade's $$unit against rev A's at $$(date +%T)"; \
+		( $(call unit_equivalence_run,$$unit,$(CELL_LIB),rtl/$$unit.v $(G100_UNIT_SUPPORT),grade100/rtl/$$unit.v $(G100_UNIT_SUPPORT),$(G100_UNIT_DIR)/$$unit) ) || exit 1; \
+	done
+
+g100-equivalence-units-cases: $(G100_UNIT_CASE) grade100/rtl/east_tx.v rtl/east_tx.v $(EQUIVALENCE_INPUTS)
+	@rm -rf $(G100_UNIT_DIR)/case && mkdir -p $(G100_UNIT_DIR)/case/grade100/rtl
+	@cp grade100/rtl/east_tx.v $(G100_UNIT_DIR)/case/grade100/rtl/
+	@patch -s -p1 --no-backup-if-mismatch -d $(G100_UNIT_DIR)/case < $(G100_UNIT_CASE)
+	@echo "equivalence: the wrong east_tx of $(G100_UNIT_CASE) against rev A's at $$(date +%T)"
+	@if ( $(call unit_equivalence_run,east_tx,$(CELL_LIB),rtl/east_tx.v $(G100_UNIT_SUPPORT),$(G100_UNIT_DIR)/case/grade100/rtl/east_tx.v $(G100_UNIT_SUPPORT),$(G100_UNIT_DIR)/case/run) ); then \
+		echo "g100-equivalence-units-cases: the wrong east_tx was not caught"; exit 1; fi
+	@grep -q 'NOT-EQUIVALENT' $(G100_UNIT_DIR)/case/run/eqcheck.log || { echo "g100-equivalence-units-cases: no NOT-EQUIVALENT verdict"; exit 1; }
+	@echo "g100-equivalence-units-cases: the wrong east_tx failed"
+
+.PHONY: g100-equivalence-units g100-equivalence-units-cases
