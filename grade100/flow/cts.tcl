@@ -173,69 +173,80 @@ foreach inst [macro_insts] {
   dict set macro_nets [$inst getName] [$block findNet $target]
 }
 
-# Drive each macro clock pin from a buffer of its own
-# The clock pins sit on the far side of the macro from the tree, and a long wire on a tree net
-# would slow it and every leaf below it. Each buffer therefore stands beside the driver of its tree
-# net, and a second one beside a pin that lies far from it.
-proc place_beside_driver {buffer net} {
+# Drive the clock pins of each macro through a tap of its own
+# A small tap on the tree net feeds one strong buffer for each pin beside it, so the net carries
+# one small input per macro. The clock pins sit on the far side of the macro from the tree, and
+# a long wire on a tree net would slow it and every leaf below it, so a pin that lies far from
+# its buffer gets a second one beside it.
+proc place_beside_driver {cells net} {
   lassign [[[driver_of $net] getInst] getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  foreach cell $cells {
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  }
 }
 
-set macro_clock_master [[ord::get_db] findMaster $macro_clock_buffer]
-set macro_clock_buffers [dict create]
-set index 0
-foreach entry $macro_clock_pins {
-  lassign $entry iterm
-  set inst [$iterm getInst]
-  set tree_net [dict get $macro_nets [$inst getName]]
-  set buffer [odb::dbInst_create $block $macro_clock_master macro_clock_$index]
-  set net [odb::dbNet_create $block macro_clock_net_$index]
+proc new_clock_cell {master name input} {
+  set block [ord::get_db_block]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
-  [$buffer findITerm X] connect $net
-  [$buffer findITerm A] connect $tree_net
-  place_beside_driver $buffer $tree_net
-  dict lappend macro_clock_buffers [$inst getName] $buffer
+  [$cell findITerm A] connect $input
+  [$cell findITerm X] connect $net
+  return $cell
+}
 
-  lassign [box_list [$iterm getBBox]] px0 py0 px1 py1
-  set pin_x [expr {($px0 + $px1) / 2}]
-  set pin_y [expr {($py0 + $py1) / 2}]
-  lassign [$buffer getLocation] bx by
-  if {abs($bx - $pin_x) + abs($by - $pin_y) > $macro_clock_reach * $dbu} {
-    set repeater [odb::dbInst_create $block $macro_clock_master macro_clock_${index}_pin]
-    set pin_net [odb::dbNet_create $block macro_clock_net_${index}_pin]
-    $pin_net setSigType CLOCK
-    [$repeater findITerm A] connect $net
-    [$repeater findITerm X] connect $pin_net
-    $repeater setLocation $pin_x $pin_y
-    $repeater setPlacementStatus PLACED
-    set net $pin_net
+set macro_clock_taps [dict create]
+set macro_clock_cells [dict create]
+set index 0
+foreach inst [macro_insts] {
+  set name [$inst getName]
+  set tree_net [dict get $macro_nets $name]
+  set tap [new_clock_cell $macro_clock_tap macro_clock_tap_$index $tree_net]
+  set cells [list $tap]
+  foreach entry $macro_clock_pins {
+    lassign $entry iterm
+    if {[$iterm getInst] ne $inst} continue
+    set buffer [new_clock_cell $macro_clock_buffer macro_clock_${index}_[[$iterm getMTerm] getName] [[$tap findITerm X] getNet]]
+    lappend cells $buffer
+    place_beside_driver $cells $tree_net
+    set net [[$buffer findITerm X] getNet]
+
+    lassign [box_list [$iterm getBBox]] px0 py0 px1 py1
+    set pin_x [expr {($px0 + $px1) / 2}]
+    set pin_y [expr {($py0 + $py1) / 2}]
+    lassign [$buffer getLocation] bx by
+    if {abs($bx - $pin_x) + abs($by - $pin_y) > $macro_clock_reach * $dbu} {
+      set repeater [new_clock_cell $macro_clock_buffer [$buffer getName]_pin $net]
+      $repeater setLocation $pin_x $pin_y
+      $repeater setPlacementStatus PLACED
+      set net [[$repeater findITerm X] getNet]
+    }
+    $iterm connect $net
   }
-  $iterm connect $net
+  dict set macro_clock_taps $name $tap
+  dict set macro_clock_cells $name $cells
   incr index
 }
 detailed_placement -max_displacement $detail_max_displacement
 global_connect
 
-# Move the buffers of a macro up the tree while its lead is short
+# Move the tap of a macro up the tree while its lead is short
 for {set round 0} {$round < $macro_clock_rounds} {incr round} {
   estimate_parasitics -placement
   set moved 0
   foreach inst [macro_insts] {
+    set name [$inst getName]
     set lead [macro_clock_lead $inst]
-    set buffers [dict get $macro_clock_buffers [$inst getName]]
-    set net [[[lindex $buffers 0] findITerm A] getNet]
-    puts [format "cts: %s clocks from %s, lead %.3f ns" [$inst getName] [$net getName] $lead]
+    set input [[dict get $macro_clock_taps $name] findITerm A]
+    set net [$input getNet]
+    puts [format "cts: %s clocks from %s, lead %.3f ns" $name [$net getName] $lead]
     if {$lead >= $macro_clock_lead} continue
     set upper [parent_net $net]
     if {$upper eq "NULL"} continue
-    foreach buffer $buffers {
-      set input [$buffer findITerm A]
-      $input disconnect
-      $input connect $upper
-      place_beside_driver $buffer $upper
-    }
+    $input disconnect
+    $input connect $upper
+    place_beside_driver [dict get $macro_clock_cells $name] $upper
     incr moved
   }
   if {$moved == 0} break

@@ -22,3 +22,5 @@ set placed_skew_reserve 0.3
 # Clock tree
 # Test mode selects the reset bypasses all over the core, so its net is repaired with scan enable's.
 set test_mode_port test_mode
+# Each macro hangs on the tree by one small tap, whose load leaves the tree's balance as built.
+set macro_clock_tap sky130_fd_sc_hd__clkbuf_4
