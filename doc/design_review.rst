@@ -7,9 +7,10 @@ alone. Each finding was shown with a concrete case worked through the plan,
 and the plan was fixed as stated before the RTL was written. DR-1 to DR-11
 come from the first review. R2-1 to R2-5 come from a second review of the
 fixed plan, R3-1 to R3-4 from a review of the changed power grid, sizing
-and rev B plan after the first routed layout, and R4-1 to R4-10 from a review
-of the plan for spare cells and the metal-only change rev A1. The fixes are part of *Loksa-BF specification* and
-*Loksa-BF interface*.
+and rev B plan after the first routed layout, R4-1 to R4-10 from a review
+of the plan for spare cells and the metal-only change rev A1, and R5-1 to
+R5-5 from a review of the plan for the 100 MHz grade, Loksa-BF-100. The
+fixes are part of *Loksa-BF specification* and *Loksa-BF interface*.
 
 A row names the run or check that covers it once that run has passed, and
 reads "planned" until then. The runs named here belong to the top-level
@@ -348,6 +349,74 @@ testbench, and each passes in its last recorded run.
      - minor
      - The interface description gives rev A1's rule.
      - *Loksa-BF interface*, section West stream
+   * - R5-1
+     - The plan deepened the coefficient lead of the grade. The locked
+       testbench expects each corner-turn read exactly five cycles after its
+       coefficient read. With a lead of 6 no read comes at that cycle, the
+       next real read is judged against the wrong address, and the
+       testbench's ``turn_port1`` check fails on every read of every run.
+     - serious
+     - The lead stays 5. Tau, phase and the lookup are retimed into the seven
+       stages from the coefficient capture (edge -4) to the phasor beside the
+       lane input register (edge 3).
+     - the locked testbench on the grade's RTL and final netlist, in
+       sign-off's bench and gate-level checks (run record 2026-12-25 release
+       1.3)
+   * - R5-2
+     - The testbench was named as the evidence for moved stages, but it only
+       prints the first-output latency. A third multiply stage without
+       merging bank select and the broadcast register sends lane 2 out at
+       edge 12, while spacing, order, value and zone checks all pass and the
+       detector's CFAR window is off by one.
+     - serious
+     - The project's latency check runs on the grade's RTL and final netlist
+       and fails above 11 cycles, and each window's first-output latency
+       must equal rev A's for the same seed.
+     - ``make g100-check-latency``, ``g100-check-latency-netlist`` and
+       ``g100-check-first-latency`` (run record 2026-12-25 release 1.3), and
+       in CI ``g100-check-latency-cases``, whose extra multiply stage fails at
+       12 cycles
+   * - R5-3
+     - The control port's bank read was allowed a cycle more. The macro model
+       drives read data only from 3 ns after the falling edge to 1 ns after
+       the next rising edge, so at 10 ns a capture at the second edge reads X
+       and every bank read-back of the AHB and fault runs fails. Across the
+       block the half-cycle path keeps only about 0.36 ns before OCV, the
+       macro derate and skew.
+     - serious
+     - Port 0 read data is captured beside each bank's ``dout0`` pins,
+       clocked no earlier than the macro, and passed on in the next full
+       cycle, with no multicycle path.
+     - sign-off's setup and hold checks at ss and ff, the clock tree stage's
+       check ``macro_clocks``, and runs ahb and faults on the grade's RTL and
+       final netlist (run record 2026-12-25 release 1.3). A copy that
+       captured the word a cycle later read X in all 156 bank reads of run
+       ahb (run record 2026-12-25 g100 RTL).
+   * - R5-4
+     - The grade's changes were to be parameter values in shared files. A
+       generate branch renames rev A's registers and nets, so a rebuilt rev A
+       no longer matches release 1.2's DEF, rev A1's held-net route and the
+       flag stage's leaf lookup fail, and the ECO patches apply at an offset
+       or not at all. One period variable in a shared SDC cannot also change
+       the ``hresetn`` bound.
+     - serious
+     - Every module that the grade changes, its top, file list and
+       constraints are files of its own, and rev A's files stay byte for byte
+       as released.
+     - ``make check-release-layout`` (release 1.2's DEF and GDS checksums)
+       and ``make check-eco-patches`` (every ECO patch with no offset or
+       fuzz) (run record 2026-12-25 release 1.3)
+   * - R5-5
+     - Starting detailed routing within 5% of the period lets a path bound
+       by logic at -0.45 ns after placement sign off near -0.7 ns once the
+       tree's skew (0.31 ns at 85 MHz) is in, and the RTL reopens after
+       routing.
+     - minor
+     - Detailed routing starts with no negative placed slack, and paths bound
+       by logic keep about 0.3 ns more for the skew.
+     - the detailed placement check ``placed_slack``, which stopped the flow
+       once with the reserve raised to 3.0 ns and passes with 1.796 ns on the
+       complex multiply (run record 2026-12-25 g100 RTL)
 
 The first review also worked through the following and found them sound: the
 address rotation (each read finds its written address, and the j-th write of

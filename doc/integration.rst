@@ -257,39 +257,52 @@ Four revisions of the block are built from one frozen design. Each has its
 own database, views and sign-off. They have the same ports, pins, outline,
 power grid and clock trees, and differ only in the values on the east stream,
 in two registers and in the sequence errors that rev A1 adds. Rev A1 is rev A
-changed in metal only, so rev A's base masks serve it.
+changed in metal only, so rev A's base masks serve it. The table also gives
+Loksa-BF-100, the 100 MHz grade, which is rev A rebuilt in all layers for the
+faster clock (section Loksa-BF-100, the 100 MHz grade).
 
 .. list-table:: Differences at the ports and registers
    :header-rows: 1
-   :widths: 16 21 21 21 21
+   :widths: 15 17 17 17 17 17
 
    * - Item
      - Rev A
      - Rev A1
      - Flag stage
      - Rev B
+     - Loksa-BF-100
    * - ID.REVISION
      - 0x0A
      - 0x2A
      - 0x3A
      - 0x1B
+     - 0x0A
    * - STATUS.SEQ_ERR
      - Set by the writer rules
      - Also set by a sample written into an open window with a zone field
        other than the window's
      - as rev A1
      - as rev A1
+     - as rev A
    * - STATUS bit 2
      - Reserved, reads 0
      - Reserved, reads 0
      - OVERFLOW, sticky, write 1 to clear; set by a truncated value outside
        16 bits
      - OVERFLOW, as in the flag stage, set by a rounded value outside 16 bits
+     - Reserved, reads 0
    * - East I and Q
      - acc >>> SCALE, low 16 bits (wraps)
      - as rev A
      - as rev A
      - acc / 2^SCALE rounded half to even, saturated to 16 bits
+     - as rev A
+   * - Core clock
+     - 85 MHz
+     - 85 MHz
+     - 85 MHz
+     - 85 MHz
+     - 100 MHz
 
 *Loksa-BF interface* gives the exact rules of the zone check, the flag and the
 rounding. Take rev A1 by default. Its east stream is rev A's, which the
@@ -467,3 +480,112 @@ south, west), west to east on the north and south edges and south to north on
 the east and west edges. A second table lists every supply pin shape with its
 net, layer, run (vertical or horizontal), centre, width and length. The script
 fails if a port of the netlist has no placed pin or a pin lies off the edges.
+
+Loksa-BF-100, the 100 MHz grade
+===============================
+
+Loksa-BF-100 is the grade of the block for the SoC's faster variant, whose
+core clock runs at 100 MHz. It drops into rev A's place. Its function and
+ID.REVISION are rev A's, and so are its pins, pin order, outline and met5
+supply straps on the same tracks. Every pin is copied from rev A's committed
+abstract with its layer, shape and position. Placement, Power, Port budgets,
+Test and Pin order above therefore apply to it as written. Software reads the
+same ID from both grades, so the SoC tells them apart by its part number.
+
+.. list-table:: Loksa-BF-100 against rev A at the SoC
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Item
+     - Rev A
+     - Loksa-BF-100
+   * - ``clk``
+     - 85 MHz (11.764 ns)
+     - 100 MHz (10.0 ns)
+   * - ``hclk`` and scan shift
+     - 50 MHz, up to 25 MHz
+     - Unchanged
+   * - Bank read, in the core domain
+     - Three core cycles
+     - Four core cycles
+   * - ``rst_n`` and the test ports in func
+     - 4.7 ns (40% of the period)
+     - 4.0 ns (40% of the period)
+   * - ``hresetn`` into the bridge reset synchronizer
+     - One ``clk`` period from the ``hclk`` edge, the AHB input budget
+       included
+     - 20 ns from the ``hclk`` edge, 10 ns after the AHB input budget
+   * - Zone check of rev A1
+     - In rev A1 and later revisions
+     - Not in the grade
+   * - Views
+     - ``build/views/reva``, ``views/reva``
+     - ``build/views/g100``, ``views/g100``
+
+Drive ``clk`` at 100 MHz from a clock tree of the top with a buffer no weaker
+than ``clkbuf_8``, as for rev A. The reset lengths under Clocks and resets
+hold unchanged. Keep ``hresetn`` within its AHB input budget of 10 ns at the
+port. The grade bounds the path inside the block to 10 ns more, which the
+views cannot carry, so time ``hresetn`` at the top as an asynchronous crossing
+of at most 20 ns from the ``hclk`` edge to ``clk``, with no hold check.
+
+A read of a corner-turn or coefficient bank takes one core cycle more than in
+rev A, because the grade captures the word beside the bank before the
+response register takes it. Its core part takes 40 ns against 35.3 ns in
+rev A, so a bank read can need one more ``hclk`` wait state, depending on the
+phase of the two clocks. Register reads and every write take as many core
+cycles as in rev A. The AHB protocol is unchanged, so a master that waits for
+``hreadyout`` needs nothing else.
+
+Power at 100 MHz
+----------------
+
+The grade is analysed with 4.7 mW for each SRAM macro, rev A's 4 mW scaled
+with the clock, at the sustained workload and the typical corner. The static
+drop is taken with the straps fed only at their west and east ends (sign-off
+record run of commit d2af75a, run record 2026-12-25 release 1.3).
+
+.. list-table:: Power and static drop of the grade
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - Power at 100 MHz
+     - 107.61 mW
+   * - Of it in the macros
+     - 71.81 mW
+   * - Of it in leakage
+     - 0.124 mW
+   * - Drop on ``VDD``
+     - 15.0 mV (0.83%)
+   * - Drop on ``VSS``
+     - 15.0 mV (0.83%)
+
+Against the limit of 3% per rail, this leaves about 2.2% of the supply
+for your grid at the block's edges.
+
+Views of the grade
+------------------
+
+Use the grade's own views, which are timed at 10 ns. ``make views-g100``
+writes them from the grade's final layout in ``build/g100/flow`` into
+``build/views/g100``, with the same set and file names as rev A's: GDS,
+netlist and abstract, Liberty and SPEF of ss, tt and ff, resolved SDC of func
+and shift, and pin order. Their constraints come from
+``constraints/loksa_bf_100.sdc``. The abstract and the three Liberty views are
+also committed under ``views/g100`` (``make views-commit-g100``), and sign-off
+holds the committed copies equal to the rebuilt ones. With the SPEF of its
+views the grade keeps +1.643 ns of setup slack at ss and +0.088 ns of hold
+slack at ff (run record 2026-12-25 release 1.3).
+
+Spare cells of the grade
+------------------------
+
+The grade carries rev A's spare-cell plan on its own layout, with the same
+mix, grid, reach and names (``spare_cNN_TYPE_N``). Its clusters stand where
+its own logic lies, and their planned centres are listed in
+``build/g100/flow/spare_clusters.txt``. Rev A1's zone check is not in the
+grade, which sets SEQ_ERR as rev A does. The check reaches the grade later as
+a metal change made from the grade's own spares, with a REVISION value of its
+own.

@@ -13,7 +13,9 @@ window.
 The block is one flat level in sky130hd (``sky130_fd_sc_hd``) with seven
 ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and about 15,800 cells, and it
 targets 85 MHz at the slow corner. The cell count was measured at the first
-synthesis and replaced the plan's estimate of about 36,000. The top module is
+synthesis and replaced the plan's estimate of about 36,000. A second grade,
+Loksa-BF-100, runs the same design at 100 MHz in the same footprint (section
+Loksa-BF-100, the 100 MHz grade). The top module is
 ``loksa_bf`` with the parameter ``LANES`` = 3. Ports, protocols and registers
 are specified bit by bit in *Loksa-BF interface*, which you should read
 together with this document.
@@ -1859,3 +1861,559 @@ fields, so the flag adds no crossing. The next state is set or (flag and not
 clear), and only the core reset clears it. Writing, reading and the outcome
 of requests that meet are given in *Loksa-BF interface*, section Overflow
 flag.
+
+
+Loksa-BF-100, the 100 MHz grade
+===============================
+
+Loksa-BF-100 is an all-layer stepping of rev A for the SoC's faster variant,
+which samples each channel at 367.6 kS/s. Its core clock runs at 100 MHz
+(``clk`` 10.0 ns in func), 272 times the channel rate as in rev A. ``hclk``
+(20 ns) and the scan shift clock (40 ns) are unchanged, and so are the
+uncertainties, the 5% OCV derate and the corners of section Clocking. The
+grade has rev A's function exactly, ID.REVISION included, and passes rev A's
+testbench (``make g100-sim``, on the grade's RTL at 10 ns) with no file under
+``tb/`` changed. The SoC tells the two grades apart by its part number.
+
+What stays and what changes
+---------------------------
+
+The grade takes rev A's place in the SoC, so everything that the SoC sees at
+the outline stays as it is. Only the modules that need shorter paths change,
+each in a copy of its own.
+
+.. list-table:: Loksa-BF-100 against rev A
+   :header-rows: 1
+   :widths: 28 32 40
+
+   * - Item
+     - Rev A
+     - Loksa-BF-100
+   * - ``clk`` in func
+     - 11.764 ns (85.003 MHz)
+     - 10.0 ns (100 MHz)
+   * - Function, registers, ID
+     - Section Function and data flow, ID 0x4C420A03
+     - As rev A
+   * - Ports, pin positions and pin order, outline, met5 straps
+     - Sections Pins, Recomputed outline and Power grid
+     - As rev A. Each pin is copied shape for shape from rev A's abstract.
+   * - Macros and lanes
+     - Seven macros placed as in section Regions, three lanes
+     - As rev A
+   * - Latency and coefficient lead
+     - 11 cycles and 5 cycles
+     - As rev A
+   * - Spare cells, scan, clock gates
+     - Sections Spare cells, Scan and Clock trees and gating
+     - The same plan (count, mix, grid and reach of the spares, eight scan
+       chains, the lane and register clock gates) on the grade's own layout
+   * - Modules of the grade's own
+     - None
+     - ``turn_buffer``, ``coef_bank``, ``phase_unit``, ``complex_mac``,
+       ``east_tx``, ``control_regs``
+   * - ``hresetn`` into the bridge reset synchronizer
+     - One core period from the ``hclk`` edge
+     - 20 ns from the ``hclk`` edge (section AHB reset bound)
+   * - Bank reads of the control port
+     - Captured by the response register in ``control_regs``, answered in
+       three core cycles
+     - Captured beside each bank, answered in four (section Port 0 reads)
+   * - ``east_tready``
+     - Enable logic into the east port register and the queue pop
+     - One gate ahead of every flop that it steers
+   * - Setup margin in synthesis
+     - None beyond the 0.35 ns uncertainty
+     - 0.4 ns more, for the clock tree
+   * - Setup reserve into the east port register
+     - 3 ns, for rev B's rounding
+     - 0.3 ns, since the grade's function is rev A's
+   * - Locked cell limit, SRAM load of the IR analysis
+     - 32,000 cells, 4 mW per macro
+     - 35,000 cells (about 17,500 planned), 4.7 mW per macro (scaled with
+       the clock)
+
+Timing budgets
+--------------
+
+The budgets below are given before derates. The derates lengthen the launch
+clock and the data path by 5% and shorten the capture clock by 5%, and they
+lengthen the SRAM's own delays by 10%, since its view is typical only.
+Against rev A the faster period takes 1.76 ns from every full-cycle path and
+0.88 ns from every half-cycle capture.
+
+.. list-table:: Budget of each path class in func at 10.0 ns
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Path class
+     - Bound
+     - Budget before derates
+   * - Register to register on ``clk``, the register read from the port 0
+       capture into the response register included
+     - One period, 10.0 ns
+     - 9.65 ns (10.0 - 0.35)
+   * - Half-cycle captures at the macro pins (corner-turn, coefficient and
+       port 0 reads)
+     - Falling edge of the macro clock to the next rising edge, 5.0 ns
+     - 4.65 ns less the macro's delay from the falling edge to ``dout``,
+       which takes the 10% derate
+   * - West stream, inputs and outputs
+     - 4.1 ns outside the block
+     - 5.55 ns (10.0 - 4.1 - 0.35)
+   * - East stream, inputs and outputs, ``east_tready`` included
+     - 4.7 ns outside the block
+     - 4.95 ns (10.0 - 4.7 - 0.35), against 6.7 ns in rev A
+   * - AHB inputs and outputs on ``hclk``
+     - 10 ns in, 9 ns out
+     - 9.4 ns in and 10.4 ns out, as in rev A
+   * - ``rst_n`` and the test ports
+     - 40% of the period, 4.0 ns
+     - 5.65 ns (10.0 - 4.0 - 0.35)
+   * - Held request bus and request toggle (``hclk`` to ``clk``), held
+       response and acknowledge toggle (``clk`` to ``hclk``)
+     - One core period with clock latency ignored, no hold check
+     - 10.0 ns
+   * - ``hresetn`` into ``u_bridge_reset.first_stage``
+     - 20.0 ns from the ``hclk`` edge with clock latency ignored, no hold
+       check
+     - 10.0 ns after the AHB input delay of 10 ns
+
+In shift both clocks run at 40 ns and every port has 16 ns outside the block,
+which leaves 23.65 ns on ``clk`` ports and 23.4 ns on ``hclk`` ports. The
+crossings, ``hresetn`` included, are bounded by one shift period (40 ns).
+
+The crossing bound of one core period holds at 10 ns for the reason given in
+section Clock crossing. A held bus is used no earlier than two core periods
+(core side) or one ``hclk`` period (AHB side) after the first synchronizer
+stage can have captured its toggle, which leaves one core period to spare on
+the core side and 10 ns on the AHB side.
+
+Synthesis builds ``clk`` with 0.75 ns of setup uncertainty, 0.4 ns more than
+sign-off, because the clock tree takes about 0.3 ns of skew from every path
+bound by logic after placement, and synthesis sizes each path only for the
+clock that it is given. Placement and the clock tree of the grade are given in
+section Layout of the grade.
+
+AHB reset bound
+---------------
+
+In rev A, ``hresetn`` into the first stage of the bridge reset synchronizer is
+bounded by one core period from the ``hclk`` edge, like the other crossings.
+At 10 ns the AHB input delay of 10 ns fills that period and leaves nothing
+for the path inside the block. The grade derives the bound from the ordering
+of the bridge instead.
+
+``hresetn`` clears the AHB request toggle at once. The toggle passes three
+synchronizer stages in the core half, against the two stages of the bridge
+reset synchronizer, and the cleared toggle can be captured at the first
+``clk`` edge after ``hresetn`` reaches the port. The reset must therefore
+reach the first stage of the bridge reset synchronizer
+(``u_bridge_reset.first_stage``) within one core period of the port. It is
+then captured at most one edge after the earliest capture of the toggle, and
+``bridge_reset_n`` asserts at the latest at the edge at which the cleared
+toggle reaches the third stage, one edge before the core half could act on
+it. The core half is therefore in reset before it can take the cleared toggle
+as a request.
+
+The release then also lands ahead of the first request toggle.
+``bridge_reset_n`` is released at most 30 ns after the release reaches the
+port (one core period to the first stage, then two edges). The AHB half
+launches its first toggle one ``hclk`` period (20 ns) after the release at
+the earliest, and the toggle reaches the third stage two ``clk`` edges after
+its capture, 40 ns after the release at the earliest.
+
+The constraint is a maximum delay of 20 ns from ``hresetn`` to ``clk`` in
+func, the AHB input delay of 10 ns plus one core period, with clock latency
+ignored and no hold check. Recovery and removal of ``hresetn`` against
+``hclk`` are timed as in rev A, and both resets keep the minimum lengths of
+section Resets.
+
+Port 0 reads
+------------
+
+At the first placement of rev A the control port's bank read, captured half a
+cycle after the macro in the response register of ``control_regs``, kept
+1.24 ns. At 10 ns it would keep about 0.36 ns before OCV, the macro derate
+and the skew. The grade therefore captures every port 0 read in a register
+beside the bank's ``dout0`` pins (``port0_data``, in ``coef_bank`` and in each
+bank of ``turn_buffer``), which placement keeps in the channel at those pins
+(section Layout of the grade). The register runs on the ungated ``clk`` like
+the macro, and its clock must arrive no earlier than the macro's, as at every
+capture at the macro pins. A flag (``port0_read``), set at the edge at which
+the macro samples a read, loads it at the next rising edge, so the writer's
+port 0 writes, AHB writes and idle cycles leave the captured word in place.
+The response register takes the word from there one full cycle later.
+
+A bank read therefore answers one core cycle later than in rev A, four core
+cycles after the request reaches ``control_regs`` instead of three. Bank
+writes and register accesses answer as in rev A.
+
+No multicycle path can serve instead of the capture register. The macro's
+simulation model drives read data only from 3 ns after the falling edge of
+its clock until 1 ns after the next rising edge, and X after that. At 10 ns
+the word is therefore valid from 8 to 11 ns after the edge at which the macro
+samples the read. A capture at any later edge reads X, and a second read of
+the same word does not move the window.
+
+East port handshake
+-------------------
+
+``east_tready`` arrives 4.7 ns into the cycle and has 4.95 ns before derates.
+In rev A it passes up to four levels of logic to the queue pop. In the grade
+``east_tx`` forms the next state of every flop that ``east_tready`` steers
+twice from registers alone, once for ``east_tready`` high and once for low.
+These flops are the two slot valid bits, the read slot, the lane count,
+``east_tvalid``, ``east_tlast`` and the load enable of the east port register.
+``east_tready`` selects between the two values in the last gate ahead of each
+flop. Both values are kept nets, because synthesis would otherwise merge them
+and move ``east_tready`` to the front of the logic. The registers of
+``east_tx`` and their next states are those of rev A, and the grade's
+``east_tx`` is proved equal to rev A's (section Rev A as released).
+
+Lane arithmetic
+---------------
+
+The coefficient lead stays 5, because the testbench expects each corner-turn
+read exactly five cycles after its coefficient read. The phase path therefore
+keeps the seven register stages of rev A between the coefficient capture at
+edge -4 and the phasor register at edge 3, and the complex multiply keeps its
+two stages. The grade spreads the arithmetic of ``phase_unit`` and
+``complex_mac`` over these stages differently. The phasor table is rev A's
+file (``rtl/phasor_table.v``), and the accumulator keeps rev A's form.
+
+The products by invR and by the sample use radix-4 (Booth) digits, and their
+rows are summed in carry-save form, so that a stage ends in at most one
+carry-propagate add. A negative digit row is the complement of its multiple,
+and its +1 goes into a low bit of the next row, which is still clear. The
+product by the bin has one row for each bin bit.
+
+.. list-table:: Phase path of the grade (``phase_unit``)
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Edge
+     - Register
+     - Contents
+   * - -5
+     - Issue
+     - Valid bit, bin and invR of the issue, while the coefficient address
+       enters the macro
+   * - -4
+     - Coefficient capture
+     - Curvature and delay at the macro pins (in ``coef_bank``). Beside
+       them, the bin and invR recoded into eight radix-4 digits, so that the
+       digits are ready when the curvature arrives.
+   * - -3
+     - Focus rows
+     - curv x invR as eight digit rows and a ninth (the curvature at bit
+       16, taken when the top digit is negative), reduced by three carry-save
+       levels to three rows. The delay is registered beside them.
+   * - -2
+     - tau
+     - The three rows and the delay at bits 31 to 16 as a fourth row,
+       reduced by two carry-save levels to two rows and added. Bits 31 to 16
+       of the sum are tau.
+   * - -1
+     - Bin rows
+     - bin x tau modulo 2^16 as six rows, reduced by three carry-save levels
+       to two. Bits 15 to 4 of both rows are registered.
+   * - 0
+     - phase
+     - Sum of the two rows, bits 15 to 6
+   * - 1
+     - Index
+     - Quadrant folded into the cosine index and the two signs, as rev A
+   * - 2
+     - Table
+     - Both magnitudes read, the sine index being the complement of the
+       cosine index, as rev A
+   * - 3
+     - Phasor
+     - Signs applied to C and S, beside the lane input register, as rev A
+
+The delay row has clear low bits, so the sum at edge -2 gives exactly
+(delay + focus) mod 2^16, and phase is exactly rev A's.
+
+.. list-table:: Complex multiply and accumulator of the grade (``complex_mac``)
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Edge
+     - Register
+     - Contents
+   * - 3
+     - Lane input
+     - xI and xQ from the broadcast register, each recoded into six radix-4
+       digits
+   * - 4
+     - Product rows
+     - For yI = xI C - xQ S and for yQ = xI S + xQ C, twelve digit rows and a
+       thirteenth row with the +1 of both top rows, reduced by three
+       carry-save levels to four rows. For yI, xQ S is subtracted by
+       inverting the signs of the digits of xQ.
+   * - 5
+     - Sums
+     - The four rows reduced to two by two carry-save levels and added into
+       the 25-bit yI and yQ
+   * - 6
+     - Accumulator
+     - As rev A. The first channel loads y, and each later channel adds y in
+       one 30-bit carry-propagate add within the cycle.
+
+The sums of the grade are exact for every operand. Rev A's 24-bit products
+differ from them only for a phasor of -4096 with a sample of -2048, which
+never occurs because the table stops at 4095, so every value in the lane is
+that of section Number formats, bit for bit.
+
+Each unit was timed alone with registers at its inputs, the 5% derate and
+0.35 ns of uncertainty (run record 2026-12-25 g100 RTL). A carry-save
+accumulator with its final add in the dump was slower than rev A's one-cycle
+add, so rev A's form stays.
+
+.. list-table:: Shortest clock of each lane unit in synthesis
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Unit
+     - Rev A
+     - Loksa-BF-100
+   * - ``phase_unit``
+     - 6.00 ns
+     - 4.75 ns
+   * - ``complex_mac``, multiply
+     - 6.50 ns
+     - 5.00 ns
+   * - Accumulator
+     - 4.25 ns
+     - 4.25 ns (carry-save form 5.00 ns)
+   * - ``phasor_table``
+     - 4.00 ns
+     - 4.00 ns, rev A's file
+
+Every stage keeps its valid bit, so the lane still carries one valid bit for
+each edge from -5 to 6, and section Lane clock gates applies unchanged.
+
+Latency
+-------
+
+The latency is rev A's, 11 cycles from the read of channel 31 to the transfer
+of the last lane, with the pipeline of section Pipeline and latency from
+edge 0 on. A third multiply stage without merging bank select and the
+broadcast register would send lane 2 out at edge 12. The testbench would not
+see it, because it checks values, order and spacing at the east port and only
+prints the first-output latency. The project's own checks cover the bound,
+and each runs at 10 ns.
+
+.. list-table:: Latency checks of the grade
+   :header-rows: 1
+   :widths: 32 40 28
+
+   * - Target
+     - Run
+     - Fails when
+   * - ``make g100-check-latency``
+     - Latency testbench, every beam step of the workload, on the grade's RTL
+     - A step takes more than 11 cycles
+   * - ``make g100-check-latency-netlist``
+     - The same on the grade's final netlist with the kit's cell models
+     - A step takes more than 11 cycles
+   * - ``make g100-check-first-latency``
+     - Workload run of the testbench on rev A and on the grade, same seed
+     - The first-output latency of a window differs from rev A's
+   * - ``make g100-check-latency-cases``
+     - Both checks on an unchanged copy of the grade's RTL, then on a copy
+       with ``tests/cases/g100_extra_stage.patch`` (a third multiply stage)
+     - The unchanged copy fails either check, or the extra stage passes
+       either. It must fail the latency check at 12 cycles.
+
+The latency assertion of ``loksa_bf`` also runs in every simulation of the
+grade, since the top module is shared.
+
+Rev A as released
+-----------------
+
+Rev A's RTL, constraint and flow files stay byte for byte as in release 1.2,
+so that a rebuilt rev A gives release 1.2's database and rev A1, the flag
+stage and rev B rebuild on it unchanged. A parameter or generate branch in a
+shared file cannot make the grade, because it renames rev A's registers and
+nets, which rev A1's held-net route and the ECO scripts find by name. One
+period variable in a shared constraint file could not change the ``hresetn``
+bound either. The grade's files are therefore its own, and it shares only the
+units that it leaves unchanged.
+
+.. list-table:: Files of each grade
+   :header-rows: 1
+   :widths: 24 32 44
+
+   * - Part
+     - Rev A
+     - Loksa-BF-100
+   * - Design description
+     - ``design.json``
+     - ``grade100/design.json`` (``clk`` 10.0 ns)
+   * - RTL
+     - ``rtl/``
+     - ``rtl/`` for the shared units, ``grade100/rtl`` for its six modules
+   * - Constraints
+     - ``constraints/loksa_bf.sdc``
+     - ``constraints/loksa_bf_100.sdc``
+   * - Synthesis script
+     - ``tools/synth.tcl``
+     - ``tools/synth_100.tcl``, with the 0.4 ns margin
+   * - Layout scripts
+     - ``flow/``
+     - ``flow/``, with ``grade100/flow/settings.tcl`` appended to the
+       settings and the stage scripts of ``grade100/flow`` in place of rev
+       A's, put together in ``build/g100/src/flow``
+   * - Build folder
+     - ``build/flow``
+     - ``build/g100`` (``make g100-synth``, ``g100-place``, ``g100-final``)
+   * - Sign-off configuration and limits
+     - ``signoff/loksa_bf.toml``, ``signoff/loksa_bf.limits.toml``
+     - ``signoff/loksa_bf_100.toml``, ``signoff/loksa_bf_100.limits.toml``
+
+Sign-off of the grade holds its pins, pin order, outline and met5 against
+rev A's final layout, and its final netlist is proved equal to its RTL
+(``make g100-equivalence``). Where the grade keeps rev A's registers, in
+``east_tx``, its RTL is proved equal to rev A's. ``phase_unit`` and
+``complex_mac`` move stages, so the locked testbench and the latency checks
+of section Latency cover them instead. The checks below hold the grade and
+rev A against each other.
+
+.. list-table:: Checks against rev A
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Target
+     - Check
+   * - ``make check-release-layout``
+     - Rev A's rebuilt final DEF and GDS against the SHA-256 checksums in
+       ``runs/release-1.2-layout.sha256``. The GDS is compared with the dates
+       of its BGNLIB and BGNSTR records zeroed, because they change with every
+       build while the shapes do not.
+   * - ``make check-eco-patches``
+     - Every patch of ``eco/`` applied stage by stage, in the order of the ECO
+       flow, to fresh copies of rev A's ``rtl/``, ``tb/`` and
+       ``design.json``. Any offset, fuzz, reversed or failed hunk fails it.
+   * - ``make g100-equivalence-units``
+     - The grade's ``east_tx`` proved equal to rev A's, register by register
+   * - ``make g100-equivalence-units-cases``
+     - The same proof on a copy with ``tests/cases/g100_east_tx_pop.patch``,
+       which also pops the read slot while ``east_tready`` is low. It must
+       end in a not-equivalent verdict.
+
+Layout of the grade
+-------------------
+
+The grade is laid out by rev A's flow with ``grade100/flow/settings.tcl``
+read after rev A's settings, and with scripts of its own for the floorplan,
+global and detailed placement, the clock tree and the views. The view scripts
+differ from rev A's only in naming the grade in the headers of the views.
+
+The floorplan copies every pin from rev A's committed abstract
+(``views/reva/loksa_bf.lef``) with its layer, shape and position, and stops
+when a port has no shape there or more than one. The placer's own pin placement would follow the new netlist, and it
+moved 186 pins in a first trial (run record 2026-12-25 g100 first placement).
+
+The floorplan also gathers the ``port0_`` registers of each bank in a region
+in the channel at its ``dout0`` pins. The region starts at the macro's halo,
+is 20 um deep and reaches 20 um past the first and last ``dout0`` pin, and
+the channel's soft blockage leaves it open. Global placement releases the
+regions once it has placed the cells, because detailed placement keeps every
+other cell out of a region and would push the drivers at the macro pins and
+the cells of a later ECO away from these registers. Without the regions the
+registers were pulled toward the read mux, with 2,000 um of wire and
++1.62 ns on the half-cycle path, against 150 um and +2.67 ns with them
+(run record 2026-12-25 g100 RTL).
+
+Detailed placement reports the worst setup path at ss of each class of path,
+with the port 0 capture and the register read as classes of their own. Its
+check ``placed_slack`` stops the flow before the clock tree unless the worst
+setup slack is not negative and the phase path, complex multiply and
+accumulator loop classes keep 0.3 ns for the tree's skew. At the last
+placement the complex multiply was the tightest of these with 1.796 ns
+(run record 2026-12-25 g100 RTL).
+
+The clock tree stage takes the macro clock pins off ``clk`` before it builds
+the tree. It then hangs each macro on the tree net above the leaf buffers of
+its port 1 capture registers by one ``clkbuf_4`` tap, which feeds a
+``clkbuf_16`` for each clock pin. A pin more than 60 um from its buffer gets
+a second ``clkbuf_16`` beside it. A tap moves up the tree while the macro's
+clocks lead their capture registers by less than 0.15 ns at ss or ff, and the
+check ``macro_clocks`` fails if a macro clock still arrives after any capture
+register of its port. Rev A hangs both ``clkbuf_16`` inputs of every macro
+directly on a tree net. In the grade that put up to six of them on one net
+and left the registers of lanes 0 and 1 about 0.2 ns late.
+
+The clock tree stage also bounds the fanout of the scan enable tree and
+repairs the ``test_mode`` net together with it, since both are held by case
+analysis, which hides their slew.
+
+The tree is aimed at release 1.1's register-to-register skew of 0.19 ns,
+because rev A's 0.31 ns would be 3.1% of the period. The aim is not met. The
+final layout has 0.368 ns at ss with extraction, against 0.519 ns with rev A's
+tree stage (run record 2026-12-25 g100 clock tree). The tree is balanced on
+placement estimates that price long clock wires at about 1.7 times their
+extracted capacitance. After routing, branches whose delay lies mostly in long
+trunks therefore come out 0.21 to 0.31 ns faster, and the lane branches only
+0.18 to 0.19 ns. Setup at ss keeps +1.671 ns with this skew.
+
+Measured figures
+----------------
+
+The figures below are those of the final layout of commit d2af75a, which is
+the layout of commit 82e8ea6, and of its sign-off record run (run record
+2026-12-25 release 1.3). The finish stage times the layout with its own
+extraction, the second column uses the SPEF of the views, which adds the via
+resistance, and the last is sign-off's own extraction.
+
+.. list-table:: Worst slack of the final layout in func (ns)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Corner and check
+     - Finish stage
+     - SPEF of the views
+     - Sign-off
+   * - ss, setup
+     - +1.671
+     - +1.643
+     - +1.714
+   * - ss, hold
+     - +0.403
+     - +0.308
+     - +0.402
+   * - tt, setup
+     - not timed
+     - +3.302
+     - +3.248
+   * - tt, hold
+     - not timed
+     - +0.188
+     - +0.177
+   * - ff, setup
+     - +3.973
+     - +3.973
+     - +3.979
+   * - ff, hold
+     - +0.089
+     - +0.088
+     - +0.081
+
+.. list-table:: Size, clock and power of the final layout
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - Cells and area after synthesis, the seven macros included
+     - 16,690, 2,178,874 um2
+   * - Cells and standard-cell area of the final layout, at sign-off
+     - 24,066 placed cells, 16,665 of them logic, 274,063 um2
+   * - Register-to-register skew of ``clk`` at ss, extracted
+     - 0.368 ns (aim 0.19 ns)
+   * - Power at the sustained workload, tt, 100 MHz, and its leakage
+     - 107.61 mW, 0.124 mW
+   * - Static IR drop on ``VDD`` and ``VSS``
+     - 15.0 mV (0.83%), 15.0 mV (0.83%)
