@@ -90,35 +90,37 @@ check-clocks: scripts/clock_report.tcl $(FLOW_SDC)
 	if [ $$failed -ne 0 ]; then echo "check-clocks: failed, logs in build/checks/clocks_*.log"; exit 1; fi
 
 # Whole sign-off of rev A, the three stages after it and the 100 MHz grade, then the own checks
-# The views of rev A, rev A1, rev B and the grade are built and checked first. The five runs go side by
-# side, each on its own processors, and every own check runs after them on the parasitics that
+# The views of rev A, rev A1, rev B and the grade are built and checked first. The five runs go in two
+# waves, each run on its own processors, and every own check runs after them on the parasitics that
 # they extracted. Every step runs, and the summary counts the failures.
 SIGNOFF_FULL := $(SIGNOFF_OUT)/full
 SCAN_CHECK_DIR := build/scan_check
 SIGNOFF_RELEASE ?=
 # Names of the runs (reva, reva1, flag, revb, g100) that rewrite their rows of runs/signoff.csv
 SIGNOFF_RECORD ?=
-SIGNOFF_RUNS := reva:$(SIGNOFF_CONFIG):$(SIGNOFF_FULL):0-2 \
-	reva1:signoff/loksa_bf_reva1.toml:$(SIGNOFF_OUT)/reva1_full:3-5 \
-	flag:signoff/loksa_bf_flag.toml:$(SIGNOFF_OUT)/flag_full:6-8 \
-	revb:signoff/loksa_bf_revb.toml:$(SIGNOFF_OUT)/revb_full:9-11 \
-	g100:signoff/loksa_bf_100.toml:$(SIGNOFF_OUT)/g100_full:12-14
+# Five runs at once ran out of memory in the routing check, so they go in two waves of at most three.
+SIGNOFF_RUNS := reva:$(SIGNOFF_CONFIG):$(SIGNOFF_FULL):0-4:1 \
+	reva1:signoff/loksa_bf_reva1.toml:$(SIGNOFF_OUT)/reva1_full:5-9:1 \
+	flag:signoff/loksa_bf_flag.toml:$(SIGNOFF_OUT)/flag_full:10-14:1 \
+	revb:signoff/loksa_bf_revb.toml:$(SIGNOFF_OUT)/revb_full:0-6:2 \
+	g100:signoff/loksa_bf_100.toml:$(SIGNOFF_OUT)/g100_full:7-14:2
 
 signoff: final views eco-reva1 views-reva1 eco-flag eco-revb views-revb g100-final views-g100
 	@echo "signoff: whole sign-off of rev A, rev A1, the flag stage, rev B and Loksa-BF-100 at $$(date +%T)"
 	@failed=0; passed=0; \
 	step() { echo "signoff: $$1 at $$(date +%T)"; shift; if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: failed: $$*"; fi; }; \
-	for entry in $(SIGNOFF_RUNS); do \
-		IFS=: read -r name config out cpus <<< "$$entry"; \
-		echo "signoff: sign-off command on $$config at $$(date +%T)"; \
-		record=""; case " $(SIGNOFF_RECORD) " in *" $$name "*) record=--record;; esac; \
-		taskset -c $$cpus signoff run $$config $(if $(SIGNOFF_RELEASE),--release) $$record --out $$out > build/signoff_$$name.log 2>&1 & \
+	for wave in 1 2; do \
+		for entry in $(SIGNOFF_RUNS); do \
+			IFS=: read -r name config out cpus run_wave <<< "$$entry"; \
+			[ $$run_wave = $$wave ] || continue; \
+			echo "signoff: sign-off command on $$config at $$(date +%T)"; \
+			record=""; case " $(SIGNOFF_RECORD) " in *" $$name "*) record=--record;; esac; \
+			taskset -c $$cpus signoff run $$config $(if $(SIGNOFF_RELEASE),--release) $$record --out $$out > build/signoff_$$name.log 2>&1 & \
+		done; \
+		wait; \
 	done; \
 	for entry in $(SIGNOFF_RUNS); do \
-		wait -n; \
-	done; \
-	for entry in $(SIGNOFF_RUNS); do \
-		IFS=: read -r name config out cpus <<< "$$entry"; \
+		IFS=: read -r name config out cpus run_wave <<< "$$entry"; \
 		grep -E '^(FAIL|ERROR|OPEN)|^SIGNOFF' build/signoff_$$name.log; \
 		step "sign-off verdict of $$name" grep -q '^SIGNOFF PASS' build/signoff_$$name.log; \
 	done; \

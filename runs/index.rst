@@ -311,6 +311,72 @@ and utilization counts cells, taps and macros over the core.
      - not run
      - no layout
      - no layout
+   * - Loksa-BF-100, first placement (g100-first-placement)
+     - 2026-12-25
+     - 8110e35
+     - Detailed placement, rev A's RTL at 10 ns; global route stopped on the east port reserve
+     - -0.696 (hresetn)
+     - not read
+     - not read
+     - not read
+     - no routing
+     - not read
+     - not read
+   * - Loksa-BF-100, bound and synthesis margin (g100-first-placement)
+     - 2026-12-25
+     - 8727a52
+     - Detailed placement, then to GDS with rev A's RTL: +0.85 ns setup, +0.115 ns hold in the finish stage
+     - +0.622 at placement
+     - 0.000
+     - +0.115 (ff, finish stage)
+     - 0
+     - 0
+     - not read
+     - not read
+   * - Loksa-BF-100, grade's RTL (g100-rtl)
+     - 2026-12-25
+     - 0a4b84e
+     - GDS; placed slack check passes with 1.367 ns
+     - +1.446 (finish stage)
+     - 0.000
+     - +0.103 (ff, finish stage)
+     - 0
+     - 0
+     - not read
+     - not read
+   * - Loksa-BF-100, port 0 regions (g100-rtl)
+     - 2026-12-25
+     - 7945cb8
+     - GDS; a 16 um region overflowed one gcell at global route, 20 um passed
+     - +1.678 (finish stage)
+     - 0.000
+     - +0.067 (ff, finish stage)
+     - 0
+     - 0
+     - not read
+     - not read
+   * - Loksa-BF-100, clock tree (g100-clock-tree)
+     - 2026-12-25
+     - 82e8ea6
+     - GDS; extracted skew 0.368 ns, aim 0.19 ns
+     - +1.671 (finish stage)
+     - 0.000
+     - +0.089 (ff, finish stage)
+     - 0
+     - 0
+     - not read
+     - not read
+   * - Loksa-BF-100, record run (release-1.3)
+     - 2026-12-25
+     - d2af75a
+     - Sign-off ``--record``: SIGNOFF PASS, 31 passed
+     - +1.714
+     - 0.000
+     - +0.081 (ff)
+     - 0
+     - 0 (router and DRC deck)
+     - 274,063 um2
+     - not read
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` run and
 holds the figures that later runs are compared with.
