@@ -177,9 +177,13 @@ g100-check-clocks:
 	@$(MAKE) --no-print-directory check-clocks CLOCK_DEF=$(G100_FLOW_BUILD)/final.def CLOCK_SDC=$(G100_SDC) \
 		CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/g100_full/parasitics
 
-g100-check-floorplan: $(G100_SCRIPTS)
+$(G100_BUILD)/src/scripts/check_floorplan.tcl: grade100/scripts/check_floorplan.tcl
+	@mkdir -p $(@D)
+	@cp $< $@
+
+g100-check-floorplan: $(G100_SCRIPTS) $(G100_BUILD)/src/scripts/check_floorplan.tcl
 	@env CHECK_DEF=$(G100_FLOW_BUILD)/final.def CHECK_SETTINGS=$(G100_FLOW)/settings.tcl FLOW_BUILD=$(G100_FLOW_BUILD) \
-		openroad -exit -no_init scripts/check_floorplan.tcl
+		openroad -exit -no_init $(G100_BUILD)/src/scripts/check_floorplan.tcl
 
 g100-check-density:
 	@$(MAKE) --no-print-directory check-density DENSITY_GDS=$(G100_FLOW_BUILD)/final.gds DENSITY_NAME=g100
@@ -193,6 +197,7 @@ g100-ci-bench:
 
 g100-ci: g100-ci-bench g100-check-latency g100-check-latency-cases check-eco-patches g100-equivalence-units \
 		g100-equivalence-units-cases g100-place
+	@$(MAKE) --no-print-directory g100-check-floorplan-cases
 	@echo "g100-ci: all checks passed"
 
 .PHONY: g100-ci g100-ci-bench
@@ -222,3 +227,19 @@ g100-equivalence-units-cases: $(G100_UNIT_CASE) grade100/rtl/east_tx.v rtl/east_
 	@echo "g100-equivalence-units-cases: the wrong east_tx failed"
 
 .PHONY: g100-equivalence-units g100-equivalence-units-cases
+
+# The grade's floorplan check on a floorplan without its port 0 capture regions, which must fail the
+# channel keepouts
+G100_FLOORPLAN_CASE_DIR := $(G100_BUILD)/checks/floorplan_cases
+g100-check-floorplan-cases: $(G100_SCRIPTS) $(G100_BUILD)/src/scripts/check_floorplan.tcl $(G100_FLOW_BUILD)/5_detail_place.def
+	@mkdir -p $(G100_FLOORPLAN_CASE_DIR)
+	@echo "g100-check-floorplan-cases: floorplan without the port 0 regions at $$(date +%T)"
+	@grep -v -E '^ *- port0_[0-9]+ ' $(G100_FLOW_BUILD)/3_pdn.def > $(G100_FLOORPLAN_CASE_DIR)/no_port0.def
+	@env CHECK_DEF=$(G100_FLOW_BUILD)/5_detail_place.def CHECK_FLOORPLAN=$(G100_FLOORPLAN_CASE_DIR)/no_port0.def \
+		CHECK_SETTINGS=$(G100_FLOW)/settings.tcl FLOW_BUILD=$(G100_FLOW_BUILD) \
+		openroad -exit -no_init $(G100_BUILD)/src/scripts/check_floorplan.tcl > $(G100_FLOORPLAN_CASE_DIR)/no_port0.log 2>&1; \
+	grep -E '^FAIL keepouts.soft' $(G100_FLOORPLAN_CASE_DIR)/no_port0.log \
+		|| { echo "g100-check-floorplan-cases: the floorplan without port 0 regions was not caught"; exit 1; }
+	@echo "g100-check-floorplan-cases: the bad input failed"
+
+.PHONY: g100-check-floorplan g100-check-floorplan-cases

@@ -250,22 +250,36 @@ foreach inst [concat $turn_banks $coef_banks] {
 }
 
 # Block a channel for global placement, leaving out the port 0 capture boxes
+# The channel is cut into slices at the boxes' edges in y, and each slice is blocked but for the
+# boxes that it crosses.
 proc channel_blockage {x0 y0 x1 y1} {
   global port0_boxes
-  set holes {}
+  set edges [list $y0 $y1]
   dict for {name hole} $port0_boxes {
     lassign $hole hx0 hy0 hx1 hy1
     if {$hy1 > $y0 && $hy0 < $y1 && $hx1 > $x0 && $hx0 < $x1} {
-      lappend holes [list $hx0 $hx1]
+      lappend edges [expr {max($y0, $hy0)}] [expr {min($y1, $hy1)}]
     }
   }
-  set start $x0
-  foreach hole [lsort -real -index 0 $holes] {
-    lassign $hole hx0 hx1
-    soft_blockage $start $y0 [expr {min($x1, $hx0)}] $y1
-    set start [expr {max($start, $hx1)}]
+  set edges [lsort -real -unique $edges]
+  for {set index 0} {$index < [llength $edges] - 1} {incr index} {
+    set low [lindex $edges $index]
+    set high [lindex $edges [expr {$index + 1}]]
+    set holes {}
+    dict for {name hole} $port0_boxes {
+      lassign $hole hx0 hy0 hx1 hy1
+      if {$hy0 <= $low && $hy1 >= $high && $hx1 > $x0 && $hx0 < $x1} {
+        lappend holes [list $hx0 $hx1]
+      }
+    }
+    set start $x0
+    foreach hole [lsort -real -index 0 $holes] {
+      lassign $hole hx0 hx1
+      soft_blockage $start $low [expr {min($x1, $hx0)}] $high
+      set start [expr {max($start, $hx1)}]
+    }
+    soft_blockage $start $low $x1 $high
   }
-  soft_blockage $start $y0 $x1 $y1
 }
 
 channel_blockage $south_x0 $core_y0 $south_x1 $south_y
