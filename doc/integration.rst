@@ -542,8 +542,8 @@ Power at 100 MHz
 
 The grade is analysed with 4.7 mW for each SRAM macro, rev A's 4 mW scaled
 with the clock, at the sustained workload and the typical corner. The static
-drop is taken with the straps fed only at their west and east ends (sign-off
-record run of commit d2af75a, run record 2026-12-25 release 1.3).
+drop is taken with the straps fed only at their west and east ends (release
+run, run record 2026-12-25 release 1.3).
 
 .. list-table:: Power and static drop of the grade
    :header-rows: 1
@@ -552,15 +552,15 @@ record run of commit d2af75a, run record 2026-12-25 release 1.3).
    * - Figure
      - Value
    * - Power at 100 MHz
-     - 107.61 mW
+     - 108.45 mW
    * - Of it in the macros
-     - 71.81 mW
+     - 71.80 mW
    * - Of it in leakage
      - 0.124 mW
    * - Drop on ``VDD``
-     - 15.0 mV (0.83%)
+     - 15.1 mV (0.84%)
    * - Drop on ``VSS``
-     - 15.0 mV (0.83%)
+     - 15.1 mV (0.84%)
 
 Against the limit of 3% per rail, this leaves about 2.2% of the supply
 for your grid at the block's edges.
@@ -576,7 +576,7 @@ and shift, and pin order. Their constraints come from
 ``constraints/loksa_bf_100.sdc``. The abstract and the three Liberty views are
 also committed under ``views/g100`` (``make views-commit-g100``), and sign-off
 holds the committed copies equal to the rebuilt ones. With the SPEF of its
-views the grade keeps +1.643 ns of setup slack at ss and +0.088 ns of hold
+views the grade keeps +1.528 ns of setup slack at ss and +0.074 ns of hold
 slack at ff (run record 2026-12-25 release 1.3).
 
 Spare cells of the grade

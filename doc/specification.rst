@@ -2308,8 +2308,11 @@ Layout of the grade
 
 The grade is laid out by rev A's flow with ``grade100/flow/settings.tcl``
 read after rev A's settings, and with scripts of its own for the floorplan,
-global and detailed placement, the clock tree and the views. The view scripts
-differ from rev A's only in naming the grade in the headers of the views.
+global placement, the spare cells, detailed placement, the clock tree and the
+views. The view scripts differ from rev A's only in naming the grade in the
+headers of the views. The floorplan check of the grade is a copy of rev A's
+that counts the port 0 capture regions of the floorplan as channel keepouts,
+and a floorplan without them fails it (``make g100-check-floorplan-cases``).
 
 The floorplan copies every pin from rev A's committed abstract
 (``views/reva/loksa_bf.lef``) with its layer, shape and position, and stops
@@ -2319,7 +2322,8 @@ moved 186 pins in a first trial (run record 2026-12-25 g100 first placement).
 The floorplan also gathers the ``port0_`` registers of each bank in a region
 in the channel at its ``dout0`` pins. The region starts at the macro's halo,
 is 20 um deep and reaches 20 um past the first and last ``dout0`` pin, and
-the channel's soft blockage leaves it open. Global placement releases the
+the channel's soft blockage leaves it open in the region's rows alone, so that
+the AHB window keeps its width of 320 um. Global placement releases the
 regions once it has placed the cells, because detailed placement keeps every
 other cell out of a region and would push the drivers at the macro pins and
 the cells of a later ECO away from these registers. Without the regions the
@@ -2346,27 +2350,35 @@ register of its port. Rev A hangs both ``clkbuf_16`` inputs of every macro
 directly on a tree net. In the grade that put up to six of them on one net
 and left the registers of lanes 0 and 1 about 0.2 ns late.
 
+The spare stage follows rev A's plan, with one difference: a cell that
+global placement leaves over a macro counts in the band tile beside it, where
+legalization takes it. In rev A's stage the chip select inverter of
+corner-turn bank 3 was left out that way and ended 162.9 um from the nearest
+cluster. The grade has 49 clusters, against rev A's 46, with the worst cell
+143.5 um from a cluster.
+
 The clock tree stage also bounds the fanout of the scan enable tree and
 repairs the ``test_mode`` net together with it, since both are held by case
 analysis, which hides their slew.
 
 The tree is aimed at release 1.1's register-to-register skew of 0.19 ns,
 because rev A's 0.31 ns would be 3.1% of the period. The aim is not met. The
-final layout has 0.368 ns at ss with extraction, against 0.519 ns with rev A's
-tree stage (run record 2026-12-25 g100 clock tree). The tree is balanced on
+released layout's register clock arrivals at ss spread over 0.283 ns with
+extraction (``make check-clocks``), against 0.325 ns for rev A and 0.519 ns
+on a placement with rev A's tree stage (run record 2026-12-25 g100 clock
+tree), and sign-off's clock skew is 0.330 ns, against 0.310 ns for rev A. The tree is balanced on
 placement estimates that price long clock wires at about 1.7 times their
 extracted capacitance. After routing, branches whose delay lies mostly in long
 trunks therefore come out 0.21 to 0.31 ns faster, and the lane branches only
-0.18 to 0.19 ns. Setup at ss keeps +1.671 ns with this skew.
+0.18 to 0.19 ns. Setup at ss keeps +1.585 ns at sign-off with this skew.
 
 Measured figures
 ----------------
 
-The figures below are those of the final layout of commit d2af75a, which is
-the layout of commit 82e8ea6, and of its sign-off record run (run record
-2026-12-25 release 1.3). The finish stage times the layout with its own
-extraction, the second column uses the SPEF of the views, which adds the via
-resistance, and the last is sign-off's own extraction.
+The figures below are those of the final layout of the release run
+(run record 2026-12-25 release 1.3). The finish stage times the layout with
+its own extraction, the second column uses the SPEF of the views, which adds
+the via resistance, and the last is sign-off's own extraction.
 
 .. list-table:: Worst slack of the final layout in func (ns)
    :header-rows: 1
@@ -2377,29 +2389,29 @@ resistance, and the last is sign-off's own extraction.
      - SPEF of the views
      - Sign-off
    * - ss, setup
-     - +1.671
-     - +1.643
-     - +1.714
+     - +1.550
+     - +1.528
+     - +1.585
    * - ss, hold
-     - +0.403
-     - +0.308
-     - +0.402
+     - +0.429
+     - +0.485
+     - +0.479
    * - tt, setup
      - not timed
-     - +3.302
-     - +3.248
+     - +3.579
+     - +3.497
    * - tt, hold
      - not timed
-     - +0.188
-     - +0.177
+     - +0.176
+     - +0.183
    * - ff, setup
-     - +3.973
-     - +3.973
-     - +3.979
+     - +4.132
+     - +4.128
+     - +4.142
    * - ff, hold
-     - +0.089
-     - +0.088
-     - +0.081
+     - +0.099
+     - +0.074
+     - +0.093
 
 .. list-table:: Size, clock and power of the final layout
    :header-rows: 1
@@ -2410,10 +2422,11 @@ resistance, and the last is sign-off's own extraction.
    * - Cells and area after synthesis, the seven macros included
      - 16,690, 2,178,874 um2
    * - Cells and standard-cell area of the final layout, at sign-off
-     - 24,066 placed cells, 16,665 of them logic, 274,063 um2
-   * - Register-to-register skew of ``clk`` at ss, extracted
-     - 0.368 ns (aim 0.19 ns)
+     - 24,093 placed cells, 16,665 of them logic, 273,973 um2
+   * - Clock skew of ``clk`` at sign-off, and the spread of its register clock
+       arrivals at ss (``make check-clocks``)
+     - 0.330 ns, 0.283 ns (aim 0.19 ns)
    * - Power at the sustained workload, tt, 100 MHz, and its leakage
-     - 107.61 mW, 0.124 mW
+     - 108.45 mW, 0.124 mW
    * - Static IR drop on ``VDD`` and ``VSS``
-     - 15.0 mV (0.83%), 15.0 mV (0.83%)
+     - 15.1 mV (0.84%), 15.1 mV (0.84%)

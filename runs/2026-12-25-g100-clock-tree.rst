@@ -85,7 +85,9 @@ Attempts
 
 Figures move by 0.1 to 0.2 ns between placements, and each row was measured on
 one placement, so only the diagnosis above, not the size of the gain, is firm.
-The aim of 0.19 ns is not met; the released grade's figure is in the release
-record. The estimate could be driven by the kit's extraction rules, and the
+The aim of 0.19 ns is not met. On the released layout, whose floorplan keeps
+the channel blockages whole outside the port 0 regions, the register clock
+arrivals spread over 0.283 ns and sign-off's clock skew is 0.330 ns, against
+0.325 ns and 0.310 ns for rev A (release record). The estimate could be driven by the kit's extraction rules, and the
 routed tree rebalanced, only with the place-and-route tool's own commands,
 which were not tried.

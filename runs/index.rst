@@ -377,6 +377,39 @@ and utilization counts cells, taps and macros over the core.
      - 0 (router and DRC deck)
      - 274,063 um2
      - not read
+   * - Release 1.3, first clean run
+     - 2026-12-25
+     - 4350309
+     - Clean checkout, five sign-off runs at once: stopped, rev A's routing check killed for want of memory
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+     - not read
+   * - Release 1.3, clean run
+     - 2026-12-25
+     - 155ae1d
+     - Clean checkout, ``--release`` of all five in two waves: SIGNOFF PASS for all five; the grade's floorplan check failed
+     - +0.322 / +0.322 / +0.322 / +0.139 / +1.714
+     - 0.000
+     - +0.103 / +0.103 / +0.102 / +0.105 / +0.081 (ff)
+     - 0
+     - 0 (router and DRC deck)
+     - 242,903 / 242,903 / 243,838 / 245,355 / 274,063 um2
+     - not read
+   * - Release 1.3, clean run
+     - 2026-12-25
+     - 8c2be00
+     - Clean checkout, ``--release`` of all five: SIGNOFF PASS for the four 85 MHz revisions; the grade failed ``record`` alone (wire length 4% over); own checks passed; then ``--record`` of the grade: SIGNOFF PASS
+     - +0.322 / +0.322 / +0.322 / +0.139 / +1.585
+     - 0.000
+     - +0.103 / +0.103 / +0.102 / +0.105 / +0.093 (ff)
+     - 0
+     - 0 (router and DRC deck)
+     - 242,903 / 242,903 / 243,838 / 245,355 / 273,973 um2
+     - not read
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` run and
 holds the figures that later runs are compared with.

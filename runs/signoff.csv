@@ -15,20 +15,20 @@ loksa_bf,synth_cells,15744
 loksa_bf,timed_endpoints,14810
 loksa_bf,wire_length_um,1.81966e+06
 loksa_bf_100,bench_window_cycles,32768
-loksa_bf_100,cell_area_um2,274063
+loksa_bf_100,cell_area_um2,273973
 loksa_bf_100,core_area_um2,4.80989e+06
 loksa_bf_100,die_area_um2,4.90935e+06
 loksa_bf_100,die_aspect,2.00005
 loksa_bf_100,excepted_endpoints,1689
 loksa_bf_100,exceptions,9
-loksa_bf_100,hold_slack_ns,0.081436
+loksa_bf_100,hold_slack_ns,0.092571
 loksa_bf_100,max_delays_ns,70
 loksa_bf_100,period_ns,10
-loksa_bf_100,power_mw,107.613
-loksa_bf_100,setup_slack_ns,1.71352
+loksa_bf_100,power_mw,108.446
+loksa_bf_100,setup_slack_ns,1.58472
 loksa_bf_100,synth_cells,16683
 loksa_bf_100,timed_endpoints,17910
-loksa_bf_100,wire_length_um,1.82667e+06
+loksa_bf_100,wire_length_um,1.89914e+06
 loksa_bf_flag,bench_window_cycles,32768
 loksa_bf_flag,cell_area_um2,243838
 loksa_bf_flag,core_area_um2,4.80989e+06

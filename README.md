@@ -6,7 +6,8 @@ in a four-bank corner-turn buffer, and forms 48 steered and range-focused beams 
 beam lanes, which leave on the east AXI4-Stream port. An AHB-Lite slave on its own clock holds
 the mode, the status, the range-zone table and access to all seven SRAM banks. The block is one
 flat level in sky130hd with seven `sky130_sram_2kbyte_1rw1r_32x512_8` macros and about 15,800
-cells, for 85 MHz at the slow corner.
+cells, for 85 MHz at the slow corner. Loksa-BF-100 is its 100 MHz grade, with the same function,
+pins and outline, for the SoC's faster variant.
 
 ![Routed layout](runs/routed.png)
 
@@ -16,59 +17,75 @@ straps (blue) that run across the block for the SoC's grid to continue.
 
 ## Targets and results
 
-**Release 1.2.** Rev A's layout now carries 332 spare cells in 46 clusters, and rev A1 is the
-first change built from them in metal alone: a sample written into an open window with a zone
-field other than its window's sets STATUS.SEQ_ERR, and ID.REVISION reads 0x2A. The flag stage
-and rev B are built on rev A1. Rev A's RTL changed only in the tie cells that give each
-ID.REVISION bit, so that a metal change can flip it.
+**Release 1.3.** Loksa-BF-100, an all-layer stepping of rev A for a 100 MHz core clock, drops
+into rev A's place in the SoC: same function and ID.REVISION, same pins, pin order, outline and
+met5 straps, the same macros and latency. Its files are its own (`grade100/`,
+`constraints/loksa_bf_100.sdc`, `signoff/loksa_bf_100.toml`), so rev A's RTL, constraints and
+flow stay as released: a rebuilt rev A gives release 1.2's final DEF and GDS, and every ECO patch
+applies with no offset. The grade changes the phase path (retimed in the stages of the unchanged
+coefficient lead), the complex multiply (radix-4 digits and carry-save rows, still two stages),
+the control port's bank reads (captured beside each bank's `dout0` pins and answered one core
+cycle later), the east handshake (`east_tready` through one gate) and the `hresetn` bound
+(derived from the bridge's ordering). The 85 MHz revisions rev A, rev A1, the flag stage and
+rev B are unchanged.
 
-One clean checkout of commit 1392f84 ran `make signoff SIGNOFF_RELEASE=1`: it built rev A,
-rev A1, the flag stage and rev B to GDS with their views, ran the four sign-off configurations
-side by side with `--release`, and then the 25 own checks, which all passed. The clone has no
-copy of the lock to compare, so the lock check reads not applicable there; it passes in the
-working tree. `runs/signoff.csv` comes from the record run at commit ef7e9d9 (`SIGNOFF_RECORD`).
-An earlier clean run, at 208845f, had failed one own check on rev B, fixed in c476cd3 (record
-`runs/2026-12-25-release-1.2.rst`). The verdicts of 1392f84 are:
+One clean checkout of commit 8c2be00 ran `make signoff SIGNOFF_RELEASE=1`: it built rev A, rev A1,
+the flag stage, rev B and Loksa-BF-100 to GDS with their views, ran the five sign-off
+configurations with `--release` in two waves, and then the project's own checks, which all passed
+(rev A's release 1.2 DEF and GDS checksums and the ECO patches included). The clone held the lock,
+so the lock check compared it. The four 85 MHz revisions ended in SIGNOFF PASS. The grade passed
+31 checks and failed `record` alone, because its figures had been recorded from an earlier layout
+of the grade (wire length 1.899 m against 1.827 m, where 2% is allowed). The grade was then
+recorded on the released layout in that clone (SIGNOFF PASS, 31 passed), and `runs/signoff.csv`
+carries that record. The verdicts of 8c2be00 are:
 
-    SIGNOFF PASS loksa_bf: 30 passed; not applicable: lock, frozen, levels, faults
-    SIGNOFF PASS loksa_bf_reva1: 31 passed; not applicable: lock, levels, faults
-    SIGNOFF PASS loksa_bf_flag: 30 passed; not applicable: lock, rebuilt, levels, faults
-    SIGNOFF PASS loksa_bf_revb: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS loksa_bf: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS loksa_bf_reva1: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS loksa_bf_flag: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS loksa_bf_revb: 32 passed; not applicable: levels, faults
+    SIGNOFF FAIL loksa_bf_100 (not signed off): 31 passed; failed: record; not applicable: levels, faults
+    SIGNOFF PASS loksa_bf_100: 31 passed; not applicable: levels, faults, record   (the --record run)
 
-Each revision has its own database, views (`views/reva`, `views/reva1`, `views/revb`) and
-sign-off. Take rev A1 by default: its east stream is rev A's, which the detector's thresholds
-were tuned on (`doc/integration.rst`).
+Each revision and the grade have their own database, views (`views/reva`, `views/reva1`,
+`views/revb`, `views/g100`) and sign-off. Take rev A1 by default at 85 MHz
+(`doc/integration.rst`).
 
-| Target | Specification | Rev A | Rev A1 | Flag stage | Rev B |
-|---|---|---|---|---|---|
-| Sign-off verdict, release bars | SIGNOFF PASS | PASS, 30 checks | PASS, 31 checks | PASS, 30 checks | PASS, 31 checks |
-| Setup at ss_100C_1v60, 5% OCV, 0.35 ns uncertainty | 11.764 ns, slack >= 0 | +0.322 ns | +0.322 ns | +0.322 ns | +0.139 ns |
-| Setup in shift mode, ss | 40 ns, slack >= 0 | +11.84 ns | +11.84 ns | +11.73 ns | +11.73 ns |
-| Hold at ss and ff | slack >= 0 | +0.481 / +0.103 ns | +0.480 / +0.103 ns | +0.483 / +0.102 ns | +0.485 / +0.105 ns |
-| Path into the east port register, ss (flow's own timing) | 3 ns kept in rev A for rev B | +3.92 ns | unchanged | +3.86 ns | +0.63 ns |
-| Throughput | at most 34,816 cycles a window | 32,768 | 32,768 | 32,768 | 32,768 |
-| Latency, last channel read to transfer | at most 11 cycles | 11 (check-latency) | unchanged RTL path | unchanged RTL path | unchanged RTL path |
-| Size | 32,000 cells at most | 15,744 after synthesis | 15,792 | 15,943 | 16,012 |
-| ECO size | at most 200 cells added or moved | | 0 (17 spares taken) | 102 added, 0 moved | 188 added, 0 moved |
-| Metal-only change | base layers, pins, clock tree frozen | | frozen check passes | | |
-| Outline | 4.88 to 4.91 mm2, aspect 1.9 to 2.1 | 4.909 mm2, 2.000:1 | frozen | frozen | frozen |
-| Static IR drop, 4 mW per macro, fed at the met5 strap ends | 3% per rail | 0.69% VDD, 0.68% VSS | 0.69%, 0.68% | 0.69%, 0.68% | 0.69%, 0.68% |
-| Power and leakage at the workload | | 87.27 / 0.124 mW | 87.27 / 0.124 mW | 87.30 / 0.124 mW | 87.32 / 0.124 mW |
-| Slew, capacitance, fanout | Liberty and SDC limits | met | met | met | met |
-| Clock skew, register to register | | 0.310 ns | 0.310 ns | 0.310 ns | 0.309 ns |
-| Spare cells | about 2% in clusters within 150 um of the logic | 332 in 46 clusters, reach 142.5 um | 17 taken | 5 more taken | 5 more taken, 2 freed again |
-| Scan | full scan, clock gating | 8 chains, shift check passes | shift check passes | shift check passes | shift check passes |
-| DRC, LVS | clean | clean | clean | clean | clean |
-| Metal density, kit's density rules over the outline | clear area at least 0.40 (met5 0.24) | 0.79 or more | 0.79 or more | 0.79 or more | 0.79 or more |
-| Equivalence | final netlist equal to the RTL | proved | proved to the patched RTL | proved to the patched RTL | proved to the patched RTL |
-| Coverage, mutants | 90% lines and branches; 85% of mutants | passed | passed | passed | passed |
+| Target | Specification | Rev A | Rev A1 | Flag stage | Rev B | Loksa-BF-100 |
+|---|---|---|---|---|---|---|
+| Core clock | 85 MHz (11.764 ns), 100 MHz for the grade | 85 MHz | 85 MHz | 85 MHz | 85 MHz | 100 MHz (10.0 ns) |
+| Sign-off verdict, release bars | SIGNOFF PASS | PASS, 31 checks | PASS, 32 checks | PASS, 31 checks | PASS, 32 checks | 31 checks passed, record refreshed after |
+| Setup at ss, 5% OCV, 0.35 ns uncertainty | slack >= 0 | +0.322 ns | +0.322 ns | +0.322 ns | +0.139 ns | +1.585 ns |
+| Hold at ss / ff | slack >= 0 | +0.481 / +0.103 ns | +0.480 / +0.103 ns | +0.483 / +0.102 ns | +0.485 / +0.105 ns | +0.479 / +0.093 ns |
+| Setup at ff, setup and hold at tt | slack >= 0 | | | | | +4.142 ns, +3.497 / +0.183 ns |
+| Setup at ss with the views' SPEF (via resistances) | slack >= 0 | +0.278 ns | +0.278 ns | | -0.082 ns | +1.528 ns |
+| Clock skew of clk at sign-off | aim 0.19 ns for the grade | 0.310 ns | 0.310 ns | 0.310 ns | 0.309 ns | 0.330 ns |
+| Throughput | at most 34,816 cycles a window | 32,768 | 32,768 | 32,768 | 32,768 | 32,768 |
+| Latency, last channel read to transfer | at most 11 cycles | 11 | unchanged RTL path | unchanged RTL path | unchanged RTL path | 11 on RTL and final netlist |
+| Size after synthesis | 32,000 cells (35,000 for the grade) | 15,744 | 15,792 | 15,943 | 16,012 | 16,683 |
+| Standard-cell area, final layout | | 242,903 um2 | | | | 273,973 um2 |
+| ECO size | at most 200 cells added or moved | | 0 (17 spares taken) | 102 added, 0 moved | 188 added, 0 moved | |
+| Outline | 4.88 to 4.91 mm2, aspect 1.9 to 2.1 | 4.909 mm2, 2.000:1 | frozen | frozen | frozen | 4.909 mm2, 2.000:1, pins and met5 frozen to rev A |
+| Static IR drop, fed at the met5 strap ends | 3% per rail, 4 mW per macro (4.7 mW for the grade) | 0.69% VDD, 0.68% VSS | 0.69%, 0.68% | 0.69%, 0.68% | 0.69%, 0.68% | 0.84% VDD, 0.84% VSS |
+| Power and leakage at the workload, tt | | 87.27 / 0.124 mW | 87.27 / 0.124 mW | 87.30 / 0.124 mW | 87.32 / 0.124 mW | 108.45 / 0.124 mW |
+| Slew, capacitance, fanout | Liberty and SDC limits | met | met | met | met | met |
+| Spare cells | about 2% in clusters within 150 um of the logic | 332 in 46 clusters, reach 142.5 um | 17 taken | 5 more taken | 5 more taken, 2 freed again | rev A's plan, floorplan check passes |
+| Scan | full scan, clock gating | 8 chains, shift check passes | passes | passes | passes | 8 chains, shift check passes |
+| DRC, LVS | clean | clean | clean | clean | clean | clean |
+| Equivalence | final netlist equal to the RTL | proved | proved to the patched RTL | proved to the patched RTL | proved to the patched RTL | proved; `east_tx` proved equal to rev A's |
+| Coverage, mutants | 90% lines and branches; 85% of mutants | passed | passed | passed | passed | passed |
 
-Figures come from the record run of ef7e9d9, and rev B's from its release run at 74dcffc (record
-`runs/2026-12-25-release-1.2.rst`, which also gives rev A before and after the spares). The path
-into the east port register is the flow's own figure on its extraction, not sign-off's. The
-earlier releases are recorded in `runs/2026-12-24-release-1.1.rst` and
-`runs/2026-12-24-release.rst`. Timing and power through the SRAM macros rest on their
-typical-only model and are estimates.
+The 85 MHz figures are those of release 1.2 (record run of ef7e9d9, rev B's release run at
+74dcffc), which the release run repeated exactly; the grade's come from the release run. Setup with the views' SPEF is read
+from the timing views' own sessions (`make views-g100`). The grade's skew misses its aim of
+0.19 ns (record `runs/2026-12-25-g100-clock-tree.rst`). Records: `runs/2026-12-25-release-1.3.rst`
+for this release, `runs/2026-12-25-g100-first-placement.rst` and `runs/2026-12-25-g100-rtl.rst`
+for the grade's design, `runs/2026-12-25-release-1.2.rst` and earlier for the 85 MHz grade.
+Timing and power through the SRAM macros rest on their typical-only model and are estimates.
+
+![Loksa-BF-100, routed](runs/g100-routed.png)
+
+The grade's routed layout keeps rev A's floorplan; the port 0 capture registers stand in the outer
+channels beside each bank's read pins.
 
 ## Using the repository
 
@@ -86,13 +103,21 @@ It runs sign-off's lock, design, bench, coverage and mutants checks on the sourc
 layout through detailed placement with the spare cells, the equivalence check of the placed
 netlist against the RTL, the early sign-off and the grid and macros checks of the placed layout,
 the floorplan, scan and spare check, the floorplan, views, density, lane gate and bank read checks
-on their bad inputs, and sign-off's design and bench checks of rev A1 on its patched RTL. Routing,
-the ECO stages and their layouts, the views and the whole sign-off run only in `make signoff`.
+on their bad inputs, sign-off's design and bench checks of rev A1 on its patched RTL, and for the
+100 MHz grade sign-off's lock, design and bench checks, the latency check on its RTL with its bad
+input, the ECO patch check, the equivalence of its east transmitter with rev A's with its bad input,
+and its flow to detailed placement with the placed slack check. Routing, the ECO stages and their
+layouts, the grade's routing, all views, the release 1.2 layout check and the whole sign-off run
+only in `make signoff`.
 Other targets:
 
 | Target | Does |
 |---|---|
-| `make signoff` | rev A, rev A1, both ECO stages and their views to GDS, the four sign-off configurations and the project's own checks (`SIGNOFF_RELEASE=1` for the release bars) |
+| `make signoff` | rev A, rev A1, both ECO stages, Loksa-BF-100 and their views to GDS, the five sign-off configurations and the project's own checks (`SIGNOFF_RELEASE=1` for the release bars) |
+| `make g100-final`, `make views-g100` | Loksa-BF-100 from synthesis to GDS in `build/g100`, and its views |
+| `make g100-sim -j4`, `make g100-ci` | the testbench on the grade's RTL at 10 ns, and the grade's checks of every landing |
+| `make g100-check-latency`, `make g100-check-latency-netlist`, `make g100-check-first-latency` | latency of the grade's RTL and final netlist, and each window's first-output latency against rev A's |
+| `make check-release-layout`, `make check-eco-patches` | rev A's final DEF and GDS against release 1.2's, and the ECO patches with no offset or fuzz |
 | `make final` | rev A from synthesis to the final DEF, netlist and GDS |
 | `make eco-reva1` | rev A1, a metal-only change of rev A's routed database built from its spare cells |
 | `make eco-flag`, `make eco-revb` | the flag stage on rev A1's routed database, and rev B on the flag stage's |
@@ -117,19 +142,39 @@ its inputs changes.
 | `rtl/` | the RTL, one module per file |
 | `tb/` | the testbench, the reference model and simulation models of the SRAM and clock gate |
 | `tests/` | the project's own check benches and their bad inputs |
-| `constraints/` | the timing constraints of both modes |
+| `constraints/` | the timing constraints of both modes, rev A's and the grade's |
 | `flow/` | the layout stages and their settings |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | the floorplan, scan shift, clock and views checks, the GDS merge, the pin order, the table generator |
 | `eco/` | the RTL patches of rev A1 and the two ECOs, their make rules and the scripts that apply them to the routed databases |
-| `views/` | the committed abstract and timing views of each revision, held equal to the rebuilt ones |
-| `signoff/` | the sign-off configurations of rev A, rev A1 and the two ECO stages, and the specification's locked limits |
+| `views/` | the committed abstract and timing views of each revision and of the grade, held equal to the rebuilt ones |
+| `grade100/` | Loksa-BF-100's own RTL, design description, layout settings and scripts, and make rules |
+| `signoff/` | the sign-off configurations of rev A, rev A1, the two ECO stages and Loksa-BF-100, and the specification's locked limits |
 | `doc/` | the specification, the interface, the integration notes, the design review |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Open items
 
-Nothing of the specification is open. These weaknesses stand:
+Nothing of the specification is open, and `signoff/pending` is empty. These weaknesses stand in
+Loksa-BF-100:
+
+- Its clock skew at sign-off is 0.330 ns (rev A 0.310 ns), and its register clock arrivals
+  spread over 0.283 ns at ss (rev A 0.325 ns), against the plan's aim of 0.19 ns. The tree
+  builder balances them to 0.07 ns; the rest comes from setup repair moving tree buffers and the
+  estimate's wire capacitance against the extraction's (record
+  `runs/2026-12-25-g100-clock-tree.rst`). Setup keeps +1.585 ns at ss with it.
+- The grade's accumulator keeps rev A's one-cycle form: a carry-save accumulator with the final
+  add in the dump met only 5.00 ns alone, against 4.25 ns, so the plan's faster accumulator is
+  the synthesizer's carry network under the grade's tighter clock (+2.03 ns at placement).
+- Only the workload run of the testbench prints each window's first-output latency, so the
+  comparison with rev A covers that run alone.
+- The grade's retimed phase unit and complex multiply move registers, so they are not proved
+  equal to rev A's units; the locked testbench, the latency checks and a cycle-by-cycle
+  comparison with rev A's modules over 300,000 random cycles and all multiplier operands are the
+  evidence (record `runs/2026-12-25-g100-rtl.rst`).
+- A bank read of the control port answers one core cycle later in the grade than in rev A.
+
+And in the 85 MHz revisions:
 
 - The tight paths are rev B's overflow flag path (+0.139 ns at ss, from lane 0's raw register
   through the saturation detect), the `hresetn` crossing into the bridge reset synchronizer
