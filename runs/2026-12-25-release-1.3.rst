@@ -45,9 +45,12 @@ Runs
      - ``--record`` of the grade in that clean checkout
      - SIGNOFF PASS, 31 passed; its figures replace the grade's rows of ``runs/signoff.csv``.
 
-A last clean checkout, of the commit that carries the new record, runs
-``make signoff SIGNOFF_RELEASE=1`` once more; its outcome is added here when it
-has ended.
+A last clean checkout, of commit c422664, which carries the new record, ran
+``make signoff SIGNOFF_RELEASE=1`` in 58 minutes with the lock compared: SIGNOFF
+PASS for rev A (31 passed), rev A1 (32), the flag stage (31), rev B (32) and
+the grade (32, the record check included), and 38 steps passed and none failed
+in all. The layout of the grade was the same as that of 8c2be00. CI passed at
+c422664 in 5 minutes in a clean clone.
 
 The figures of the grade below are those of the release layout of 8c2be00.
 

@@ -410,6 +410,17 @@ and utilization counts cells, taps and macros over the core.
      - 0 (router and DRC deck)
      - 242,903 / 242,903 / 243,838 / 245,355 / 273,973 um2
      - not read
+   * - Release 1.3, clean run
+     - 2026-12-25
+     - c422664
+     - Clean checkout, ``--release`` of all five: SIGNOFF PASS for all five, 38 steps passed, none failed
+     - +0.322 / +0.322 / +0.322 / +0.139 / +1.585
+     - 0.000
+     - +0.103 / +0.103 / +0.102 / +0.105 / +0.093 (ff)
+     - 0
+     - 0 (router and DRC deck)
+     - 242,903 / 242,903 / 243,838 / 245,355 / 273,973 um2
+     - not read
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` run and
 holds the figures that later runs are compared with.

@@ -29,22 +29,22 @@ cycle later), the east handshake (`east_tready` through one gate) and the `hrese
 (derived from the bridge's ordering). The 85 MHz revisions rev A, rev A1, the flag stage and
 rev B are unchanged.
 
-One clean checkout of commit 8c2be00 ran `make signoff SIGNOFF_RELEASE=1`: it built rev A, rev A1,
-the flag stage, rev B and Loksa-BF-100 to GDS with their views, ran the five sign-off
-configurations with `--release` in two waves, and then the project's own checks, which all passed
-(rev A's release 1.2 DEF and GDS checksums and the ECO patches included). The clone held the lock,
-so the lock check compared it. The four 85 MHz revisions ended in SIGNOFF PASS. The grade passed
-31 checks and failed `record` alone, because its figures had been recorded from an earlier layout
-of the grade (wire length 1.899 m against 1.827 m, where 2% is allowed). The grade was then
-recorded on the released layout in that clone (SIGNOFF PASS, 31 passed), and `runs/signoff.csv`
-carries that record. The verdicts of 8c2be00 are:
+One clean checkout of commit c422664 ran `make signoff SIGNOFF_RELEASE=1` in 58 minutes: it built
+rev A, rev A1, the flag stage, rev B and Loksa-BF-100 to GDS with their views, ran the five
+sign-off configurations with `--release` in two waves, and then the project's own checks: 38 steps
+passed and none failed, rev A's release 1.2 DEF and GDS checksums and the ECO patches included.
+The clone held the lock, so the lock check compared it. `runs/signoff.csv` holds the grade's record
+of its released layout, made in the clean checkout of 8c2be00, whose release run had failed the
+grade's record check alone against a record of an earlier layout (record
+`runs/2026-12-25-release-1.3.rst`). The verdicts of c422664 are:
 
     SIGNOFF PASS loksa_bf: 31 passed; not applicable: frozen, levels, faults
     SIGNOFF PASS loksa_bf_reva1: 32 passed; not applicable: levels, faults
     SIGNOFF PASS loksa_bf_flag: 31 passed; not applicable: rebuilt, levels, faults
     SIGNOFF PASS loksa_bf_revb: 32 passed; not applicable: levels, faults
-    SIGNOFF FAIL loksa_bf_100 (not signed off): 31 passed; failed: record; not applicable: levels, faults
-    SIGNOFF PASS loksa_bf_100: 31 passed; not applicable: levels, faults, record   (the --record run)
+    SIGNOFF PASS loksa_bf_100: 32 passed; not applicable: levels, faults
+
+CI (`.ci/run`, a clean clone with an empty environment) passed at c422664 in 5 minutes.
 
 Each revision and the grade have their own database, views (`views/reva`, `views/reva1`,
 `views/revb`, `views/g100`) and sign-off. Take rev A1 by default at 85 MHz
@@ -53,7 +53,7 @@ Each revision and the grade have their own database, views (`views/reva`, `views
 | Target | Specification | Rev A | Rev A1 | Flag stage | Rev B | Loksa-BF-100 |
 |---|---|---|---|---|---|---|
 | Core clock | 85 MHz (11.764 ns), 100 MHz for the grade | 85 MHz | 85 MHz | 85 MHz | 85 MHz | 100 MHz (10.0 ns) |
-| Sign-off verdict, release bars | SIGNOFF PASS | PASS, 31 checks | PASS, 32 checks | PASS, 31 checks | PASS, 32 checks | 31 checks passed, record refreshed after |
+| Sign-off verdict, release bars | SIGNOFF PASS | PASS, 31 checks | PASS, 32 checks | PASS, 31 checks | PASS, 32 checks | PASS, 32 checks |
 | Setup at ss, 5% OCV, 0.35 ns uncertainty | slack >= 0 | +0.322 ns | +0.322 ns | +0.322 ns | +0.139 ns | +1.585 ns |
 | Hold at ss / ff | slack >= 0 | +0.481 / +0.103 ns | +0.480 / +0.103 ns | +0.483 / +0.102 ns | +0.485 / +0.105 ns | +0.479 / +0.093 ns |
 | Setup at ff, setup and hold at tt | slack >= 0 | | | | | +4.142 ns, +3.497 / +0.183 ns |
