@@ -44,7 +44,8 @@ grade's record check alone against a record of an earlier layout (record
     SIGNOFF PASS loksa_bf_revb: 32 passed; not applicable: levels, faults
     SIGNOFF PASS loksa_bf_100: 32 passed; not applicable: levels, faults
 
-CI (`.ci/run`, a clean clone with an empty environment) passed at c422664 in 5 minutes.
+CI (`.ci/run` in a clean clone, with no HOME and only PATH and `PYTHON_EXE` set) passed at c422664
+in 5 minutes.
 
 Each revision and the grade have their own database, views (`views/reva`, `views/reva1`,
 `views/revb`, `views/g100`) and sign-off. Take rev A1 by default at 85 MHz
