@@ -37,6 +37,10 @@ pnr_run = mkdir -p $(2) && FLOW_BUILD=$(2) FLOW_NETLIST=$(3) FLOW_THREADS=$(PNR_
 pnr_try = mkdir -p $(2) && FLOW_BUILD=$(2) FLOW_NETLIST=$(3) FLOW_THREADS=$(PNR_THREADS) \
 	REPORTS_DIR=$(2) RESULTS_DIR=$(2) $(PNR) $(1) > $(4) 2>&1
 
+# Run one timing script on given CPUs with two threads, its status returned:
+# $(call pnr_on,CPUS,SCRIPT,LOG)
+pnr_on = FLOW_THREADS=2 taskset -c $(1) laypnr -exit $(2) > $(3) 2>&1
+
 # Equivalence of the placed netlist with the RTL (eqcheck)
 # The checker refuses inputs through a symbolic link or in its working folder, so it runs in the
 # real path of its folder with the inputs one folder below. The scan outputs are taken off both
