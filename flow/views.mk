@@ -7,6 +7,13 @@ VIEWS_REVB_LAYOUT ?= build/eco/revb/flow
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES := func shift
 VIEW_SCRIPTS := flow/views_settings.tcl flow/settings.tcl flow/stage_checks.tcl tools/tools.mk
+VIEW_CUT_LEFS := $(addprefix $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__,max.tlef nom.tlef min.tlef)
+
+# The views' parasitics are extracted by sign-off's extractor, OpenROAD's, from the final DEF
+# (record 2026-12-25 hand-off parasitics): $(call view_extract_run,SCRIPT,LAYOUT,LOG)
+VIEW_EXTRACT = taskset -c $(PNR_CPUS) openroad -no_splash -no_init -threads $(PNR_THREADS) -exit
+view_extract_run = FLOW_BUILD=$(2) FLOW_THREADS=$(PNR_THREADS) $(VIEW_EXTRACT) $(1) > $(3) 2>&1 || { tail -20 $(3); exit 1; }; \
+	grep -E '^views: (cut|wrote)' $(3)
 
 .PHONY: views views-reva views-reva1 views-revb views-commit views-commit-reva views-commit-reva1 views-commit-revb views-cases
 
@@ -36,14 +43,14 @@ $(VIEWS_DIR)/$(1)/$(DESIGN_TOP).lef: $(VIEWS_DIR)/$(1)/$(DESIGN_TOP).lef.sha
 	@export VIEWS_DIR=$(VIEWS_DIR)/$(1); \
 	$$(call pnr_run,flow/views_lef.tcl,$(2),$(2)/final.v,$(VIEWS_DIR)/$(1)/logs/lef.log)
 
-$(VIEWS_DIR)/$(1)/$(DESIGN_TOP)_%.spef.sha: $(2)/final.odb flow/views_spef.tcl $(VIEW_SCRIPTS) stamp-always
-	$$(call stamp,$$^,$$(PNR) $$*)
+$(VIEWS_DIR)/$(1)/$(DESIGN_TOP)_%.spef.sha: $(2)/final.def flow/views_spef.tcl $(VIEW_CUT_LEFS) $(VIEW_SCRIPTS) stamp-always
+	$$(call stamp,$$^,$$(VIEW_EXTRACT) $$*)
 
 $(VIEWS_DIR)/$(1)/$(DESIGN_TOP)_%.spef: $(VIEWS_DIR)/$(1)/$(DESIGN_TOP)_%.spef.sha
 	@mkdir -p $(VIEWS_DIR)/$(1)/logs
 	@echo "views: $(1) parasitics at $$* at $$$$(date +%T)"
 	@export VIEWS_DIR=$(VIEWS_DIR)/$(1) VIEWS_CORNER=$$*; \
-	$$(call pnr_run,flow/views_spef.tcl,$(2),$(2)/final.v,$(VIEWS_DIR)/$(1)/logs/spef_$$*.log)
+	$$(call view_extract_run,flow/views_spef.tcl,$(2),$(VIEWS_DIR)/$(1)/logs/spef_$$*.log)
 
 # Constraints of the views: the functional mode without the driving cells
 $(VIEWS_DIR)/$(1)/work/view.sdc.sha: $(FLOW_SDC) stamp-always
@@ -126,3 +133,4 @@ views-commit: views-commit-reva
 VIEW_CASES := tests/cases/views
 views-cases: scripts/check_views.py scripts/pin_order.py
 	@$(PYTHON_EXE) scripts/check_views.py --cases $(VIEW_CASES)
+

@@ -13,9 +13,10 @@ file mkdir $view_work
 set view_corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
 set view_rules {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
 set view_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-# The platform's technology LEF gives the cuts no resistance, so extraction takes that of the
-# kit's nominal technology LEF at every corner.
-set view_via_lef $kit_dir/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+# The platform's technology LEF gives the cuts no resistance, so each corner takes those of the
+# kit's technology LEF of the same corner: max at ss, nom at tt, min at ff.
+set view_cut_lefs {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
+set view_cut_layers {mcon via via2 via3 via4}
 # The SRAMs have only a typical view, which serves at every corner with this derate.
 set macro_derate 0.10
 
@@ -32,6 +33,10 @@ proc view_cell_lib {corner} {
 
 proc view_rules_file {corner} {
   return $::view_rules_dir/rules.openrcx.sky130A.[dict get $::view_rules $corner].calibre
+}
+
+proc view_cut_lef {corner} {
+  return $::kit_dir/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__[dict get $::view_cut_lefs $corner].tlef
 }
 
 proc view_spef {corner} {

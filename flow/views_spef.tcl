@@ -1,20 +1,31 @@
 # Loksa-BF parasitics at one corner
+# The views' SPEF is written by sign-off's extractor (OpenROAD's, run by make views), from the
+# final DEF, with the extraction rules and the cut resistances of the same corner. The router's
+# own extractor gave nets about 10% more capacitance than sign-off's with the same rules, so its
+# SPEF did not describe the layout that sign-off judged (tools/README.rst; record 2026-12-25
+# hand-off parasitics).
 source [file join [file dirname [info script]] views_settings.tcl]
 set_thread_count $threads
 set corner [view_corner]
 set rules [view_rules_file $corner]
-view_inputs $layout_db $rules $view_via_lef
+set cut_lef [view_cut_lef $corner]
+set layout_def $build_dir/final.def
+view_inputs $layout_def $tech_lef $cell_lef $macro_lef $rules $cut_lef
 
 # Read the final layout
-read_db $layout_db
-puts "views: read $layout_db"
+foreach lef [list $tech_lef $cell_lef $macro_lef] {
+  read_lef $lef
+}
+read_def $layout_def
+puts "views: read $layout_def"
 
-# Set the cut resistances
-set in [open $view_via_lef]
+# Set the cut resistances of the corner's technology LEF
+set in [open $cut_lef]
 set tech_text [read $in]
 close $in
-set cuts 0
+set cuts {}
 set layer ""
+set is_cut 0
 foreach line [split $tech_text \n] {
   if {[regexp {^\s*LAYER (\S+)\s*$} $line -> name]} {
     set layer $name
@@ -24,16 +35,16 @@ foreach line [split $tech_text \n] {
   } elseif {$layer ne "" && $is_cut && [regexp {^\s*RESISTANCE ([0-9.eE+-]+) ;} $line -> ohms]} {
     set tech_layer [[ord::get_db_tech] findLayer $layer]
     if {$tech_layer eq "NULL"} {
-      error "views: cut layer $layer of $view_via_lef is not in the layout's technology"
+      error "views: cut layer $layer of $cut_lef is not in the layout's technology"
     }
     $tech_layer setResistance $ohms
-    incr cuts
+    lappend cuts "$layer $ohms"
   }
 }
-if {$cuts == 0} {
-  error "views: no cut resistance in $view_via_lef"
+if {[llength $cuts] != [llength $view_cut_layers]} {
+  error "views: [llength $cuts] cut resistances in $cut_lef, not one for each of $view_cut_layers"
 }
-puts "views: $cuts cut resistances from $view_via_lef"
+puts "views: cut resistances in ohms from $cut_lef: [join $cuts {, }]"
 
 # Extract with the rules of the corner
 define_process_corner -ext_model_index 0 $corner

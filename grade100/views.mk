@@ -27,14 +27,14 @@ $(VIEWS_DIR)/$(1)/$(DESIGN_TOP).lef: $(VIEWS_DIR)/$(1)/$(DESIGN_TOP).lef.sha
 	@export VIEWS_DIR=$(VIEWS_DIR)/$(1); \
 	$$(call pnr_run,$(G100_FLOW)/views_lef.tcl,$(2),$(2)/final.v,$(VIEWS_DIR)/$(1)/logs/lef.log)
 
-$(VIEWS_DIR)/$(1)/$(DESIGN_TOP)_%.spef.sha: $(2)/final.odb $(G100_FLOW)/views_spef.tcl $(G100_VIEW_SCRIPTS) stamp-always
-	$$(call stamp,$$^,$$(PNR) $$*)
+$(VIEWS_DIR)/$(1)/$(DESIGN_TOP)_%.spef.sha: $(2)/final.def $(G100_FLOW)/views_spef.tcl $(VIEW_CUT_LEFS) $(G100_VIEW_SCRIPTS) stamp-always
+	$$(call stamp,$$^,$$(VIEW_EXTRACT) $$*)
 
 $(VIEWS_DIR)/$(1)/$(DESIGN_TOP)_%.spef: $(VIEWS_DIR)/$(1)/$(DESIGN_TOP)_%.spef.sha
 	@mkdir -p $(VIEWS_DIR)/$(1)/logs
 	@echo "views: $(1) parasitics at $$* at $$$$(date +%T)"
 	@export VIEWS_DIR=$(VIEWS_DIR)/$(1) VIEWS_CORNER=$$*; \
-	$$(call pnr_run,$(G100_FLOW)/views_spef.tcl,$(2),$(2)/final.v,$(VIEWS_DIR)/$(1)/logs/spef_$$*.log)
+	$$(call view_extract_run,$(G100_FLOW)/views_spef.tcl,$(2),$(VIEWS_DIR)/$(1)/logs/spef_$$*.log)
 
 # Constraints of the views: the functional mode without the driving cells
 $(VIEWS_DIR)/$(1)/work/view.sdc.sha: $(G100_SDC) stamp-always
