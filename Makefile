@@ -36,6 +36,9 @@ help:
 	@echo "make views-reva1 the same for rev A1, from build/eco/reva1/flow (views-revb for rev B)"
 	@echo "make views-commit  copy rev A's LEF and Liberty views to views/reva (views-commit-revb for rev B)"
 	@echo "make views-cases   the views check against its bad inputs in tests/cases/views"
+	@echo "make views-timing-check  each stepping timed with its own views' SPEF and SDC, every corner and mode"
+	@echo "make views-timing-cases  that check against its bad inputs, on rev B's layout"
+	@echo "make parasitics-compare  sign-off's extraction against the views' and the router's (after make signoff)"
 
 # Sign-off groups that need only the sources
 bench:
@@ -154,6 +157,10 @@ signoff: final views eco-reva1 views-reva1 eco-flag eco-revb views-revb g100-fin
 	step "clock trees of Loksa-BF-100" $(MAKE) --no-print-directory g100-check-clocks; \
 	step "floorplan and scan targets of Loksa-BF-100" $(MAKE) --no-print-directory g100-check-floorplan; \
 	step "metal density of Loksa-BF-100" $(MAKE) --no-print-directory g100-check-density; \
+	step "views' timing of each current stepping at every corner and mode" $(MAKE) --no-print-directory views-timing-check; \
+	step "views' timing check on its bad inputs" $(MAKE) --no-print-directory views-timing-cases; \
+	step "sign-off's extraction against the views' and the router's, for the record" \
+		$(MAKE) --no-print-directory parasitics-compare; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 

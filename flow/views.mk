@@ -134,3 +134,139 @@ VIEW_CASES := tests/cases/views
 views-cases: scripts/check_views.py scripts/pin_order.py
 	@$(PYTHON_EXE) scripts/check_views.py --cases $(VIEW_CASES)
 
+# The views' timing check: each stepping's final layout timed with its own views' SPEF and SDC
+# at ss, tt and ff in func and shift, one session each, six at a time on two cores each.
+# A current stepping fails on a negative setup or hold slack, a missing corner or mode, or a
+# driver of a loaded net without parasitics; a superseded one has its figures printed.
+# $(call views_timing_run,NAME,VIEWS,LAYOUT,RESULTS,SUPERSEDED_BY)
+VIEWS_TIMING_DIR ?= build/views_timing
+views_timing_run = rm -rf $(4) && mkdir -p $(4) && cpu=0; \
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+		VIEWS_DIR=$(2) VIEWS_LAYOUT=$(3) VIEWS_CORNER=$$corner VIEWS_MODE=$$mode VIEWS_RESULT=$(4)/$${mode}_$$corner.txt \
+		$(call pnr_on,$$cpu-$$((cpu + 1)),scripts/views_timing.tcl,$(4)/$${mode}_$$corner.log) & \
+		cpu=$$((cpu + 2)); \
+	done; done; wait; \
+	$(PYTHON_EXE) scripts/check_views_timing.py --results $(4) --name "$(1)" --corners "$(VIEW_CORNERS)" \
+		--modes "$(VIEW_MODES)" $(if $(5),--superseded-by "$(5)")
+
+.PHONY: views-timing-check views-timing-reva views-timing-reva1 views-timing-revb views-timing-g100 views-timing-cases
+
+views-timing-reva: views-reva
+	@echo "views-timing: rev A at $$(date +%T)"
+	@$(call views_timing_run,rev A,$(VIEWS_DIR)/reva,$(VIEWS_REVA_LAYOUT),$(VIEWS_TIMING_DIR)/reva,rev A1)
+
+views-timing-reva1: views-reva1
+	@echo "views-timing: rev A1 at $$(date +%T)"
+	@$(call views_timing_run,rev A1,$(VIEWS_DIR)/reva1,$(VIEWS_REVA1_LAYOUT),$(VIEWS_TIMING_DIR)/reva1)
+
+views-timing-revb: views-revb
+	@echo "views-timing: rev B at $$(date +%T)"
+	@$(call views_timing_run,rev B,$(VIEWS_DIR)/revb,$(VIEWS_REVB_LAYOUT),$(VIEWS_TIMING_DIR)/revb)
+
+views-timing-g100: views-g100
+	@echo "views-timing: Loksa-BF-100 at $$(date +%T)"
+	@$(call views_timing_run,Loksa-BF-100,$(VIEWS_DIR)/g100,$(G100_FLOW_BUILD),$(VIEWS_TIMING_DIR)/g100)
+
+# Current steppings first; a failure of one still lets the others run and print.
+views-timing-check:
+	@failed=0; for target in views-timing-reva1 views-timing-revb views-timing-g100 views-timing-reva; do \
+		$(MAKE) --no-print-directory $$target || failed=$$((failed + 1)); done; \
+	[ $$failed -eq 0 ] && echo "views-timing: every current stepping meets its views' timing" || \
+	{ echo "views-timing: $$failed steppings failed"; exit 1; }
+
+# The check on bad inputs, from rev B's layout and views: each must fail with its message,
+# after the unchanged views have passed.
+#   router: the slow corner's SPEF written by the router's own extractor with the nominal cut
+#           resistances, as the views of release 1.3 were (tests/cases/views_timing/router_spef.tcl)
+#   unannotated: the slow corner's SPEF without the net into the overflow flag register's D pin
+#   no_mode: the results of shift mode at ff removed after the run
+VIEWS_TIMING_CASES := $(VIEWS_TIMING_DIR)/cases
+VIEWS_TIMING_CASE_NET := eco_revb_net_187
+views-timing-cases: views-revb scripts/views_timing.tcl scripts/check_views_timing.py tests/cases/views_timing/router_spef.tcl
+	@rm -rf $(VIEWS_TIMING_CASES) && mkdir -p $(VIEWS_TIMING_CASES)
+	@echo "views-timing-cases: unchanged rev B views at $$(date +%T)"
+	@$(call views_timing_run,rev B,$(VIEWS_DIR)/revb,$(VIEWS_REVB_LAYOUT),$(VIEWS_TIMING_CASES)/none) \
+		> $(VIEWS_TIMING_CASES)/none.txt || { cat $(VIEWS_TIMING_CASES)/none.txt; echo "views-timing-cases: the unchanged views failed"; exit 1; }
+	@for case in router unannotated no_mode; do \
+		views=$(VIEWS_TIMING_CASES)/$$case/views; mkdir -p $$views; \
+		cp $(VIEWS_DIR)/revb/$(DESIGN_TOP)_*.spef $(VIEWS_DIR)/revb/$(DESIGN_TOP)_*.sdc $$views/; \
+	done
+	@echo "views-timing-cases: router's extraction at ss at $$(date +%T)"
+	@export VIEWS_DIR=$(VIEWS_TIMING_CASES)/router/views VIEWS_CORNER=ss_100C_1v60; \
+	$(call pnr_run,tests/cases/views_timing/router_spef.tcl,$(VIEWS_REVB_LAYOUT),$(VIEWS_REVB_LAYOUT)/final.v,$(VIEWS_TIMING_CASES)/router/spef.log)
+	@net=$$(grep -m1 '^\*[0-9]* $(VIEWS_TIMING_CASE_NET)$$' $(VIEWS_DIR)/revb/$(DESIGN_TOP)_ss_100C_1v60.spef | cut -d' ' -f1); \
+	[ -n "$$net" ] || { echo "views-timing-cases: no net $(VIEWS_TIMING_CASE_NET) in rev B's SPEF"; exit 1; }; \
+	awk -v net="$$net" '$$1 == "*D_NET" && $$2 == net { skip = 1 } !skip { print } skip && $$1 == "*END" { skip = 0 }' \
+		$(VIEWS_DIR)/revb/$(DESIGN_TOP)_ss_100C_1v60.spef > $(VIEWS_TIMING_CASES)/unannotated/views/$(DESIGN_TOP)_ss_100C_1v60.spef
+	@for entry in "router:setup slack -" "unannotated:without parasitics" "no_mode:shift_ff_n40C_1v95.txt is missing"; do \
+		case=$${entry%%:*}; expected=$${entry#*:}; \
+		echo "views-timing-cases: $$case at $$(date +%T)"; \
+		if [ $$case = no_mode ]; then \
+			results=$(VIEWS_TIMING_CASES)/none; cp -r $$results $(VIEWS_TIMING_CASES)/no_mode/results; \
+			rm $(VIEWS_TIMING_CASES)/no_mode/results/shift_ff_n40C_1v95.txt; \
+			$(PYTHON_EXE) scripts/check_views_timing.py --results $(VIEWS_TIMING_CASES)/no_mode/results --name "rev B" \
+				--corners "$(VIEW_CORNERS)" --modes "$(VIEW_MODES)" > $(VIEWS_TIMING_CASES)/no_mode.txt; status=$$?; \
+		else \
+			$(call views_timing_run,rev B,$(VIEWS_TIMING_CASES)/$$case/views,$(VIEWS_REVB_LAYOUT),$(VIEWS_TIMING_CASES)/$$case/results) \
+				> $(VIEWS_TIMING_CASES)/$$case.txt; status=$$?; \
+		fi; \
+		grep -E 'FAIL' $(VIEWS_TIMING_CASES)/$$case.txt; \
+		if [ $$status -eq 0 ] || ! grep -qE "FAIL rev B: .*$$expected" $(VIEWS_TIMING_CASES)/$$case.txt; then \
+			echo "views-timing-cases: $$case did not fail with '$$expected'"; exit 1; fi; \
+	done
+	@echo "views-timing-cases: the unchanged views passed and every bad input failed"
+
+# Sign-off's extraction against the views' and against the router's own (as in release 1.3), at
+# ss on each stepping, for the record 2026-12-25 hand-off parasitics: every endpoint's setup
+# slack under sign-off's constraints, rev B's flag path stage by stage, the nets by group and
+# the capacitance added per cut. Reads the SPEF of a whole sign-off run of each stepping.
+PARASITICS_DIR ?= build/parasitics
+PARASITICS_SIGNOFF_reva ?= $(SIGNOFF_FULL)
+PARASITICS_SIGNOFF_reva1 ?= $(SIGNOFF_OUT)/reva1_full
+PARASITICS_SIGNOFF_revb ?= $(SIGNOFF_OUT)/revb_full
+PARASITICS_SIGNOFF_g100 ?= $(SIGNOFF_OUT)/g100_full
+PARASITICS_STEPPINGS = reva1:$(VIEWS_REVA1_LAYOUT):$(FLOW_SDC) revb:$(VIEWS_REVB_LAYOUT):$(FLOW_SDC) \
+	g100:$(G100_FLOW_BUILD):$(G100_SDC) reva:$(VIEWS_REVA_LAYOUT):$(FLOW_SDC)
+
+.PHONY: parasitics-compare
+parasitics-compare: scripts/path_slacks.tcl scripts/spef_compare.py tests/cases/views_timing/router_spef.tcl
+	@rm -rf $(PARASITICS_DIR) && mkdir -p $(PARASITICS_DIR)
+	@for entry in $(PARASITICS_STEPPINGS); do \
+		IFS=: read -r name layout sdc <<< "$$entry"; dir=$(PARASITICS_DIR)/$$name; mkdir -p $$dir/router; \
+		case $$name in reva) signoff=$(PARASITICS_SIGNOFF_reva);; reva1) signoff=$(PARASITICS_SIGNOFF_reva1);; \
+			revb) signoff=$(PARASITICS_SIGNOFF_revb);; g100) signoff=$(PARASITICS_SIGNOFF_g100);; esac; \
+		spef=$$signoff/parasitics/ss_100C_1v60.spef; \
+		for file in $$spef $(VIEWS_DIR)/$$name/$(DESIGN_TOP)_ss_100C_1v60.spef $$layout/final.odb; do \
+			[ -s $$file ] || { echo "parasitics-compare: $$file is missing: run make signoff first"; exit 1; }; done; \
+		echo "parasitics-compare: $$name at $$(date +%T)"; \
+		export VIEWS_DIR=$$dir/router VIEWS_CORNER=ss_100C_1v60; \
+		$(call pnr_run,tests/cases/views_timing/router_spef.tcl,$$layout,$$layout/final.v,$$dir/router/spef.log) || exit 1; \
+		for kind in signoff:$$spef views:$(VIEWS_DIR)/$$name/$(DESIGN_TOP)_ss_100C_1v60.spef \
+				router:$$dir/router/$(DESIGN_TOP)_ss_100C_1v60.spef; do \
+			SLACKS_LAYOUT=$$layout SLACKS_SPEF=$${kind#*:} SLACKS_OUT=$$dir/$${kind%%:*} SLACKS_SDC=$$sdc \
+			$(call pnr_on,$(PNR_CPUS),scripts/path_slacks.tcl,$$dir/$${kind%%:*}.log) || { tail -5 $$dir/$${kind%%:*}.log; exit 1; }; \
+		done; \
+	done
+	@{ echo ".. Generated by make parasitics-compare (flow/views.mk, scripts/spef_compare.py) on $$(git rev-parse --short HEAD)"; echo; \
+	for name in reva1 revb g100 reva; do \
+		dir=$(PARASITICS_DIR)/$$name; \
+		for second in "views:views" "router:router's"; do \
+			echo "$$name, sign-off's extraction against the $${second#*:} at ss"; echo; \
+			$(PYTHON_EXE) scripts/spef_compare.py paths --slacks-first $$dir/signoff.tsv --slacks-second $$dir/$${second%%:*}.tsv \
+				--second-name "$${second#*:}" || exit 1; \
+		done; \
+	done; \
+	revb=$(PARASITICS_DIR)/revb; spef=$(PARASITICS_SIGNOFF_revb)/parasitics/ss_100C_1v60.spef; \
+	for second in "views:views:$(VIEWS_DIR)/revb/$(DESIGN_TOP)_ss_100C_1v60.spef" \
+			"router:router's:$$revb/router/$(DESIGN_TOP)_ss_100C_1v60.spef"; do \
+		IFS=: read -r kind label file <<< "$$second"; \
+		echo "revb, the overflow flag path, sign-off's extraction against the $$label"; echo; \
+		$(PYTHON_EXE) scripts/spef_compare.py path --def $(VIEWS_REVB_LAYOUT)/final.def --first $$spef --second $$file \
+			--second-name "$$label" --path-first $$revb/signoff_flag.rpt --path-second $$revb/$${kind}_flag.rpt || exit 1; \
+		echo "revb, groups of nets, sign-off's extraction against the $$label"; echo; \
+		$(PYTHON_EXE) scripts/spef_compare.py groups --def $(VIEWS_REVB_LAYOUT)/final.def --first $$spef --second $$file \
+			--second-name "$$label" --start-def $(VIEWS_REVA1_LAYOUT)/final.def --spliced $(VIEWS_REVA1_LAYOUT)/changed_nets.txt || exit 1; \
+		echo "revb, capacitance added by the $$label extraction"; echo; \
+		$(PYTHON_EXE) scripts/spef_compare.py fit --def $(VIEWS_REVB_LAYOUT)/final.def --first $$spef --second $$file || exit 1; \
+	done; } > $(PARASITICS_DIR)/compare.rst
+	@echo "parasitics-compare: wrote $(PARASITICS_DIR)/compare.rst"
