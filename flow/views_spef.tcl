@@ -20,6 +20,7 @@ read_def $layout_def
 puts "views: read $layout_def"
 
 # Set the cut resistances of the corner's technology LEF
+# VIEWS_CUTS_ZERO=1 takes them as zero, for the comparison of make parasitics-compare only.
 set in [open $cut_lef]
 set tech_text [read $in]
 close $in
@@ -36,6 +37,9 @@ foreach line [split $tech_text \n] {
     set tech_layer [[ord::get_db_tech] findLayer $layer]
     if {$tech_layer eq "NULL"} {
       error "views: cut layer $layer of $cut_lef is not in the layout's technology"
+    }
+    if {[info exists ::env(VIEWS_CUTS_ZERO)]} {
+      set ohms 0.0
     }
     $tech_layer setResistance $ohms
     lappend cuts "$layer $ohms"

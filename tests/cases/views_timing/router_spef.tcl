@@ -1,6 +1,7 @@
 # Bad input of the views' timing check: the slow corner's parasitics as the views of release 1.3
 # had them, written by the router's own extractor from the final database, with the kit's nominal
 # cut resistances at every corner. Rev B's overflow flag path reads -0.082 ns at ss on them.
+# For the record's comparison only, VIEWS_CUTS_ZERO=1 takes every cut resistance as zero.
 source [file join [file dirname [info script]] .. .. .. flow views_settings.tcl]
 set_thread_count $threads
 set corner [view_corner]
@@ -21,6 +22,9 @@ foreach line [split $tech_text \n] {
   } elseif {[regexp {^\s*TYPE CUT\M} $line]} {
     set is_cut 1
   } elseif {$layer ne "" && $is_cut && [regexp {^\s*RESISTANCE ([0-9.eE+-]+) ;} $line -> ohms]} {
+    if {[info exists ::env(VIEWS_CUTS_ZERO)]} {
+      set ohms 0.0
+    }
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
   }
 }
