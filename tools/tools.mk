@@ -96,3 +96,25 @@ unit_equivalence_run = rm -rf $(5) && mkdir -p $(5)/in && \
 	cd $$(realpath $(5)) && start=$$(date +%s) && { $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; }; \
 	grep -E 'Verdict' eqcheck.log; echo "eqcheck: $(1) exit $$status after $$(( $$(date +%s) - start )) s"; \
 	[ $$status -eq 0 ]
+
+# The router's extraction of rev B at ss under each of its versions and options, against the
+# SPEF of a sign-off run of rev B (PARASITICS_SIGNOFF_revb): median capacitance of the nets and
+# the flag path's slack under sign-off's constraints.
+ROUTER_OPTIONS := main f48ff27f e6c046fa 164eeb49 79f63564 context no_coupling
+ROUTER_OPTIONS_DIR = $(PARASITICS_DIR)/router_options
+.PHONY: router-extraction-options
+router-extraction-options: tools/router_extraction.tcl scripts/path_slacks.tcl scripts/spef_compare.py
+	@rm -rf $(ROUTER_OPTIONS_DIR) && mkdir -p $(ROUTER_OPTIONS_DIR)
+	@spef=$(PARASITICS_SIGNOFF_revb)/parasitics/ss_100C_1v60.spef; \
+	[ -s $$spef ] || { echo "router-extraction-options: $$spef is missing: run make signoff first"; exit 1; }; \
+	for option in $(ROUTER_OPTIONS); do \
+		out=$(ROUTER_OPTIONS_DIR)/$$option; \
+		ROUTER_OPTION=$$option ROUTER_SPEF=$$out.spef VIEWS_DIR=$(ROUTER_OPTIONS_DIR) FLOW_BUILD=$(VIEWS_REVB_LAYOUT) \
+		FLOW_THREADS=$(PNR_THREADS) $(PNR) tools/router_extraction.tcl > $$out.log 2>&1 || { tail -5 $$out.log; exit 1; }; \
+		SLACKS_LAYOUT=$(VIEWS_REVB_LAYOUT) SLACKS_SPEF=$$out.spef SLACKS_OUT=$$out SLACKS_SDC=$(FLOW_SDC) \
+		$(call pnr_on,$(PNR_CPUS),scripts/path_slacks.tcl,$$out.slacks.log) || { tail -5 $$out.slacks.log; exit 1; }; \
+		slack=$$(grep -E 'slack \((MET|VIOLATED)\)' $$out\_flag.rpt | awk '{print $$1}'); \
+		ratio=$$($(PYTHON_EXE) scripts/spef_compare.py groups --def $(VIEWS_REVB_LAYOUT)/final.def --first $$spef \
+			--second $$out.spef | awk '$$1 == "the" {print $$6, $$7, $$8}'); \
+		echo "router-extraction-options: $$option: flag path $$slack ns; capacitance against sign-off's, median, nets < 20 um, nets >= 100 um: $$ratio"; \
+	done
