@@ -219,7 +219,8 @@ views-timing-cases: views-revb scripts/views_timing.tcl scripts/check_views_timi
 # Sign-off's extraction against the views' and against the router's own (as in release 1.3), at
 # ss on each stepping, for the record 2026-12-25 hand-off parasitics: every endpoint's setup
 # slack under sign-off's constraints, rev B's flag path stage by stage, the nets by group and
-# the capacitance added per cut. Reads the SPEF of a whole sign-off run of each stepping.
+# the capacitance added per cut, and the free spare gates near the flag path. Reads the SPEF of
+# a whole sign-off run of each stepping.
 PARASITICS_DIR ?= build/parasitics
 PARASITICS_SIGNOFF_reva ?= $(SIGNOFF_FULL)
 PARASITICS_SIGNOFF_reva1 ?= $(SIGNOFF_OUT)/reva1_full
@@ -229,7 +230,7 @@ PARASITICS_STEPPINGS = reva1:$(VIEWS_REVA1_LAYOUT):$(FLOW_SDC) revb:$(VIEWS_REVB
 	g100:$(G100_FLOW_BUILD):$(G100_SDC) reva:$(VIEWS_REVA_LAYOUT):$(FLOW_SDC)
 
 .PHONY: parasitics-compare
-parasitics-compare: scripts/path_slacks.tcl scripts/spef_compare.py tests/cases/views_timing/router_spef.tcl
+parasitics-compare: scripts/path_slacks.tcl scripts/spef_compare.py scripts/spare_reach.py tests/cases/views_timing/router_spef.tcl
 	@rm -rf $(PARASITICS_DIR) && mkdir -p $(PARASITICS_DIR)
 	@for entry in $(PARASITICS_STEPPINGS); do \
 		IFS=: read -r name layout sdc <<< "$$entry"; dir=$(PARASITICS_DIR)/$$name; mkdir -p $$dir/router; \
@@ -269,6 +270,8 @@ parasitics-compare: scripts/path_slacks.tcl scripts/spef_compare.py tests/cases/
 		done; \
 	done; \
 	revb=$(PARASITICS_DIR)/revb; spef=$(PARASITICS_SIGNOFF_revb)/parasitics/ss_100C_1v60.spef; \
+	echo "revb, free spare gates within 90 um of the flag path's nets"; echo; \
+	$(PYTHON_EXE) scripts/spare_reach.py --def $(VIEWS_REVB_LAYOUT)/final.def --path $$revb/signoff_flag.rpt || exit 1; \
 	echo "revb, the overflow flag path's slack at ss under sign-off's constraints, by extraction"; echo; \
 	for kind in "signoff:sign-off's SPEF" "views:views' SPEF (sign-off's extractor, max cut resistances)" \
 			"views_zero:views' extraction with every cut resistance at zero" \
