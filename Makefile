@@ -161,6 +161,8 @@ signoff: final views eco-reva1 views-reva1 eco-flag eco-revb views-revb g100-fin
 	step "views' timing check on its bad inputs" $(MAKE) --no-print-directory views-timing-cases; \
 	step "sign-off's extraction against the views' and the router's, for the record" \
 		$(MAKE) --no-print-directory parasitics-compare; \
+	step "the router's extraction versions and options against sign-off's, for the record" \
+		$(MAKE) --no-print-directory router-extraction-options; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
