@@ -9,8 +9,9 @@ come from the first review. R2-1 to R2-5 come from a second review of the
 fixed plan, R3-1 to R3-4 from a review of the changed power grid, sizing
 and rev B plan after the first routed layout, R4-1 to R4-10 from a review
 of the plan for spare cells and the metal-only change rev A1, and R5-1 to
-R5-5 from a review of the plan for the 100 MHz grade, Loksa-BF-100. The
-fixes are part of *Loksa-BF specification* and *Loksa-BF interface*.
+R5-5 from a review of the plan for the 100 MHz grade, Loksa-BF-100, and
+R6-1 to R6-5 from a review of the plan for the hand-off parasitics and rev
+B1. The fixes are part of *Loksa-BF specification* and *Loksa-BF interface*.
 
 A row names the run or check that covers it once that run has passed, and
 reads "planned" until then. The runs named here belong to the top-level
@@ -417,6 +418,66 @@ testbench, and each passes in its last recorded run.
      - the detailed placement check ``placed_slack``, which stopped the flow
        once with the reserve raised to 3.0 ns and passes with 1.796 ns on the
        complex multiply (run record 2026-12-25 g100 RTL)
+   * - R6-1
+     - The views' timing check was to run on every released layout and fail
+       on any negative slack, while rev B stays released and buildable. Rev
+       B's flag path read -0.082 ns on its views, so every later ``make
+       signoff`` would fail at that step.
+     - serious
+     - The check runs on the current steppings and prints the figures of a
+       superseded one with the stepping that replaces it. It is seen to fail
+       once on rev B's views of release 1.3. With the views extracted by
+       sign-off's extractor rev B meets, so the current steppings are rev
+       A1, rev B and Loksa-BF-100, and rev A is superseded by rev A1.
+     - ``make views-timing-check`` and ``make views-timing-cases`` in the
+       release 1.4 run (run record 2026-12-25 release 1.4)
+   * - R6-2
+     - The views took the nominal cut resistances at every corner while the
+       RC rules followed the corner: a met1 to met4 stack of cuts is 54 ohm
+       at ss, not 20.6, and 4.6 ohm at ff. Setup at ss was judged
+       optimistic and hold at ff pessimistic.
+     - serious
+     - Each corner's SPEF takes the cut resistances of the kit's technology
+       LEF of that corner, with its own rules, and the integration notes say
+       so. The diagnosis and the check run on those values. Rev A1 meets
+       with them, so no rev A2 is needed.
+     - ``make views-timing-check`` (rev A1 +0.319 ns of setup at ss, +0.102
+       ns of hold at ff) and ``make parasitics-compare`` (run record
+       2026-12-25 hand-off parasitics)
+   * - R6-3
+     - Only rev A1's 39 nets were spliced into held wiring. The flag stage
+       and rev B were routed in full by the ECO route step, with diode
+       repair, and the fill was placed again afterwards.
+     - minor
+     - The diagnosis compares three groups of nets: the flow's, rev A1's
+       spliced nets and those of the ECO route step.
+     - ``make parasitics-compare``: the three groups differ between the
+       extractions as their lengths predict (run record 2026-12-25 hand-off
+       parasitics)
+   * - R6-4
+     - The Drive step relied on a spare buffer or a stronger spare gate, but
+       a ``buf_2`` stands in 6 of 46 clusters, no spare is larger than size
+       2, and a size-1 gate's net may take a tap only within about 90 um,
+       while clusters are about 146 um apart.
+     - minor
+     - The free spares within 90 um of each path net are listed before a
+       Drive step is chosen, and the spare-cell section gives the real mix.
+       No Drive step was needed, since rev B meets.
+     - the list of free spare gates near rev B's flag path from ``make
+       parasitics-compare`` (run record 2026-12-25 hand-off parasitics) and
+       *Loksa-BF specification*, section Spare cells, Mix
+   * - R6-5
+     - Moving the flag register's clock pin makes both leaf nets changed
+       nets, stripped and rerouted whole, so every sink on them moves, the
+       ``east_tvalid`` port register among them, which the port register
+       clock check and the 4.7 ns east budget govern.
+     - minor
+     - The Clock step times every sink of both leaves for setup and hold,
+       with the east port budgets and the port register clock check, at each
+       corner with both extractions.
+     - not exercised: no Clock step was taken, because rev B meets its views'
+       timing without a metal change (run record 2026-12-25 hand-off
+       parasitics)
 
 The first review also worked through the following and found them sound: the
 address rotation (each read finds its written address, and the j-th write of

@@ -307,10 +307,16 @@ faster clock (section Loksa-BF-100, the 100 MHz grade).
 *Loksa-BF interface* gives the exact rules of the zone check, the flag and the
 rounding. Take rev A1 by default. Its east stream is rev A's, which the
 detector's CFAR thresholds were tuned on, and it reports a zone field that
-changes inside a window, which rev A passes silently. Take rev A only where
-firmware must see exactly rev A's SEQ_ERR. Take the flag stage where the
-overflow flag is wanted without the rounding, as for the next stepping, and
-rev B once the detector team approves the rounding.
+changes inside a window, which rev A passes silently. Rev A is superseded by
+rev A1: it stays buildable and signed off, and its views' figures are still
+printed (section Parasitics), but take it only where firmware must see
+exactly rev A's SEQ_ERR. Take rev B where the overflow flag and the rounding
+are wanted, once the detector team approves the rounding, and Loksa-BF-100
+for the 100 MHz variant. The current steppings, whose views the views' timing
+check holds at every corner, are rev A1, rev B and Loksa-BF-100. The flag
+stage, the overflow flag without the rounding, is built and signed off as the
+step between rev A1 and rev B, but it has no hand-off views and the check does
+not cover it; build its views before taking it.
 
 Spare cells
 ===========
@@ -334,7 +340,9 @@ again, whose logic it removes (each stage's patch log names them). A spare
 flop is already on an ungated clock leaf and in a scan chain, so a change that
 uses one moves only D and Q. A net of the logic that a spare joins is driven
 by the gate that rev A gave it, often of size 1, so keep each added
-connection within about 90 um of such a net, or take a spare buffer. Every bit
+connection within about 90 um of such a net, or drive it from a spare. No
+spare is larger than size 2, and the rotation puts a ``buf_2`` in only 6 of
+the 46 clusters, so list the free spares near each net first. Every bit
 of ID.REVISION comes from its own tie cell, so the next metal change can take
 its own revision value in metal too.
 
@@ -417,40 +425,94 @@ trees.
 Parasitics
 ----------
 
-The SPEF files are extracted from the final database with the kit's RC rules
-of the corner, the same rules as in the block's sign-off.
+The SPEF files are extracted from the final layout (its DEF) by the same
+extractor as the block's sign-off, OpenROAD's, with the kit's RC rules of the
+corner and the cut resistances of the kit's technology LEF of the same corner.
 
 .. list-table:: Extraction corners
    :header-rows: 1
-   :widths: 25 40 35
+   :widths: 16 26 26 32
 
    * - Corner
      - Cell library
      - RC rules
+     - Cut resistances, ohm (technology LEF)
    * - ss, 1.60 V, 100 C
      - ``sky130_fd_sc_hd__ss_100C_1v60``
      - ``rules.openrcx.sky130A.max.calibre``
+     - mcon 23, via 15, via2 8, via3 8, via4 0.891 (``sky130_fd_sc_hd__max.tlef``)
    * - tt, 1.80 V, 25 C
      - ``sky130_fd_sc_hd__tt_025C_1v80``
      - ``rules.openrcx.sky130A.nom.calibre``
+     - mcon 9.3, via 4.5, via2 3.41, via3 3.41, via4 0.38 (``sky130_fd_sc_hd__nom.tlef``)
    * - ff, 1.95 V, -40 C
      - ``sky130_fd_sc_hd__ff_n40C_1v95``
      - ``rules.openrcx.sky130A.min.calibre``
+     - mcon 1.6, via 2.0, via2 0.5, via3 0.5, via4 0.012 (``sky130_fd_sc_hd__min.tlef``)
 
-The cut resistances are those of the kit's nominal technology LEF at every
-corner. For flat timing at the top, read ``loksa_bf.v`` and each corner's SPEF
-with ``read_spef -path`` on the block's instance.
+For flat timing at the top, read ``loksa_bf.v`` and each corner's SPEF with
+``read_spef -path`` on the block's instance.
 
-These files are more pessimistic than the block's sign-off, whose extraction
-reads the flow platform's technology LEF, which gives the cuts no resistance.
-Timed with them at ss in the view sessions of the release 1.2 build, the
-worst setup slack of rev A and rev A1 is +0.278 ns, on lane 0's multiply
-(``lanes[0].u_beam_lane.u_complex_mac.product_ic[23]``), against +0.322 ns in
-sign-off, where the ``hresetn`` crossing is the worst. Rev B's overflow flag
-path (``u_east_tx.lane[0]`` to ``u_east_tx.overflow``) reads -0.082 ns with
-these files, against +0.139 ns in sign-off. Flat timing at the top with rev B
-and these files will therefore show that path short by 82 ps at ss. At tt and
-ff every revision meets (+1.096 and +1.322 ns).
+The block's sign-off extracts with the same rules but takes the nominal cut
+resistances at every corner. The SPEF of ss therefore carries more resistance
+in each stack of cuts than sign-off's (54 ohm from met1 to met4 against 20.6),
+and that of ff less (4.6 ohm). Sign-off does not judge the corners' own cut
+resistances: the views' timing check does. It times each current stepping's
+final layout with its own views' SPEF and SDC, in func and shift mode at ss,
+tt and ff, and fails on a negative setup or hold slack, a missing corner or
+mode, or a driver of a loaded net without parasitics (``make
+views-timing-check``, run by ``make signoff``). A current stepping is one that
+the SoC takes: rev A1, rev B and Loksa-BF-100. Rev A is superseded by rev A1,
+and the check prints its figures only.
+
+.. list-table:: Worst slack with the views' SPEF and SDC, ns (release 1.4 run)
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Stepping
+     - Setup ss
+     - Setup tt
+     - Setup ff
+     - Hold ss
+     - Hold tt
+     - Hold ff
+   * - Rev A1 (and rev A)
+     - +0.319
+     - +0.999
+     - +1.261
+     - +0.382
+     - +0.169
+     - +0.102
+   * - Rev B
+     - +0.119
+     - +0.999
+     - +1.261
+     - +0.385
+     - +0.171
+     - +0.103
+   * - Loksa-BF-100
+     - +1.580
+     - +3.499
+     - +4.145
+     - +0.477
+     - +0.182
+     - +0.093
+
+The figures are those of the functional mode; scan shift at 25 MHz keeps
+at least +11.7 ns of setup and +0.105 ns of hold in the 85 MHz steppings and
++0.093 ns in Loksa-BF-100. At ss, 61 endpoints of rev A1, 64 of rev B and 35
+of Loksa-BF-100 lose between 0.05 and 0.083 ns of setup slack against
+sign-off's extraction, all of them with at least 2.88 ns left, among them the
+SRAM address and write data paths. Rev B's overflow flag path
+(``u_east_tx.lane[0]`` to ``u_east_tx.overflow``), the block's tightest,
+loses 0.018 ns, from +0.137 to +0.119 ns (run record 2026-12-25 hand-off
+parasitics).
+
+Up to release 1.3 the views' SPEF came from the router's own extractor, with
+the nominal cut resistances at every corner. That extractor gives the nets
+about 18% more capacitance than sign-off's with the same rules, so rev B's
+flag path read -0.082 ns at ss with those files, and flat timing with rev B's
+release 1.3 views shows it short by 82 ps. Take the views of release 1.4.
 
 Constraints
 -----------
@@ -575,9 +637,10 @@ netlist and abstract, Liberty and SPEF of ss, tt and ff, resolved SDC of func
 and shift, and pin order. Their constraints come from
 ``constraints/loksa_bf_100.sdc``. The abstract and the three Liberty views are
 also committed under ``views/g100`` (``make views-commit-g100``), and sign-off
-holds the committed copies equal to the rebuilt ones. With the SPEF of its
-views the grade keeps +1.528 ns of setup slack at ss and +0.074 ns of hold
-slack at ff (run record 2026-12-25 release 1.3).
+holds the committed copies equal to the rebuilt ones. Its SPEF files carry
+each corner's own cut resistances, as rev A's (section Parasitics), and with
+its views' SPEF and SDC the grade keeps +1.580 ns of setup slack at ss and
++0.093 ns of hold slack at ff (run record 2026-12-25 hand-off parasitics).
 
 Spare cells of the grade
 ------------------------

@@ -1274,7 +1274,12 @@ to rev A and 190 that rev B added to the flag stage. The most frequent were ``o2
 11, with the ``b`` forms 16 and 13) and ``a22oi`` and ``a222oi`` (11), besides
 40 buffers of timing repair, 8 2-to-1 muxes and one flop with reset. Every
 cluster holds the usual fix gates and one of the other types in turn, by
-cluster number.
+cluster number. Over the 46 clusters of rev A the rotation gives 7 each of
+``o21ba_1``, ``o22ai_2``, ``ha_1`` and ``a22oi_2`` and 6 each of
+``xnor2_2``, ``a21oi_2`` and ``buf_2``: a spare buffer stands in only 6
+clusters, and no spare is larger than size 2 (five of the spare flops were
+resized to ``sdfrtp_2``, see Connections). A metal change that needs a driver
+lists the free spares near its nets first.
 
 .. list-table:: Cells of a cluster
    :header-rows: 1
@@ -1605,7 +1610,8 @@ Revisions
 ---------
 
 Rev A is the shipped revision, and rev A1 adds the zone check to it in metal
-only. The flag stage is rev A1 with the overflow flag, the stepping that the
+only; rev A1 supersedes rev A as the default stepping (section Hand-off
+parasitics). The flag stage is rev A1 with the overflow flag, the stepping that the
 SoC integrator asked for, and rev B adds the rounding to it. Each has its own
 database, built by make from rev A and the patches in ``eco/``, and its own
 sign-off. Software tells them apart by ID.REVISION (*Loksa-BF interface*,
@@ -2376,9 +2382,11 @@ Measured figures
 ----------------
 
 The figures below are those of the final layout of the release run
-(run record 2026-12-25 release 1.3). The finish stage times the layout with
-its own extraction, the second column uses the SPEF of the views, which adds
-the via resistance, and the last is sign-off's own extraction.
+(run record 2026-12-25 release 1.3), with the views' column from the release
+1.4 run. The finish stage times the layout with its own extraction, the second
+column with the SPEF and SDC of the views (``make views-timing-check``), whose
+extraction takes each corner's own cut resistances (section Hand-off
+parasitics), and the last is sign-off's own extraction.
 
 .. list-table:: Worst slack of the final layout in func (ns)
    :header-rows: 1
@@ -2390,27 +2398,27 @@ the via resistance, and the last is sign-off's own extraction.
      - Sign-off
    * - ss, setup
      - +1.550
-     - +1.528
+     - +1.580
      - +1.585
    * - ss, hold
      - +0.429
-     - +0.485
+     - +0.477
      - +0.479
    * - tt, setup
      - not timed
-     - +3.579
+     - +3.499
      - +3.497
    * - tt, hold
      - not timed
-     - +0.176
+     - +0.182
      - +0.183
    * - ff, setup
      - +4.132
-     - +4.128
+     - +4.145
      - +4.142
    * - ff, hold
      - +0.099
-     - +0.074
+     - +0.093
      - +0.093
 
 .. list-table:: Size, clock and power of the final layout
@@ -2430,3 +2438,95 @@ the via resistance, and the last is sign-off's own extraction.
      - 108.45 mW, 0.124 mW
    * - Static IR drop on ``VDD`` and ``VSS``
      - 15.1 mV (0.84%), 15.1 mV (0.84%)
+
+Hand-off parasitics
+===================
+
+The SoC times the block flat, with the netlist and the SPEF of its views
+(*Loksa-BF integration notes*, section Views). Those files must describe the
+layout that sign-off judged, at each corner's own values.
+
+Extraction of the views
+-----------------------
+
+Sign-off extracts each corner with the kit's RC rules of that corner (max at
+ss, nominal at tt, min at ff), by OpenROAD's extractor, and sets the kit's
+nominal cut resistances at every corner (mcon 9.3 ohm, via 4.5, via2 and via3
+3.41, via4 0.38), since the flow platform's technology LEF gives the cuts
+none. The views' SPEF is extracted by the same extractor from the final DEF,
+with the same rules, and with the cut resistances of the kit's technology LEF
+of the same corner: at ss mcon 23, via 15, via2 and via3 8 and via4 0.891 ohm
+(a met1 to met4 stack 54 ohm against 20.6 at nominal), at ff 1.6, 2.0, 0.5,
+0.5 and 0.012 ohm (4.6 ohm a stack).
+
+Up to release 1.3 the views' SPEF came from the router's own extractor with
+the nominal cut resistances at every corner. Rev B's overflow flag path
+(``u_east_tx.lane[0]`` to ``u_east_tx.overflow``) read -0.082 ns at ss with
+it, against +0.139 ns at sign-off. The cause was the extractor and not the
+cuts or the wires: with the same rules and cut resistances the router's
+extractor gives the nets 18% more capacitance than sign-off's (median over
+all nets, 29% on nets under 20 um, none on nets over 100 um), about 0.11 fF
+more at each mcon and 0.16 fF at each met1 to met2 via, so each of the flag
+path's 21 data stages is 1 to 6% slower, 0.243 ns in all, while the long
+clock nets come out slightly lighter. With every cut resistance at zero the
+router's extraction still gives -0.085 ns, and sign-off's extractor +0.141 ns.
+The nets of the flow, the nets that rev A1's metal route spliced into held
+wiring and the nets that the ECO route step routed for the flag stage and rev
+B differ in the same way once their lengths are compared (run record
+2026-12-25 hand-off parasitics). The views' extraction was therefore moved to
+sign-off's extractor, every revision's views were rebuilt, and rev B's flag
+path reads +0.119 ns at ss with its views, 0.018 ns below sign-off, from the
+slow corner's cut resistances. Which extractor is nearer the silicon was not
+measured.
+
+The views' timing check
+-----------------------
+
+``make views-timing-check`` times the final layout of each current stepping
+with its own views' SPEF and SDC, in func and shift at ss, tt and ff, one
+session each with only that corner's libraries loaded, and fails on a negative
+setup or hold slack, on a missing corner or mode and on a driver of a loaded
+net without parasitics. It stands in for the corners' own cut resistances,
+which sign-off does not read. The SDC's driving cells name the slow library;
+at tt and ff the check takes the same cells from the corner's library.
+``make views-timing-cases`` shows it failing on three bad inputs of rev B:
+the slow corner's SPEF written by the router's extractor as in release 1.3
+(-0.082 ns), the same SPEF without the net into the overflow flag register,
+and a missing result of shift mode at ff. Both run in ``make signoff``.
+
+.. list-table:: Steppings
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Stepping
+     - In the check
+     - Why
+   * - Rev A
+     - figures printed
+     - superseded by rev A1, which carries its function and the zone check
+   * - Rev A1
+     - current
+     - the default 85 MHz stepping
+   * - Flag stage
+     - not covered
+     - the step between rev A1 and rev B, with no hand-off views
+   * - Rev B
+     - current
+     - the 85 MHz stepping with the overflow flag and the rounding
+   * - Loksa-BF-100
+     - current
+     - the 100 MHz grade
+
+Rev B1
+------
+
+The plan held a rev B1, a metal-only change of rev B's final database, for
+whatever of the flag path stayed short with the views' own extraction. With
+the views extracted by sign-off's extractor at each corner's cut resistances,
+rev B meets its views' timing at every corner and mode (+0.119 ns of setup at
+ss, +0.103 ns of hold at ff), and rev A1 does too (+0.319 ns and +0.102 ns),
+so neither rev B1 nor rev A2 was built: no metal change has anything left to
+mend. For a later change to the flag path, the free spare gates within 90 um
+of each of its nets are listed in the run record: the first seven nets have
+four to sixteen, the next twelve one between them (an inverter 85 um away),
+and only the last two have a ``buf_2`` within reach.

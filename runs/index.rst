@@ -421,6 +421,17 @@ and utilization counts cells, taps and macros over the core.
      - 0 (router and DRC deck)
      - 242,903 / 242,903 / 243,838 / 245,355 / 273,973 um2
      - not read
+   * - Release 1.4, clean run
+     - 2026-12-25
+     - 2cf0ca8
+     - Clean checkout, ``--release`` of all five: SIGNOFF PASS for all five, 42 steps passed, none failed, the views' timing check included; no layout changed
+     - +0.322 / +0.322 / +0.322 / +0.139 / +1.585
+     - 0.000
+     - +0.103 / +0.103 / +0.102 / +0.105 / +0.093 (ff)
+     - 0
+     - 0 (router and DRC deck)
+     - 242,903 / 242,903 / 243,838 / 245,355 / 273,973 um2
+     - not read
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` run and
 holds the figures that later runs are compared with.
@@ -431,3 +442,6 @@ The records of checks that are not layout runs:
   tests added for three survivors.
 * ``2026-12-25-gating-checks``: checks of the lane clock gates and the port 1
   bank reads, and the mutant survivors that they catch.
+* ``2026-12-25-hand-off-parasitics``: the cause of rev B's loss on its release
+  1.3 views, the views' extraction moved to sign-off's extractor with each
+  corner's own cut resistances, and the views' timing check of each stepping.

@@ -17,26 +17,26 @@ straps (blue) that run across the block for the SoC's grid to continue.
 
 ## Targets and results
 
-**Release 1.3.** Loksa-BF-100, an all-layer stepping of rev A for a 100 MHz core clock, drops
-into rev A's place in the SoC: same function and ID.REVISION, same pins, pin order, outline and
-met5 straps, the same macros and latency. Its files are its own (`grade100/`,
-`constraints/loksa_bf_100.sdc`, `signoff/loksa_bf_100.toml`), so rev A's RTL, constraints and
-flow stay as released: a rebuilt rev A gives release 1.2's final DEF and GDS, and every ECO patch
-applies with no offset. The grade changes the phase path (retimed in the stages of the unchanged
-coefficient lead), the complex multiply (radix-4 digits and carry-save rows, still two stages),
-the control port's bank reads (captured beside each bank's `dout0` pins and answered one core
-cycle later), the east handshake (`east_tready` through one gate) and the `hresetn` bound
-(derived from the bridge's ordering). The 85 MHz revisions rev A, rev A1, the flag stage and
-rev B are unchanged.
+**Release 1.4.** The hand-off views of every stepping now describe the layout that sign-off judged,
+at each corner's own cut resistances, and a check holds each current stepping to its views. Up to
+release 1.3 the views' SPEF came from the router's own extractor, which, with the same rules and
+cut resistances, gives the nets a median 18% more capacitance than sign-off's extractor, so rev B's
+overflow flag path read -0.082 ns at ss with its views against +0.139 ns at sign-off (record
+`runs/2026-12-25-hand-off-parasitics.rst`). The views' SPEF is now extracted by sign-off's
+extractor from the final DEF, with the kit's RC rules and the cut resistances of the kit's
+technology LEF of the same corner (max at ss, nominal at tt, min at ff), and every stepping's views
+were rebuilt. `make views-timing-check` times each current stepping with its own views' SPEF and
+SDC in func and shift at ss, tt and ff, and fails on a negative slack, a missing corner or mode or
+an unannotated net; `make views-timing-cases` shows it failing on rev B's views of release 1.3.
+Every current stepping meets it, so no metal change was needed: rev B1 and rev A2 were not built.
+No layout changed: rev A's release 1.2 DEF and GDS checksums hold and every ECO patch applies with
+no offset.
 
-One clean checkout of commit c422664 ran `make signoff SIGNOFF_RELEASE=1` in 58 minutes: it built
-rev A, rev A1, the flag stage, rev B and Loksa-BF-100 to GDS with their views, ran the five
-sign-off configurations with `--release` in two waves, and then the project's own checks: 38 steps
-passed and none failed, rev A's release 1.2 DEF and GDS checksums and the ECO patches included.
-The clone held the lock, so the lock check compared it. `runs/signoff.csv` holds the grade's record
-of its released layout, made in the clean checkout of 8c2be00, whose release run had failed the
-grade's record check alone against a record of an earlier layout (record
-`runs/2026-12-25-release-1.3.rst`). The verdicts of c422664 are:
+One clean checkout of commit 2cf0ca8 ran `make signoff SIGNOFF_RELEASE=1` in 66 minutes, with the
+lock compared: it built rev A, rev A1, the flag stage, rev B and Loksa-BF-100 to GDS with their
+views, ran the five sign-off configurations with `--release` in two waves, and then the project's
+own checks: 42 steps passed and none failed, the views' timing check of every current stepping and
+its bad inputs among them (record `runs/2026-12-25-release-1.4.rst`). The verdicts are:
 
     SIGNOFF PASS loksa_bf: 31 passed; not applicable: frozen, levels, faults
     SIGNOFF PASS loksa_bf_reva1: 32 passed; not applicable: levels, faults
@@ -44,11 +44,28 @@ grade's record check alone against a record of an earlier layout (record
     SIGNOFF PASS loksa_bf_revb: 32 passed; not applicable: levels, faults
     SIGNOFF PASS loksa_bf_100: 32 passed; not applicable: levels, faults
 
-CI (`.ci/run` in a clean clone, with no HOME and only PATH and `PYTHON_EXE` set) passed at c422664
+CI (`.ci/run` in a clean clone, with no HOME and only PATH and `PYTHON_EXE` set) passed at 2cf0ca8
 in 5 minutes.
 
-Each revision and the grade have their own database, views (`views/reva`, `views/reva1`,
-`views/revb`, `views/g100`) and sign-off. Take rev A1 by default at 85 MHz
+Which stepping the SoC takes:
+
+| Function and grade | Stepping | Views |
+|---|---|---|
+| 85 MHz, rev A's east stream, with the zone check (default) | rev A1 | `views/reva1` |
+| 85 MHz, overflow flag and rounded, saturated east stream | rev B | `views/revb` |
+| 100 MHz | Loksa-BF-100 | `views/g100` |
+| superseded by rev A1 | rev A | `views/reva`, figures printed by the check |
+
+The flag stage, the overflow flag without the rounding, is built and signed off as the step
+between rev A1 and rev B, but has no hand-off views and is not among the current steppings.
+
+**Release 1.3** added Loksa-BF-100, an all-layer stepping of rev A for a 100 MHz core clock, which
+drops into rev A's place in the SoC: same function and ID.REVISION, same pins, pin order, outline
+and met5 straps, the same macros and latency, with its own files (`grade100/`,
+`constraints/loksa_bf_100.sdc`, `signoff/loksa_bf_100.toml`), so that rev A's RTL, constraints and
+flow stay as released (record `runs/2026-12-25-release-1.3.rst`).
+
+Each revision and the grade have their own database and sign-off, and each stepping its views
 (`doc/integration.rst`).
 
 | Target | Specification | Rev A | Rev A1 | Flag stage | Rev B | Loksa-BF-100 |
@@ -58,7 +75,9 @@ Each revision and the grade have their own database, views (`views/reva`, `views
 | Setup at ss, 5% OCV, 0.35 ns uncertainty | slack >= 0 | +0.322 ns | +0.322 ns | +0.322 ns | +0.139 ns | +1.585 ns |
 | Hold at ss / ff | slack >= 0 | +0.481 / +0.103 ns | +0.480 / +0.103 ns | +0.483 / +0.102 ns | +0.485 / +0.105 ns | +0.479 / +0.093 ns |
 | Setup at ff, setup and hold at tt | slack >= 0 | | | | | +4.142 ns, +3.497 / +0.183 ns |
-| Setup at ss with the views' SPEF (via resistances) | slack >= 0 | +0.278 ns | +0.278 ns | | -0.082 ns | +1.528 ns |
+| Stepping | | superseded by rev A1 | current, default at 85 MHz | no views, not handed off | current | current |
+| Setup at ss / tt / ff with the views' SPEF and SDC, func | slack >= 0 | +0.319 / +0.999 / +1.261 ns | +0.319 / +0.999 / +1.261 ns | | +0.119 / +0.999 / +1.261 ns | +1.580 / +3.499 / +4.145 ns |
+| Hold at ss / tt / ff with the views' SPEF and SDC, func | slack >= 0 | +0.382 / +0.169 / +0.102 ns | +0.382 / +0.169 / +0.102 ns | | +0.385 / +0.171 / +0.103 ns | +0.477 / +0.182 / +0.093 ns |
 | Clock skew of clk at sign-off | aim 0.19 ns for the grade | 0.310 ns | 0.310 ns | 0.310 ns | 0.309 ns | 0.330 ns |
 | Throughput | at most 34,816 cycles a window | 32,768 | 32,768 | 32,768 | 32,768 | 32,768 |
 | Latency, last channel read to transfer | at most 11 cycles | 11 | unchanged RTL path | unchanged RTL path | unchanged RTL path | 11 on RTL and final netlist |
@@ -75,13 +94,16 @@ Each revision and the grade have their own database, views (`views/reva`, `views
 | Equivalence | final netlist equal to the RTL | proved | proved to the patched RTL | proved to the patched RTL | proved to the patched RTL | proved; `east_tx` proved equal to rev A's |
 | Coverage, mutants | 90% lines and branches; 85% of mutants | passed | passed | passed | passed | passed |
 
-The 85 MHz figures are those of release 1.2 (record run of ef7e9d9, rev B's release run at
-74dcffc), which the release run repeated exactly; the grade's come from the release run. Setup with the views' SPEF is read
-from the timing views' own sessions (`make views-g100`). The grade's skew misses its aim of
-0.19 ns (record `runs/2026-12-25-g100-clock-tree.rst`). Records: `runs/2026-12-25-release-1.3.rst`
-for this release, `runs/2026-12-25-g100-first-placement.rst` and `runs/2026-12-25-g100-rtl.rst`
-for the grade's design, `runs/2026-12-25-release-1.2.rst` and earlier for the 85 MHz grade.
-Timing and power through the SRAM macros rest on their typical-only model and are estimates.
+The sign-off figures of the 85 MHz revisions are those of release 1.2 (record run of ef7e9d9,
+rev B's release run at 74dcffc) and the grade's those of release 1.3; the release runs since
+repeated them exactly, since no layout changed. The figures with the views' SPEF and SDC come from
+the views' timing check of the release 1.4 run; scan shift keeps at least +11.7 ns of setup with
+them, and +0.105 ns of hold (+0.093 ns in the grade). The grade's skew misses its aim of 0.19 ns (record
+`runs/2026-12-25-g100-clock-tree.rst`). Records: `runs/2026-12-25-release-1.4.rst` and
+`runs/2026-12-25-hand-off-parasitics.rst` for this release, `runs/2026-12-25-release-1.3.rst`,
+`runs/2026-12-25-g100-first-placement.rst` and `runs/2026-12-25-g100-rtl.rst` for the grade,
+`runs/2026-12-25-release-1.2.rst` and earlier for the 85 MHz revisions. Timing and power through
+the SRAM macros rest on their typical-only model and are estimates.
 
 ![Loksa-BF-100, routed](runs/g100-routed.png)
 
@@ -108,13 +130,14 @@ on their bad inputs, sign-off's design and bench checks of rev A1 on its patched
 100 MHz grade sign-off's lock, design and bench checks, the latency check on its RTL with its bad
 input, the ECO patch check, the equivalence of its east transmitter with rev A's with its bad input,
 and its flow to detailed placement with the placed slack check. Routing, the ECO stages and their
-layouts, the grade's routing, all views, the release 1.2 layout check and the whole sign-off run
-only in `make signoff`.
+layouts, the grade's routing, all views, the views' timing check and its bad inputs, the
+comparison of the extractions, the release 1.2 layout check and the whole sign-off run only in
+`make signoff`.
 Other targets:
 
 | Target | Does |
 |---|---|
-| `make signoff` | rev A, rev A1, both ECO stages, Loksa-BF-100 and their views to GDS, the five sign-off configurations and the project's own checks (`SIGNOFF_RELEASE=1` for the release bars) |
+| `make signoff` | rev A, rev A1, both ECO stages, Loksa-BF-100 and their views to GDS, the five sign-off configurations and the project's own checks, the views' timing check among them (`SIGNOFF_RELEASE=1` for the release bars) |
 | `make g100-final`, `make views-g100` | Loksa-BF-100 from synthesis to GDS in `build/g100`, and its views |
 | `make g100-sim -j4`, `make g100-ci` | the testbench on the grade's RTL at 10 ns, and the grade's checks of every landing |
 | `make g100-check-latency`, `make g100-check-latency-netlist`, `make g100-check-first-latency` | latency of the grade's RTL and final netlist, and each window's first-output latency against rev A's |
@@ -125,6 +148,8 @@ Other targets:
 | `make eco-check` | equivalence of each ECO stage's final netlist with its patched RTL, and its scan shift |
 | `make eco-sources`, `make eco-synth`, `make eco-bench` | the patched copies of the sources, their synthesis and their testbench through sign-off |
 | `make views`, `make views-reva1`, `make views-revb` | GDS, netlist, LEF, Liberty and SPEF per corner, resolved SDC and pin order of rev A, rev A1 or rev B |
+| `make views-timing-check`, `make views-timing-cases` | each stepping timed with its own views' SPEF and SDC at every corner and mode, and the check on its bad inputs |
+| `make parasitics-compare`, `make router-extraction-options` | sign-off's extraction against the views' and the router's, for the record (after `make signoff`) |
 | `make bench` | the testbench through sign-off, on the RTL |
 | `make sim -j4` | every test in the four-state simulator |
 | `make check-x`, `make check-latency`, `make check-clocks` | the project's own checks |
@@ -146,7 +171,7 @@ its inputs changes.
 | `constraints/` | the timing constraints of both modes, rev A's and the grade's |
 | `flow/` | the layout stages and their settings |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `scripts/` | the floorplan, scan shift, clock and views checks, the GDS merge, the pin order, the table generator |
+| `scripts/` | the floorplan, scan shift, clock, views and views' timing checks, the extraction comparison, the GDS merge, the pin order, the table generator |
 | `eco/` | the RTL patches of rev A1 and the two ECOs, their make rules and the scripts that apply them to the routed databases |
 | `views/` | the committed abstract and timing views of each revision and of the grade, held equal to the rebuilt ones |
 | `grade100/` | Loksa-BF-100's own RTL, design description, layout settings and scripts, and make rules |
@@ -156,8 +181,10 @@ its inputs changes.
 
 ## Open items
 
-Nothing of the specification is open, and `signoff/pending` is empty. These weaknesses stand in
-Loksa-BF-100:
+Nothing of the specification is open, and `signoff/pending` is empty. Release 1.4 closed the
+hand-off parasitics: every current stepping meets its views' timing at each corner and mode, and
+the metal changes that the plan held for a shortfall (rev B1, and rev A2 if rev A1 was short) were
+not needed and not built. These weaknesses stand in Loksa-BF-100:
 
 - Its clock skew at sign-off is 0.330 ns (rev A 0.310 ns), and its register clock arrivals
   spread over 0.283 ns at ss (rev A 0.325 ns), against the plan's aim of 0.19 ns. The tree
@@ -180,17 +207,24 @@ And in the 85 MHz revisions:
 - The tight paths are rev B's overflow flag path (+0.139 ns at ss, from lane 0's raw register
   through the saturation detect), the `hresetn` crossing into the bridge reset synchronizer
   (+0.322 ns in every revision) and the hold of scan inputs at ff (+0.102 ns).
-- Timed with the hand-off SPEF of the views, which carries the kit's via resistances, rev B's
-  overflow flag path reads -0.082 ns at ss (sign-off's extraction gives the cuts no resistance
-  and reads +0.139 ns). Rev A and rev A1 read +0.278 ns that way.
+- Sign-off's own extraction reads no cut resistance from the layout's technology, since the flow
+  platform's technology LEF has none: it sets the kit's nominal values at every corner (mcon
+  9.3 ohm, via 4.5, via2 and via3 3.41, via4 0.38, in its parasitics scripts of signoff 1.6d), so
+  it never judges the slow and fast corners' own cut resistances. The views' timing check, with
+  each corner's own values, stands in for that part; it runs in `make signoff`, not in CI. On it
+  rev B's flag path keeps +0.119 ns at ss, 0.018 ns below sign-off.
+- The router's extractor and sign-off's disagree by up to 0.29 ns on long paths with the same
+  rules (record `runs/2026-12-25-hand-off-parasitics.rst`). The views follow sign-off's; which of
+  the two is nearer the silicon was not measured.
+- The flag stage has no hand-off views, so the views' timing check does not cover it.
 - Register-to-register clock skew rose from 0.189 ns in release 1.1 to 0.310 ns, with the spare
   flops on ungated leaves and the tree rebuilt around the east transmitter's gathered registers.
 - Rev A1 joins its mismatch into the logic of the SEQ_ERR register in `control_regs`, because
   rev A's netlist holds no set term of its own beside the writer. The change meets timing and
   slew, but its nets run up to about 160 um.
 - A spare joined to a net of rev A is driven by that net's own gate, often of size 1, so a later
-  metal change must stay within about 90 um of such a net or take a spare buffer. The reach of
-  150 um holds for nets that a spare drives.
+  metal change must stay within about 90 um of such a net or drive it from a spare; a `buf_2`
+  stands in only 6 of the 46 clusters. The reach of 150 um holds for nets that a spare drives.
 - Two mutant survivors stand: the drawn bit of the zone store and lane 2's `tau_valid` stuck at 0,
   which no input of the block reaches (record `runs/2026-12-25-gating-checks.rst`). At a release
   only the main bench counts, and the lane gate checks of the extra bench drop out.
