@@ -73,8 +73,8 @@ Each revision and the grade have their own database and sign-off, and each stepp
 | Core clock | 85 MHz (11.764 ns), 100 MHz for the grade | 85 MHz | 85 MHz | 85 MHz | 85 MHz | 100 MHz (10.0 ns) |
 | Sign-off verdict, release bars | SIGNOFF PASS | PASS, 31 checks | PASS, 32 checks | PASS, 31 checks | PASS, 32 checks | PASS, 32 checks |
 | Setup at ss, 5% OCV, 0.35 ns uncertainty | slack >= 0 | +0.322 ns | +0.322 ns | +0.322 ns | +0.139 ns | +1.585 ns |
-| Hold at ss / ff | slack >= 0 | +0.481 / +0.103 ns | +0.480 / +0.103 ns | +0.483 / +0.102 ns | +0.485 / +0.105 ns | +0.479 / +0.093 ns |
-| Setup at ff, setup and hold at tt | slack >= 0 | | | | | +4.142 ns, +3.497 / +0.183 ns |
+| Hold at ss / ff, worst of func and shift | slack >= 0 | +0.377 / +0.103 ns | +0.376 / +0.103 ns | +0.380 / +0.102 ns | +0.380 / +0.105 ns | +0.479 / +0.093 ns |
+| Setup at ff, setup and hold at tt | slack >= 0 | +1.259 ns, +0.998 / +0.170 ns | +1.259 ns, +0.998 / +0.170 ns | +1.259 ns, +0.998 / +0.172 ns | +1.259 ns, +0.998 / +0.172 ns | +4.142 ns, +3.497 / +0.183 ns |
 | Stepping | | superseded by rev A1 | current, default at 85 MHz | no views, not handed off | current | current |
 | Setup at ss / tt / ff with the views' SPEF and SDC, func | slack >= 0 | +0.319 / +0.999 / +1.261 ns | +0.319 / +0.999 / +1.261 ns | | +0.119 / +0.999 / +1.261 ns | +1.580 / +3.499 / +4.145 ns |
 | Hold at ss / tt / ff with the views' SPEF and SDC, func | slack >= 0 | +0.382 / +0.169 / +0.102 ns | +0.382 / +0.169 / +0.102 ns | | +0.385 / +0.171 / +0.103 ns | +0.477 / +0.182 / +0.093 ns |
@@ -94,16 +94,18 @@ Each revision and the grade have their own database and sign-off, and each stepp
 | Equivalence | final netlist equal to the RTL | proved | proved to the patched RTL | proved to the patched RTL | proved to the patched RTL | proved; `east_tx` proved equal to rev A's |
 | Coverage, mutants | 90% lines and branches; 85% of mutants | passed | passed | passed | passed | passed |
 
-The sign-off figures of the 85 MHz revisions are those of release 1.2 (record run of ef7e9d9,
-rev B's release run at 74dcffc) and the grade's those of release 1.3; the release runs since
-repeated them exactly, since no layout changed. The figures with the views' SPEF and SDC come from
-the views' timing check of the release 1.4 run; scan shift keeps at least +11.7 ns of setup with
-them, and +0.105 ns of hold (+0.093 ns in the grade). The grade's skew misses its aim of 0.19 ns (record
-`runs/2026-12-25-g100-clock-tree.rst`). Records: `runs/2026-12-25-release-1.4.rst` and
-`runs/2026-12-25-hand-off-parasitics.rst` for this release, `runs/2026-12-25-release-1.3.rst`,
-`runs/2026-12-25-g100-first-placement.rst` and `runs/2026-12-25-g100-rtl.rst` for the grade,
-`runs/2026-12-25-release-1.2.rst` and earlier for the 85 MHz revisions. Timing and power through
-the SRAM macros rest on their typical-only model and are estimates.
+The sign-off figures are those of the release 1.4 run; setup at ss equals release 1.2's for the 85
+MHz revisions (record run of ef7e9d9, rev B's release run at 74dcffc) and release 1.3's for the
+grade, since no layout changed. The hold at ss of the 85 MHz revisions was given as the shift
+mode's (+0.481 ns for rev A) up to release 1.3; the row now takes the worse of both modes. The
+figures with the views' SPEF and SDC come from the views' timing check of the release 1.4 run; scan
+shift keeps at least +11.7 ns of setup with them, and +0.105 ns of hold (+0.093 ns in the grade).
+The grade's skew misses its aim of 0.19 ns (record `runs/2026-12-25-g100-clock-tree.rst`). Records:
+`runs/2026-12-25-release-1.4.rst` and `runs/2026-12-25-hand-off-parasitics.rst` for this release,
+`runs/2026-12-25-release-1.3.rst`, `runs/2026-12-25-g100-first-placement.rst` and
+`runs/2026-12-25-g100-rtl.rst` for the grade, `runs/2026-12-25-release-1.2.rst` and earlier for the
+85 MHz revisions. Timing and power through the SRAM macros rest on their typical-only model and are
+estimates.
 
 ![Loksa-BF-100, routed](runs/g100-routed.png)
 
