@@ -38,6 +38,7 @@ help:
 	@echo "make views-cases   the views check against its bad inputs in tests/cases/views"
 	@echo "make views-timing-check  each stepping timed with its own views' SPEF and SDC, every corner and mode"
 	@echo "make views-timing-cases  that check against its bad inputs, on rev B's layout"
+	@echo "make views-timing-verdict-cases  the check's verdict on written results, good and bad"
 	@echo "make parasitics-compare  sign-off's extraction against the views' and the router's (after make signoff)"
 
 # Sign-off groups that need only the sources
@@ -64,7 +65,8 @@ $(SIM_DIR)/%.passed: $(RTL_FILES) tb/files.f tb/loksa_bf_model.sv tb/loksa_bf_tb
 	@touch $@
 
 ci: ci-bench ci-flow
-	@$(MAKE) --no-print-directory check-floorplan-cases views-cases check-density-cases check-gating-cases eco-bench-reva1 g100-ci
+	@$(MAKE) --no-print-directory check-floorplan-cases views-cases views-timing-verdict-cases check-density-cases check-gating-cases \
+		eco-bench-reva1 g100-ci
 	@echo "ci: all checks passed"
 
 # Four-state check of the control outputs after reset (XCHECK_NETLIST=FILE for a netlist)

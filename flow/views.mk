@@ -294,3 +294,37 @@ parasitics-compare: scripts/path_slacks.tcl scripts/spef_compare.py scripts/spar
 		$(PYTHON_EXE) scripts/spef_compare.py fit --def $(VIEWS_REVB_LAYOUT)/final.def --first $$spef --second $$file || exit 1; \
 	done; } > $(PARASITICS_DIR)/compare.rst
 	@echo "parasitics-compare: wrote $(PARASITICS_DIR)/compare.rst"
+
+# The verdict of the views' timing check on written results, for every landing: the good set
+# passes, and each bad one fails with its message; a superseded stepping passes with a negative
+# slack but fails on a missing result.
+VIEWS_VERDICT_CASES := $(VIEWS_TIMING_DIR)/verdict_cases
+.PHONY: views-timing-verdict-cases
+views-timing-verdict-cases: scripts/check_views_timing.py
+	@rm -rf $(VIEWS_VERDICT_CASES) && mkdir -p $(VIEWS_VERDICT_CASES)
+	@write() { dir=$(VIEWS_VERDICT_CASES)/$$1; mkdir -p $$dir; \
+		for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+			echo "corner $$corner mode $$mode setup 0.100 hold 0.050 unannotated 0 unloaded 384 drivers 120" > $$dir/$${mode}_$$corner.txt; \
+		done; done; }; \
+	verdict() { $(PYTHON_EXE) scripts/check_views_timing.py --results $(VIEWS_VERDICT_CASES)/$$1 --name case \
+		--corners "$(VIEW_CORNERS)" --modes "$(VIEW_MODES)" $$2 > $(VIEWS_VERDICT_CASES)/$$1.txt; }; \
+	for name in good setup hold unannotated missing unread superseded superseded_missing; do write $$name; done; \
+	dir=$(VIEWS_VERDICT_CASES); \
+	sed -i 's/setup 0.100/setup -0.001/' $$dir/setup/func_ss_100C_1v60.txt; \
+	sed -i 's/hold 0.050/hold -0.002/' $$dir/hold/shift_ff_n40C_1v95.txt; \
+	sed -i 's/unannotated 0/unannotated 1/' $$dir/unannotated/func_tt_025C_1v80.txt; \
+	echo "unannotated u_east_tx.overflow/D" >> $$dir/unannotated/func_tt_025C_1v80.txt; \
+	rm $$dir/missing/shift_tt_025C_1v80.txt; \
+	sed -i 's/setup 0.100/setup n\/a/' $$dir/unread/func_ff_n40C_1v95.txt; \
+	sed -i 's/setup 0.100/setup -0.200/' $$dir/superseded/func_ss_100C_1v60.txt; \
+	rm $$dir/superseded_missing/func_ss_100C_1v60.txt; \
+	verdict good "" || { cat $$dir/good.txt; echo "views-timing-verdict-cases: the good results failed"; exit 1; }; \
+	verdict superseded "--superseded-by other" || { cat $$dir/superseded.txt; echo "views-timing-verdict-cases: a superseded stepping failed on its slack"; exit 1; }; \
+	for entry in "setup:setup slack -0.001" "hold:hold slack -0.002" "unannotated:without parasitics" \
+			"missing:shift_tt_025C_1v80.txt is missing" "unread:cannot read" "superseded_missing:func_ss_100C_1v60.txt is missing"; do \
+		name=$${entry%%:*}; expected=$${entry#*:}; options=""; \
+		[ $$name = superseded_missing ] && options="--superseded-by other"; \
+		if verdict $$name "$$options" || ! grep -q "FAIL case: .*$$expected" $$dir/$$name.txt; then \
+			cat $$dir/$$name.txt; echo "views-timing-verdict-cases: $$name did not fail with '$$expected'"; exit 1; fi; \
+	done
+	@echo "views-timing-verdict-cases: the good results passed and every bad one failed"

@@ -128,7 +128,7 @@ It runs sign-off's lock, design, bench, coverage and mutants checks on the sourc
 layout through detailed placement with the spare cells, the equivalence check of the placed
 netlist against the RTL, the early sign-off and the grid and macros checks of the placed layout,
 the floorplan, scan and spare check, the floorplan, views, density, lane gate and bank read checks
-on their bad inputs, sign-off's design and bench checks of rev A1 on its patched RTL, and for the
+on their bad inputs, the verdict of the views' timing check on written good and bad results, sign-off's design and bench checks of rev A1 on its patched RTL, and for the
 100 MHz grade sign-off's lock, design and bench checks, the latency check on its RTL with its bad
 input, the ECO patch check, the equivalence of its east transmitter with rev A's with its bad input,
 and its flow to detailed placement with the placed slack check. Routing, the ECO stages and their
@@ -151,6 +151,7 @@ Other targets:
 | `make eco-sources`, `make eco-synth`, `make eco-bench` | the patched copies of the sources, their synthesis and their testbench through sign-off |
 | `make views`, `make views-reva1`, `make views-revb` | GDS, netlist, LEF, Liberty and SPEF per corner, resolved SDC and pin order of rev A, rev A1 or rev B |
 | `make views-timing-check`, `make views-timing-cases` | each stepping timed with its own views' SPEF and SDC at every corner and mode, and the check on its bad inputs |
+| `make views-timing-verdict-cases` | the views' timing check's verdict on written results, good and bad (in CI) |
 | `make parasitics-compare`, `make router-extraction-options` | sign-off's extraction against the views' and the router's, for the record (after `make signoff`) |
 | `make bench` | the testbench through sign-off, on the RTL |
 | `make sim -j4` | every test in the four-state simulator |
