@@ -101,6 +101,10 @@ fuzz. The committed views under ``views/`` equal those that the run rebuilt.
 In shift mode every stepping keeps at least +11.7 ns of setup, and +0.105 ns
 of hold at ff in the 85 MHz steppings and +0.093 ns in the grade.
 
+CI (``.ci/run`` in a clean clone, with no HOME and only PATH and
+``PYTHON_EXE`` set) passed at 2cf0ca8 in 5 minutes, and at abccf53, which adds
+the verdict cases of the views' timing check, in 5 minutes.
+
 Not run
 =======
 

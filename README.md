@@ -45,7 +45,7 @@ its bad inputs among them (record `runs/2026-12-25-release-1.4.rst`). The verdic
     SIGNOFF PASS loksa_bf_100: 32 passed; not applicable: levels, faults
 
 CI (`.ci/run` in a clean clone, with no HOME and only PATH and `PYTHON_EXE` set) passed at 2cf0ca8
-in 5 minutes.
+in 5 minutes, and again at abccf53, which adds the views' timing verdict cases to it.
 
 Which stepping the SoC takes:
 
