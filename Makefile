@@ -10,6 +10,7 @@ include flow/views.mk
 include eco/eco.mk
 include eco/layout.mk
 include grade100/grade.mk
+include revc/revc.mk
 
 SIGNOFF_CONFIG := signoff/loksa_bf.toml
 SIGNOFF_OUT := build/signoff
