@@ -160,3 +160,6 @@ $(REVC_SIM_DIR)/%.passed: $(REVC_RTL_FILES) $(REVC_FILE_LIST) $(REVC_BENCH) $(wi
 	@touch $@
 
 .PHONY: revc-sim revc-placement-report
+
+include revc/verify.mk
+include revc/equivalence.mk

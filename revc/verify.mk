@@ -1,0 +1,1 @@
+# Loksa-BF rev C: testbench checks
