@@ -1,9 +1,9 @@
 # Loksa-BF parasitics at one corner
 # The views' SPEF is written by sign-off's extractor (OpenROAD's, run by make views), from the
 # final DEF, with the extraction rules and the cut resistances of the same corner. The router's
-# own extractor gave nets about 10% more capacitance than sign-off's with the same rules, so its
-# SPEF did not describe the layout that sign-off judged (tools/README.rst; record 2026-12-25
-# hand-off parasitics).
+# own extractor gave nets a median of 18% more capacitance than sign-off's with the same rules
+# (29% on nets under 20 um), so its SPEF did not describe the layout that sign-off judged (run
+# record "Hand-off parasitics").
 source [file join [file dirname [info script]] views_settings.tcl]
 set_thread_count $threads
 set corner [view_corner]
