@@ -163,3 +163,4 @@ $(REVC_SIM_DIR)/%.passed: $(REVC_RTL_FILES) $(REVC_FILE_LIST) $(REVC_BENCH) $(wi
 
 include revc/verify.mk
 include revc/equivalence.mk
+include revc/views.mk
