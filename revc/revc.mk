@@ -164,3 +164,23 @@ $(REVC_SIM_DIR)/%.passed: $(REVC_RTL_FILES) $(REVC_FILE_LIST) $(REVC_BENCH) $(wi
 include revc/verify.mk
 include revc/equivalence.mk
 include revc/views.mk
+
+# Rev C's clock tree stage on bad placed databases, each of which must fail its named check
+#   gate_far: one port gate moved 200 um from its pin, which fails the reach of the port gates
+#   pin_on_clock: one macro clock pin on the core clock, which stops the stage at once
+REVC_CTS_CASES := gate_far:'check port_gates +FAIL' pin_on_clock:'is not driven by its own port gate alone'
+REVC_CTS_CASE_DIR := $(REVC_BUILD)/checks/cts_cases
+revc-cts-cases: $(REVC_FLOW_BUILD)/5_detail_place.odb $(REVC_SCRIPTS) $(wildcard tests/cases/revc_cts_*.tcl)
+	@for entry in $(REVC_CTS_CASES); do \
+		name=$${entry%%:*}; message=$${entry#*:}; message=$${message//\'/}; copy=$(REVC_CTS_CASE_DIR)/$$name; \
+		echo "revc-cts-cases: $$name at $$(date +%T)"; \
+		rm -rf $$copy && mkdir -p $$copy && cp -r $(REVC_FLOW_BUILD)/lib $$copy/; \
+		CASE_INPUT=$(REVC_FLOW_BUILD)/5_detail_place.odb CASE_OUTPUT=$$copy/5_detail_place.odb \
+			$(PNR) tests/cases/revc_cts_$$name.tcl > $$copy/case.log 2>&1 || { tail -5 $$copy/case.log; exit 1; }; \
+		if ( $(call pnr_run,$(REVC_FLOW)/cts.tcl,$$copy,$(REVC_NETLIST),$$copy/cts.log) ) > /dev/null 2>&1; then \
+			echo "revc-cts-cases: $$name passed the clock tree stage"; exit 1; fi; \
+		grep -E "$$message" $$copy/cts.log || { echo "revc-cts-cases: $$name failed without '$$message', log in $$copy/cts.log"; exit 1; }; \
+	done
+	@echo "revc-cts-cases: every bad database failed the clock tree stage"
+
+.PHONY: revc-cts-cases
