@@ -184,3 +184,27 @@ revc-cts-cases: $(REVC_FLOW_BUILD)/5_detail_place.odb $(REVC_SCRIPTS) $(wildcard
 	@echo "revc-cts-cases: every bad database failed the clock tree stage"
 
 .PHONY: revc-cts-cases
+
+# Macro clock arrivals of both ports through their gates, the half-cycle captures of the read data
+# and the port gates' enables, on a routed layout with sign-off's parasitics, at ss and at ff.
+# A late macro clock (negative lead) or a negative slack fails.
+MACRO_CLOCKS_LAYOUT ?= $(REVC_FLOW_BUILD)
+MACRO_CLOCKS_SDC ?= $(REVC_SDC)
+MACRO_CLOCKS_SPEF_DIR ?= $(SIGNOFF_OUT)/revc_full/parasitics
+MACRO_CLOCKS_OUT ?= $(REVC_BUILD)/checks/macro_clocks
+revc-macro-clocks: scripts/macro_clocks.tcl
+	@mkdir -p $(MACRO_CLOCKS_OUT)
+	@for corner in ss_100C_1v60 ff_n40C_1v95; do \
+		spef=$(MACRO_CLOCKS_SPEF_DIR)/$$corner.spef; \
+		[ -s $$spef ] || { echo "revc-macro-clocks: $$spef is missing: run the sign-off first"; exit 1; }; \
+		echo "revc-macro-clocks: $(MACRO_CLOCKS_LAYOUT) at $$corner at $$(date +%T)"; \
+		MACRO_LAYOUT=$(MACRO_CLOCKS_LAYOUT) MACRO_SPEF=$$spef MACRO_SDC=$(MACRO_CLOCKS_SDC) MACRO_CORNER=$$corner \
+		MACRO_OUT=$(MACRO_CLOCKS_OUT)/$$corner.tsv \
+		$(call pnr_on,$(PNR_CPUS),scripts/macro_clocks.tcl,$(MACRO_CLOCKS_OUT)/$$corner.log) || { tail -5 $(MACRO_CLOCKS_OUT)/$$corner.log; exit 1; }; \
+		grep '^macro_clocks: [a-z]' $(MACRO_CLOCKS_OUT)/$$corner.log | grep -v -E 'at (ss|ff)_|wrote'; \
+	done
+	@awk -F'\t' 'FNR > 1 { for (field = 6; field <= 10; field++) if ($$field != "" && $$field + 0 < 0) { print "revc-macro-clocks: " $$1 " port " $$2 " column " field " is " $$field; bad++ } } \
+		END { if (bad) { print "revc-macro-clocks: FAIL"; exit 1 } print "revc-macro-clocks: PASS, every lead and slack is positive" }' \
+		$(MACRO_CLOCKS_OUT)/ss_100C_1v60.tsv $(MACRO_CLOCKS_OUT)/ff_n40C_1v95.tsv
+
+.PHONY: revc-macro-clocks
