@@ -1,6 +1,6 @@
 # Loksa-BF rev C: testbench checks
 
-.PHONY: revc-check-gates revc-check-gates-cases
+.PHONY: revc-check-gates revc-check-gates-cases revc-check-bench-patch revc-check-bench-patch-cases
 
 # Clock gate checks bound into rev C's design, and their file list
 REVC_GATE_CHECKS := tests/revc_macro_gate_check.sv tests/revc_lane_gate_check.sv
@@ -60,3 +60,99 @@ revc-check-gates-cases: $(REVC_RTL_FILES) $(REVC_FILE_LIST) $(REVC_BENCH) $(REVC
 		fi; \
 	done
 	@echo "revc-check-gates-cases: the unchanged RTL passed and every wrong design failed its check"
+
+# Rev C's testbench patch may change the ID value of rev A1's testbench and nothing else
+# The patch is parsed hunk by hunk from the counts in each hunk header, so that a removed line that
+# starts with dashes is never taken for a file header. Text before the first file is a preamble.
+define REVC_BENCH_PATCH_CHECK
+import re
+import sys
+
+path = sys.argv[1]
+problems = []
+try:
+    with open(path) as patch:
+        lines = patch.read().splitlines()
+except (OSError, UnicodeDecodeError) as error:
+    print(f"revc-check-bench-patch: cannot read {path}: {error}")
+    sys.exit(1)
+
+# Split the patch into files and changed lines
+hunk_header = re.compile(r"^@@ -\d+(?:,(\d+))? \+\d+(?:,(\d+))? @@")
+targets = []
+removed = []
+added = []
+old_left = new_left = 0
+for number, line in enumerate(lines, 1):
+    if old_left > 0 or new_left > 0:
+        if line.startswith("-"):
+            removed.append(line[1:])
+            old_left -= 1
+        elif line.startswith("+"):
+            added.append(line[1:])
+            new_left -= 1
+        elif line.startswith(" ") or line == "":
+            old_left -= 1
+            new_left -= 1
+        elif not line.startswith("\\"):
+            problems.append(f"line {number} is not part of its hunk: {line!r}")
+        if old_left < 0 or new_left < 0:
+            problems.append(f"line {number} runs past the counts of its hunk header")
+            old_left = new_left = 0
+        continue
+    match = hunk_header.match(line)
+    if line.startswith("+++ "):
+        targets.append(line[4:].split("\t")[0])
+    elif match and targets:
+        old_left = int(match.group(1) or 1)
+        new_left = int(match.group(2) or 1)
+    elif line.startswith("--- ") or (not targets and not match):
+        continue
+    else:
+        problems.append(f"line {number} is not understood: {line!r}")
+if old_left > 0 or new_left > 0:
+    problems.append("the last hunk is cut short")
+
+# Judge the change
+id_line = re.compile(r"^\s*localparam logic \[31:0\] ID_VALUE = (32'h[0-9A-Fa-f_]+);\s*$$")
+if targets != ["b/tb/loksa_bf_tb.sv"]:
+    problems.append(f"the patch changes {targets}, not b/tb/loksa_bf_tb.sv alone")
+if len(removed) != 1 or len(added) != 1:
+    problems.append(f"the patch removes {len(removed)} and adds {len(added)} lines, not one each")
+old_id = [id_line.match(line) for line in removed]
+new_id = [id_line.match(line) for line in added]
+if not all(old_id) or not all(new_id):
+    problems.append("a changed line is not the ID_VALUE line")
+for problem in problems:
+    print(f"revc-check-bench-patch: FAIL {path}: {problem}")
+if problems:
+    sys.exit(1)
+print(f"revc-check-bench-patch: {path} changes one line, ID_VALUE {old_id[0].group(1)} to {new_id[0].group(1)}")
+endef
+export REVC_BENCH_PATCH_CHECK
+
+# Check a patch against rev A1's testbench: $(call revc_bench_patch_run,PATCH)
+revc_bench_patch_run = python3 -c "$$REVC_BENCH_PATCH_CHECK" $(1) || exit 1; \
+	patch --dry-run -s -p1 -F 0 -d $(ECO_DIR)/reva1/src < $(1) \
+	|| { echo "revc-check-bench-patch: $(1) does not apply to rev A1's testbench"; exit 1; }
+
+revc-check-bench-patch: $(ECO_DIR)/reva1/src/design.json
+	@echo "revc-check-bench-patch: $(REVC_BENCH_PATCH) at $$(date +%T)"
+	@$(call revc_bench_patch_run,$(REVC_BENCH_PATCH))
+
+# The patch check on bad inputs, each of which must fail
+REVC_BENCH_PATCH_CASES := tests/cases/revc_bench_two_lines.patch $(CHECKS_DIR)/revc_bench_patch_missing.patch
+REVC_BENCH_PATCH_CASE_DIR := $(CHECKS_DIR)/revc_bench_patch_cases
+
+revc-check-bench-patch-cases: $(ECO_DIR)/reva1/src/design.json tests/cases/revc_bench_two_lines.patch
+	@rm -f $(CHECKS_DIR)/revc_bench_patch_missing.patch
+	@mkdir -p $(REVC_BENCH_PATCH_CASE_DIR)
+	@for patch in $(REVC_BENCH_PATCH_CASES); do \
+		echo "revc-check-bench-patch-cases: $$patch at $$(date +%T)"; \
+		log=$(REVC_BENCH_PATCH_CASE_DIR)/$$(basename $$patch .patch).log; \
+		if ( $(call revc_bench_patch_run,$$patch) ) > $$log 2>&1; then \
+			cat $$log; echo "revc-check-bench-patch-cases: $$patch passed"; exit 1; fi; \
+		grep -E '^revc-check-bench-patch: (FAIL|cannot read)' $$log \
+			|| { cat $$log; echo "revc-check-bench-patch-cases: $$patch failed for another reason"; exit 1; }; \
+	done
+	@echo "revc-check-bench-patch-cases: every bad patch failed"
