@@ -208,3 +208,43 @@ revc-macro-clocks: scripts/macro_clocks.tcl
 		$(MACRO_CLOCKS_OUT)/ss_100C_1v60.tsv $(MACRO_CLOCKS_OUT)/ff_n40C_1v95.tsv
 
 .PHONY: revc-macro-clocks
+
+# Setup slack of the placed layout at ss, read from the placement's report by class of path: every
+# class must be met, and the logic-bound classes must keep the slack that the clock tree's skew takes
+REVC_PLACED_RESERVE := 0.3
+REVC_LOGIC_BOUND := phase path|complex multiply|accumulator loop
+revc-placed-slack: $(REVC_FLOW_BUILD)/5_detail_place.odb
+	@awk -v reserve=$(REVC_PLACED_RESERVE) 'BEGIN { classes = 0 } \
+		/^detail_place: setup / { line = $$0; sub(/^detail_place: setup +/, "", line); \
+			split(line, parts, / +-?[0-9]+\.[0-9]+ ns/); class = parts[1]; \
+			match(line, /-?[0-9]+\.[0-9]+ ns/); slack = substr(line, RSTART, RLENGTH - 3) + 0; classes++; \
+			need = (class ~ /^($(REVC_LOGIC_BOUND))$$/) ? reserve : 0; \
+			if (slack < need) { print "revc-placed-slack: " class " " slack " ns, at least " need; bad++ } \
+			else if (need > 0) print "revc-placed-slack: " class " " slack " ns, at least " need } \
+		END { if (classes < 15) { print "revc-placed-slack: only " classes " classes in the report"; exit 1 } \
+			if (bad) { print "revc-placed-slack: FAIL"; exit 1 } print "revc-placed-slack: PASS, " classes " classes met" }' \
+		$(REVC_FLOW_BUILD)/5_detail_place.log
+
+.PHONY: revc-placed-slack
+
+# Early sign-off of rev C's placed layout; its best verdict is PARTIAL
+REVC_EARLY_DIR := $(REVC_BUILD)/early
+revc-early: $(REVC_FLOW_BUILD)/5_detail_place.def $(REVC_BENCH)
+	@echo "early sign-off: $(REVC_FLOW_BUILD)/5_detail_place.def at $$(date +%T)"
+	@$(SIGNOFF_RUN) run signoff/loksa_bf_revc.toml --early $(REVC_FLOW_BUILD)/5_detail_place.def \
+		--out $(REVC_EARLY_DIR) > $(REVC_BUILD)/early.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|ERROR|SIGNOFF)' $(REVC_BUILD)/early.log; \
+	if [ $$status -ne 0 ]; then tail -20 $(REVC_BUILD)/early.log; exit 1; fi; \
+	grep -q '^SIGNOFF PARTIAL' $(REVC_BUILD)/early.log || { echo "early sign-off: the verdict is not PARTIAL"; exit 1; }
+
+# Checks of rev C in every landing: lock, design and bench at sign-off, the gate and patch checks on
+# their bad inputs, and the flow to detailed placement with its placed slack check, the early
+# sign-off and the clock tree stage on its bad inputs
+revc-ci-bench: $(REVC_BENCH)
+	signoff run signoff/loksa_bf_revc.toml --only lock,design,bench --out $(SIGNOFF_OUT)/revc_bench
+
+revc-ci: revc-ci-bench revc-check-gates-cases revc-check-bench-patch-cases revc-place
+	@$(MAKE) --no-print-directory revc-placed-slack revc-early revc-cts-cases
+	@echo "revc-ci: all checks passed"
+
+.PHONY: revc-early revc-ci revc-ci-bench
