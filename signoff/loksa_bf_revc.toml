@@ -60,6 +60,18 @@ sdc = ["constraints/loksa_bf_revc.sdc"]
 name = "shift"
 sdc = ["constraints/loksa_bf_revc.sdc"]
 
+# macro port and lane clock gates, judged at the macro pins and gate cells inside the design, so
+# on the RTL alone
+[[extra_bench]]
+top = "loksa_bf_tb"
+files = ["build/revc/src/tb/loksa_bf_model.sv", "build/revc/src/tb/loksa_bf_tb.sv", "tests/revc_macro_gate_check.sv"]
+plusargs = ["+test=backpressure", "+test=resets +verilator+rand+reset+2 +verilator+seed+7"]
+
+[[extra_bench]]
+top = "loksa_bf_tb"
+files = ["build/revc/src/tb/loksa_bf_model.sv", "build/revc/src/tb/loksa_bf_tb.sv", "tests/revc_lane_gate_check.sv"]
+plusargs = ["+test=backpressure", "+test=resets +verilator+rand+reset+2 +verilator+seed+7"]
+
 # SRAM macros, with a quiet simulation model of the same pins
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
