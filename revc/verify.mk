@@ -53,6 +53,7 @@ revc-check-gates-cases: $(REVC_RTL_FILES) $(REVC_FILE_LIST) $(REVC_BENCH) $(REVC
 		if [ $$name = none ]; then \
 			[ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $$copy/run.log \
 			|| { echo "revc-check-gates-cases: the unchanged RTL failed, log in $$copy/run.log"; exit 1; }; \
+			grep -E '^check (macro|lane)_gate ' $$copy/run.log; \
 			$(call revc_gates_judged,$$copy/run.log,revc-check-gates-cases); \
 		else \
 			grep -E "^check $$check passed [0-9]+ failed [1-9]" $$copy/run.log && grep -q '^BENCH FAIL' $$copy/run.log \

@@ -14,10 +14,10 @@ module revc_macro_gate_check (
   input csb1
 );
 
-  // The check reads the selects and gated clocks at the macro pins, and the core clock, rst_n,
-  // test_mode and scan_en from the testbench. The mutant simulation flattens the design and keeps
-  // the names of the macros and clock gate cells only, so no net inside the design is read: the
-  // core reset is rebuilt from rst_n as the two-flop synchronizer and its test-mode bypass give it.
+  // Read the selects and gated clocks at the macro pins, and the core clock, rst_n, test_mode and
+  // scan_en from the testbench. The mutant simulation flattens the design and keeps only the names
+  // of the macros and clock gate cells, so the core reset is rebuilt here from rst_n, as the
+  // two-flop synchronizer and its test-mode bypass make it.
   int      macro = -1;
   string   port_name;
   bit      first_stage = 1'b0;
