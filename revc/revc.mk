@@ -248,3 +248,22 @@ revc-ci: revc-ci-bench revc-check-gates-cases revc-check-bench-patch-cases revc-
 	@echo "revc-ci: all checks passed"
 
 .PHONY: revc-early revc-ci revc-ci-bench
+
+# Scan shift through rev C's eight chains, with every macro clock pin held still by its gate
+REVC_STILL := --still sky130_sram_2kbyte_1rw1r_32x512_8:clk0,clk1
+revc-scan-shift: $(REVC_FLOW_BUILD)/final.v
+	@python3 scripts/scan_shift_check.py --netlist $(REVC_FLOW_BUILD)/final.v --chains $(REVC_FLOW_BUILD)/scan_chains.txt \
+		--top $(DESIGN_TOP) --work $(REVC_BUILD)/scan_check --model tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v $(REVC_STILL)
+
+# The same on rev A1's final netlist, whose macro clocks run in shift, which must fail
+revc-scan-shift-cases: $(ECO_DIR)/reva1/flow/final.v
+	@echo "revc-scan-shift-cases: rev A1's netlist, macro clocks ungated, at $$(date +%T)"
+	@if python3 scripts/scan_shift_check.py --netlist $(ECO_DIR)/reva1/flow/final.v --chains $(ECO_DIR)/reva1/flow/scan_chains.txt \
+		--top $(DESIGN_TOP) --work $(REVC_BUILD)/scan_check_cases --model tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v \
+		$(REVC_STILL) > $(REVC_BUILD)/scan_check_cases.log 2>&1; then \
+		echo "revc-scan-shift-cases: rev A1's macro clocks were not caught"; exit 1; fi
+	@grep -E ' [1-9][0-9]* rises of still clock pins' $(REVC_BUILD)/scan_check_cases.log \
+		|| { echo "revc-scan-shift-cases: failed for another reason, log in $(REVC_BUILD)/scan_check_cases.log"; exit 1; }
+	@echo "revc-scan-shift-cases: the ungated macro clocks failed"
+
+.PHONY: revc-scan-shift revc-scan-shift-cases

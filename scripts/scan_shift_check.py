@@ -101,6 +101,8 @@ def main():
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--random-passes", type=int, default=2)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--still", action="append", default=[],
+                        help="CELL:PIN,PIN clock pins of every instance of CELL that must not rise during the shift")
     args = parser.parse_args()
 
     # Read the chain list and the netlist's ports
@@ -141,6 +143,19 @@ def main():
                     stimulus[check - position][chain] = code_bit(chain, position, chain_count, number)
     log(f"{passes} passes of {window} cycles ({coded} coded, {args.random_passes} random), {cycles} cycles in all")
 
+    # Find the clock pins that must stay still
+    still_pins = []
+    if args.still:
+        with open(args.netlist) as handle:
+            netlist_text = handle.read()
+        for item in args.still:
+            cell, _, pins = item.partition(":")
+            instances = re.findall(r"^\s*" + re.escape(cell) + r"\s+(\\\S+|\S+)\s*\(", netlist_text, re.M)
+            if not instances or not pins:
+                fail(f"no instance of {cell} in {args.netlist}, or no pins named in {item}")
+            still_pins += [f"dut.{verilog_name(name.lstrip(chr(92)))}.{pin}" for name in instances for pin in pins.split(",")]
+        log(f"{len(still_pins)} clock pins must not rise during the shift")
+
     os.makedirs(args.work, exist_ok=True)
     with open(os.path.join(args.work, "stimulus.mem"), "w") as handle:
         for row in stimulus:
@@ -159,7 +174,11 @@ def main():
             lines.append(f"  assign chain_{chain}[{position}] = dut.{instance_path(name)}.Q;")
     connections = ",\n".join(f"    .{verilog_name(port)}({verilog_name(port)})" for port in sorted(ports))
     lines.append(f"  {args.top} dut (\n{connections}\n  );")
-    lines.append("  integer cycle, position, errors, out_checks, flop_checks;")
+    lines.append("  integer cycle, position, errors, out_checks, flop_checks, still_rises;")
+    lines.append("  initial still_rises = 0;")
+    for pin in still_pins:
+        lines.append(f"  always @(posedge {pin}) if ($time > 0) begin still_rises = still_rises + 1; "
+                     f'if (still_rises <= 20) $display("scan_shift_check: {pin.replace(chr(92), "")} rose at %0t", $time); end')
     lines.append(f"  integer lengths [0:{chain_count - 1}];")
     lines.append("  initial begin")
     lines.append('    $readmemb("stimulus.mem", stimulus);')
@@ -206,8 +225,9 @@ def main():
     lines.append("      end")
     lines.append(f"      if (cycle + 1 < {cycles}) {args.scan_in} = stimulus[cycle + 1];")
     lines.append("    end")
-    lines.append('    $display("scan_shift_check: %0d scan output checks, %0d flop checks, %0d errors", '
-                 "out_checks, flop_checks, errors);")
+    lines.append("    errors = errors + still_rises;")
+    lines.append('    $display("scan_shift_check: %0d scan output checks, %0d flop checks, %0d rises of still clock pins, '
+                 '%0d errors", out_checks, flop_checks, still_rises, errors);')
     lines.append('    if (errors == 0) $display("scan_shift_check: simulation clean");')
     lines.append("    $finish;")
     lines.append("  end")
