@@ -80,6 +80,7 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 # outer channels, just past the halo. They are put there after global placement, because held there
 # during it they draw the enable logic and its registers apart and the tree grows deeper.
 set gates 0
+set enables 0
 foreach inst [macro_insts] {
   set macro_box [$inst getBBox]
   foreach name {clk0 clk1} {
@@ -103,9 +104,32 @@ foreach inst [macro_insts] {
     puts [format "global_place: %s at %.2f %.2f for %s/%s" [$driver getName] [expr {double($x) / $dbu}] \
       [expr {double($y) / $dbu}] [$inst getName] $name]
     incr gates
+
+    # Put the gate's enable cells beside it
+    # The cells that drive the enable alone, back through buffers, follow the chip select net that
+    # they share to the macro's side when left free, out of reach of the spare cells, so they are
+    # held beside the gate like the gate.
+    set load_pin [$driver findITerm GATE]
+    for {set depth 0} {$depth < 4} {incr depth} {
+      set net [$load_pin getNet]
+      set source ""
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} { set source $pin }
+      }
+      if {$source eq "" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} break
+      set cell [$source getInst]
+      lassign [$driver getLocation] x y
+      place_at_point $cell [expr {$x + [[$driver getMaster] getWidth] / 2}] [expr {$y + $row_height / 2}]
+      incr enables
+      set inputs [lsearch -all -inline -not -exact [lmap pin [$cell getITerms] {
+        expr {[$pin isInputSignal] && [$pin getNet] ne "NULL" ? $pin : ""}
+      }] ""]
+      if {[llength $inputs] != 1} break
+      set load_pin [lindex $inputs 0]
+    }
   }
 }
-puts "global_place: $gates macro clock gates put beside their pins"
+puts "global_place: $gates macro clock gates put beside their pins, $enables enable cells beside them"
 
 # Free the east transmitter's registers after global placement
 # The region only gathers them. Detailed placement keeps every other cell out of a region, which
