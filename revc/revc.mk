@@ -267,3 +267,4 @@ revc-scan-shift-cases: $(ECO_DIR)/reva1/flow/final.v
 	@echo "revc-scan-shift-cases: the ungated macro clocks failed"
 
 .PHONY: revc-scan-shift revc-scan-shift-cases
+include revc/checks.mk

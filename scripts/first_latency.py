@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# First-output latency against rev A
+# First-output latency against a reference stepping
 
 import argparse
 import re
@@ -29,6 +29,8 @@ def main():
     parser = argparse.ArgumentParser(description="Compare the first-output latency of every window between two bench logs.")
     parser.add_argument("reference", help="log of rev A")
     parser.add_argument("candidate", help="log of the grade, same run and seed")
+    parser.add_argument("--reference-name", default="rev A")
+    parser.add_argument("--candidate-name", default="grade")
     args = parser.parse_args()
 
     problems = []
@@ -64,8 +66,8 @@ def main():
             problems.append(f"window {window} missing from {args.reference}")
         else:
             same = reference_cycles[window] == candidate_cycles[window]
-            print(f"first-latency: window {window}: rev A {reference_cycles[window]} cycles, "
-                  f"grade {candidate_cycles[window]} cycles{'' if same else ', different'}")
+            print(f"first-latency: window {window}: {args.reference_name} {reference_cycles[window]} cycles, "
+                  f"{args.candidate_name} {candidate_cycles[window]} cycles{'' if same else ', different'}")
             if not same:
                 problems.append(f"window {window}: {reference_cycles[window]} against {candidate_cycles[window]} cycles")
 
