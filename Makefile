@@ -41,6 +41,9 @@ help:
 	@echo "make views-timing-cases  that check against its bad inputs, on rev B's layout"
 	@echo "make views-timing-verdict-cases  the check's verdict on written results, good and bad"
 	@echo "make parasitics-compare  sign-off's extraction against the views' and the router's (after make signoff)"
+	@echo "make revc-final  rev C, the all-layer stepping with gated macro ports, to GDS in build/revc (revc-place to placement)"
+	@echo "make views-revc  rev C's views in build/views/revc (views-commit-revc copies LEF and Liberty to views/revc)"
+	@echo "make revc-ci     rev C's checks of every landing (revc-sim for every bench run on rev C's RTL)"
 
 # Sign-off groups that need only the sources
 bench:
@@ -67,7 +70,7 @@ $(SIM_DIR)/%.passed: $(RTL_FILES) tb/files.f tb/loksa_bf_model.sv tb/loksa_bf_tb
 
 ci: ci-bench ci-flow
 	@$(MAKE) --no-print-directory check-floorplan-cases views-cases views-timing-verdict-cases check-density-cases check-gating-cases \
-		eco-bench-reva1 g100-ci
+		eco-bench-reva1 g100-ci revc-ci
 	@echo "ci: all checks passed"
 
 # Four-state check of the control outputs after reset (XCHECK_NETLIST=FILE for a netlist)
@@ -95,24 +98,25 @@ check-clocks: scripts/clock_report.tcl $(FLOW_SDC)
 	| grep -E '^(PASS|FAIL|clock_report:|Clock |  [a-z0-9])' || failed=1; done; done; \
 	if [ $$failed -ne 0 ]; then echo "check-clocks: failed, logs in build/checks/clocks_*.log"; exit 1; fi
 
-# Whole sign-off of rev A, the three stages after it and the 100 MHz grade, then the own checks
+# Whole sign-off of rev A, the three stages after it, the 100 MHz grade and rev C, then the own checks
 # The views of rev A, rev A1, rev B and the grade are built and checked first. The five runs go in two
 # waves, each run on its own processors, and every own check runs after them on the parasitics that
 # they extracted. Every step runs, and the summary counts the failures.
 SIGNOFF_FULL := $(SIGNOFF_OUT)/full
 SCAN_CHECK_DIR := build/scan_check
 SIGNOFF_RELEASE ?=
-# Names of the runs (reva, reva1, flag, revb, g100) that rewrite their rows of runs/signoff.csv
+# Names of the runs (reva, reva1, flag, revb, g100, revc) that rewrite their rows of runs/signoff.csv
 SIGNOFF_RECORD ?=
 # Five runs at once ran out of memory in the routing check, so they go in two waves of at most three.
 SIGNOFF_RUNS := reva:$(SIGNOFF_CONFIG):$(SIGNOFF_FULL):0-4:1 \
 	reva1:signoff/loksa_bf_reva1.toml:$(SIGNOFF_OUT)/reva1_full:5-9:1 \
 	flag:signoff/loksa_bf_flag.toml:$(SIGNOFF_OUT)/flag_full:10-14:1 \
-	revb:signoff/loksa_bf_revb.toml:$(SIGNOFF_OUT)/revb_full:0-6:2 \
-	g100:signoff/loksa_bf_100.toml:$(SIGNOFF_OUT)/g100_full:7-14:2
+	revb:signoff/loksa_bf_revb.toml:$(SIGNOFF_OUT)/revb_full:0-4:2 \
+	g100:signoff/loksa_bf_100.toml:$(SIGNOFF_OUT)/g100_full:5-9:2 \
+	revc:signoff/loksa_bf_revc.toml:$(SIGNOFF_OUT)/revc_full:10-14:2
 
-signoff: final views eco-reva1 views-reva1 eco-flag eco-revb views-revb g100-final views-g100
-	@echo "signoff: whole sign-off of rev A, rev A1, the flag stage, rev B and Loksa-BF-100 at $$(date +%T)"
+signoff: final views eco-reva1 views-reva1 eco-flag eco-revb views-revb g100-final views-g100 revc-final views-revc
+	@echo "signoff: whole sign-off of rev A, rev A1, the flag stage, rev B, Loksa-BF-100 and rev C at $$(date +%T)"
 	@failed=0; passed=0; \
 	step() { echo "signoff: $$1 at $$(date +%T)"; shift; if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: failed: $$*"; fi; }; \
 	for wave in 1 2; do \
@@ -160,6 +164,25 @@ signoff: final views eco-reva1 views-reva1 eco-flag eco-revb views-revb g100-fin
 	step "clock trees of Loksa-BF-100" $(MAKE) --no-print-directory g100-check-clocks; \
 	step "floorplan and scan targets of Loksa-BF-100" $(MAKE) --no-print-directory g100-check-floorplan; \
 	step "metal density of Loksa-BF-100" $(MAKE) --no-print-directory g100-check-density; \
+	step "equivalence of rev C with its RTL" $(MAKE) --no-print-directory revc-equivalence; \
+	step "equivalence of rev C's RTL with rev A1's, register by register" $(MAKE) --no-print-directory revc-equivalence-reference; \
+	step "rev C's RTL proof against rev A1's unchanged RTL, which must fail" $(MAKE) --no-print-directory revc-equivalence-reference-cases; \
+	step "rev C's testbench on every run" $(MAKE) --no-print-directory revc-sim; \
+	step "rev C's macro port and lane gates" $(MAKE) --no-print-directory revc-check-gates; \
+	step "rev C's gate checks on wrong designs" $(MAKE) --no-print-directory revc-check-gates-cases; \
+	step "rev C's testbench patch held to its one line, and its bad input" $(MAKE) --no-print-directory revc-check-bench-patch revc-check-bench-patch-cases; \
+	step "rev C's clock tree stage on bad databases" $(MAKE) --no-print-directory revc-cts-cases; \
+	step "scan shift of rev C, macro clocks still" $(MAKE) --no-print-directory revc-scan-shift; \
+	step "scan shift check on rev A1's ungated macro clocks, which must fail" $(MAKE) --no-print-directory revc-scan-shift-cases; \
+	step "control outputs after reset, rev C" $(MAKE) --no-print-directory revc-check-x; \
+	step "latency of rev C, RTL" $(MAKE) --no-print-directory revc-check-latency; \
+	step "latency of rev C, final netlist" $(MAKE) --no-print-directory revc-check-latency-netlist; \
+	step "first-output latency of rev C against rev A1" $(MAKE) --no-print-directory revc-check-first-latency; \
+	step "macro clocks, half-cycle captures and gate enables of rev C" $(MAKE) --no-print-directory revc-macro-clocks; \
+	step "clock trees of rev C" $(MAKE) --no-print-directory revc-check-clocks; \
+	step "floorplan and scan targets of rev C" $(MAKE) --no-print-directory revc-check-floorplan; \
+	step "metal density of rev C" $(MAKE) --no-print-directory revc-check-density; \
+	step "power by group of rev A1 and rev C, for the record" $(MAKE) --no-print-directory revc-power-groups; \
 	step "views' timing of each current stepping at every corner and mode" $(MAKE) --no-print-directory views-timing-check; \
 	step "views' timing check on its bad inputs" $(MAKE) --no-print-directory views-timing-cases; \
 	step "sign-off's extraction against the views' and the router's, for the record" \
