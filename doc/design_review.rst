@@ -11,7 +11,9 @@ and rev B plan after the first routed layout, R4-1 to R4-10 from a review
 of the plan for spare cells and the metal-only change rev A1, and R5-1 to
 R5-5 from a review of the plan for the 100 MHz grade, Loksa-BF-100, and
 R6-1 to R6-5 from a review of the plan for the hand-off parasitics and rev
-B1. The fixes are part of *Loksa-BF specification* and *Loksa-BF interface*.
+B1, and R7-1 to R7-5 from a review of the plan for rev C, the all-layer
+stepping whose macro ports are clocked only when selected. The fixes are part
+of *Loksa-BF specification* and *Loksa-BF interface*.
 
 A row names the run or check that covers it once that run has passed, and
 reads "planned" until then. The runs named here belong to the top-level
@@ -478,6 +480,66 @@ testbench, and each passes in its last recorded run.
      - not exercised: no Clock step was taken, because rev B meets its views'
        timing without a metal change (run record 2026-12-25 hand-off
        parasitics)
+   * - R7-1
+     - The locked SRAM model records each port 1 enable and address only at a
+       rising edge of its clock, and the testbench checks those records after
+       every falling edge of ``clk``. Once a gate closes, the record keeps the
+       last selected edge, so two corner-turn banks seem enabled at once,
+       ``coef_port1`` fails at the first cycle without an issue, and both
+       fail after a core reset in mid-traffic.
+     - serious
+     - Each port 1 gate also opens at the edge after each selected edge and
+       stays open while the core reset is asserted, so the macro samples its
+       chip select high once after every read. The gate check allows that
+       edge.
+     - every run of the locked testbench on rev C's RTL (``make revc-sim``)
+       and on its final netlist at sign-off, and the gate check; without the
+       deselect edge the back-pressure run failed 129,121 ``coef_port1`` and
+       129,224 ``turn_port1`` checks (run record 2026-12-25 rev C)
+   * - R7-2
+     - The clock tree stage of rev A and of the grade takes every macro clock
+       pin off the tree, drives it from a ``clkbuf_16`` on an ungated tap and
+       passes over clock gates, so with a shared flow the 14 port gates would
+       drive nothing and rev C would measure about rev A1's power.
+     - serious
+     - Rev C has its own clock tree stage, which hangs each gate's clock pin on
+       its macro's tap, keeps the gate as the pin's only driver within 60 um,
+       and fails if a macro clock pin is not driven by its own gate. The macro
+       clock arrivals of both ports are measured at the pins through the gates.
+     - ``make revc-cts-cases``: the stage fails on a gate moved 200 um from its
+       pin and on a pin left on the core clock; sign-off's equivalence and
+       power of the routed rev C (run record 2026-12-25 rev C)
+   * - R7-3
+     - The lane gate check binds to every ``sdlclkp_4`` and takes any gate
+       under ``lanes[N]`` for lane N's gate, so rev C's coefficient port gates
+       would fail it at the first issue.
+     - minor
+     - Rev C has its own copy of the check, which judges only the gate named
+       ``u_clock_gate`` under each ``lanes[N]`` and fails unless it finds
+       three. It binds to the cell and picks the gates by instance path,
+       because Verilator refuses a bind to an instance path. Rev A's copy
+       stays.
+     - rev C's extra testbench at sign-off and ``make revc-check-gates``; the
+       copy fails a lane gate held open (``make revc-check-gates-cases``)
+   * - R7-4
+     - A register-by-register proof of rev C's RTL against rev A1's fails on
+       every ID read, because rev C's ID.REVISION is 0x0C and rev A1's 0x2A.
+     - minor
+     - The proof runs against a reference copy of rev A1's patched RTL with
+       REVISION set to rev C's value.
+     - ``make revc-equivalence-reference`` and its failing case on the
+       unchanged copy, ``make revc-equivalence-reference-cases``
+   * - R7-5
+     - The test enable of ``clock_gate`` opens every gate in shift, so the
+       macro clocks were not held off in shift, and control port reads of a
+       coefficient bank are allowed while BUSY (only writes are refused).
+     - minor
+     - The macro gates take their test enable low and their enable is forced
+       low by ``scan_en``. The duty figures count the control port's reads.
+     - the scan shift check of rev C's final netlist, which also holds every
+       macro clock pin still and fails on rev A1's ungated netlist (``make
+       revc-scan-shift``, ``make revc-scan-shift-cases``); the testbench has no
+       shift run, so the gate check does not see shift
 
 The first review also worked through the following and found them sound: the
 address rotation (each read finds its written address, and the j-th write of

@@ -468,7 +468,9 @@ of the first sample written into it, and that sample is not compared. Samples
 that are dropped or that close a window are not compared either, nor are
 samples while no window is open. Every case is given in *Loksa-BF
 specification*, section Rev A1 changes. Rev A1 reads ID.REVISION = 0x2A, and
-the flag stage and rev B, which are built on rev A1, make the same check.
+the flag stage and rev B, which are built on rev A1, make the same check. Rev C
+has rev A1's function in every register and port and reads ID.REVISION = 0x0C
+(ID 0x4C420C03).
 
 .. list-table:: Outcomes for the zone check
    :header-rows: 1
@@ -522,7 +524,8 @@ of the register map is as in rev A1.
      - constant
      - 0x0A for rev A, 0x2A for rev A1, 0x3A for the flag stage and 0x1B
        for rev B. ID reads 0x4C420A03, 0x4C422A03, 0x4C423A03 and
-       0x4C421B03.
+       0x4C421B03. Rev C, which has no OVERFLOW flag, reads 0x0C (ID
+       0x4C420C03).
    * - STATUS
      - [2]
      - OVERFLOW
