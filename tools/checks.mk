@@ -1,4 +1,4 @@
-# Simulator commands of the project's own checks
+# Simulator and equivalence commands of the project's own checks
 
 # Runs and their file lists go here, one thread each
 CHECKS_DIR ?= build/checks
@@ -44,3 +44,49 @@ xcheck_run = $(call check_sim_run,$(1),xcheck_tb,$(XCHECK_DESIGN) $(XCHECK_BENCH
 
 # Latency check: $(call latency_run,NAME,OPTIONS)
 latency_run = $(call check_sim_run,$(1),latency_tb,$(LATENCY_DESIGN) $(LATENCY_BENCH),,$(2),LATENCY PASS,latency:)
+
+# Equivalence of two RTL versions of the whole design (eqcheck)
+# The golden RTL is read into a reference netlist and the revised RTL is synthesized with every
+# register kept. PREPARE, where given, names a function $(call PREPARE,NETLIST,ROLE) that returns
+# a command with its environment, which runs on the checker's CPUs and edits the netlist in place,
+# ROLE being golden or revised. Two proofs follow on the same inputs, and both must pass: one
+# register by register, and one from the reset with the registers free. The first finds no trace
+# for a difference that shows only after a long run, such as a register read through the clock
+# crossing, and ends INCONCLUSIVE there, where the second finds the run.
+RTL_EQUIVALENCE_SYNTH := tools/synth_keep.tcl
+RTL_EQUIVALENCE_JOBS := registers:tools/eqcheck_rtl.yaml reset:tools/eqcheck_rtl_reset.yaml
+RTL_EQUIVALENCE_INPUTS := $(RTL_EQUIVALENCE_SYNTH) tools/eqcheck_rtl.yaml tools/eqcheck_rtl_reset.yaml tools/checks.mk
+RTL_EQUIVALENCE_REF = taskset -c $(EQCHECK_CPUS) gatesyn ref --top $(1) $(foreach lib,$(2),--lib $(lib)) \
+	--findings $(4).findings -o $(4) $(3)
+RTL_EQUIVALENCE_REVISED = taskset -c $(EQCHECK_CPUS) gatesyn $(RTL_EQUIVALENCE_SYNTH) $(1) $(4) $(EQCHECK_THREADS) '$(2)' $(3)
+
+# Log of a proof: $(call equivalence_log,DIR) for one run, $(call equivalence_log,DIR,PROOF) for
+# registers or reset of rtl_equivalence_run
+equivalence_log = $(1)/eqcheck$(if $(2),_$(2)).log
+
+# True where a proof ended NOT-EQUIVALENT: $(call equivalence_refuted,DIR[,PROOF])
+equivalence_refuted = grep -q 'Verdict: NOT-EQUIVALENT' $(call equivalence_log,$(1),$(2))
+
+# The points that a proof found to differ, one a line: $(call equivalence_points,DIR[,PROOF])
+equivalence_points = sed -n -e 's/.*Found difference for PO: \([^ ]*\).*/\1/p' \
+	-e 's/.*diagnosis: points that differ[^:]*: //p' $(call equivalence_log,$(1),$(2)) | sed 's/, /\n/g; s/ and [0-9]* more$$//'
+
+# Prove: $(call rtl_equivalence_run,TOP,LIBS,GOLDEN_RTL,REVISED_RTL,DIR,PREPARE)
+rtl_equivalence_run = rm -rf $(5) && mkdir -p $(5)/in && \
+	$(call RTL_EQUIVALENCE_REF,$(1),$(2),$(3),$(5)/in/golden.v) > $(5)/golden.log 2>&1 || { tail -20 $(5)/golden.log; exit 1; }; \
+	$(call RTL_EQUIVALENCE_REVISED,$(1),$(2),$(4),$(5)/in/revised.v) > $(5)/revised.log 2>&1 || { tail -20 $(5)/revised.log; exit 1; }; \
+	$(if $(6),$(foreach role,golden revised,taskset -c $(EQCHECK_CPUS) env $(call $(6),$(5)/in/$(role).v,$(role)) \
+		> $(5)/prepare_$(role).log 2>&1 \
+		|| { tail -20 $(5)/prepare_$(role).log; exit 1; }; sed -n 's/^[a-z_]*: /$(role): /p' $(5)/prepare_$(role).log;)) \
+	for job in $(RTL_EQUIVALENCE_JOBS); do \
+		sed -e 's|@TOP@|$(1)|g' -e 's|@THREADS@|$(EQCHECK_THREADS)|g' -e "s|@LIBS@|$(foreach lib,$(2),'$(abspath $(lib))',)|" \
+		-e "s|,\]|]|" $${job\#*:} > $(5)/$${job%%:*}.yaml || exit 1; done; \
+	cd $$(realpath $(5)) && failed=0; \
+	for proof in $(foreach job,$(RTL_EQUIVALENCE_JOBS),$(firstword $(subst :, ,$(job)))); do \
+		start=$$(date +%s); $(EQCHECK) --config $$proof.yaml > eqcheck_$$proof.log 2>&1; status=$$?; \
+		grep -E 'Verdict' eqcheck_$$proof.log; echo "eqcheck: $$proof exit $$status after $$(( $$(date +%s) - start )) s"; \
+		[ $$status -eq 0 ] || failed=1; \
+	done; \
+	if [ $$failed -eq 0 ] && ! python3 -c 'import json, sys; sys.exit(json.load(open("eqcheck_registers.json"))["registers"]["unpaired"] != [0, 0])'; then \
+		echo "eqcheck: the proof register by register left registers unpaired"; failed=1; fi; \
+	[ $$failed -eq 0 ]
