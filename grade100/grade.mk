@@ -153,7 +153,7 @@ include grade100/views.mk
 include grade100/checks.mk
 
 # Equivalence of the grade's final netlist with its RTL in the functional mode
-G100_EQUIVALENCE_DIR := $(G100_BUILD)/eqcheck
+G100_EQUIVALENCE_DIR := $(G100_BUILD)/equivalence
 
 g100-equivalence: $(G100_FLOW_BUILD)/final.v $(G100_RTL_FILES) $(EQUIVALENCE_INPUTS)
 	@echo "equivalence: the grade's final netlist against its RTL at $$(date +%T)"
@@ -223,7 +223,7 @@ g100-equivalence-units-cases: $(G100_UNIT_CASE) grade100/rtl/east_tx.v rtl/east_
 	@echo "equivalence: the wrong east_tx of $(G100_UNIT_CASE) against rev A's at $$(date +%T)"
 	@if ( $(call unit_equivalence_run,east_tx,$(CELL_LIB),rtl/east_tx.v $(G100_UNIT_SUPPORT),$(G100_UNIT_DIR)/case/grade100/rtl/east_tx.v $(G100_UNIT_SUPPORT),$(G100_UNIT_DIR)/case/run) ); then \
 		echo "g100-equivalence-units-cases: the wrong east_tx was not caught"; exit 1; fi
-	@grep -q 'NOT-EQUIVALENT' $(G100_UNIT_DIR)/case/run/eqcheck.log || { echo "g100-equivalence-units-cases: no NOT-EQUIVALENT verdict"; exit 1; }
+	@$(call equivalence_refuted,$(G100_UNIT_DIR)/case/run) || { echo "g100-equivalence-units-cases: no not-equivalent verdict"; exit 1; }
 	@echo "g100-equivalence-units-cases: the wrong east_tx failed"
 
 .PHONY: g100-equivalence-units g100-equivalence-units-cases
