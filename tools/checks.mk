@@ -50,9 +50,10 @@ latency_run = $(call check_sim_run,$(1),latency_tb,$(LATENCY_DESIGN) $(LATENCY_B
 # register kept. PREPARE, where given, names a function $(call PREPARE,NETLIST,ROLE) that returns
 # a command with its environment, which runs on the checker's CPUs and edits the netlist in place,
 # ROLE being golden or revised. Two proofs follow on the same inputs, and both must pass: one
-# register by register, and one from the reset with the registers free. The first finds no trace
-# for a difference that shows only after a long run, such as a register read through the clock
-# crossing, and ends INCONCLUSIVE there, where the second finds the run.
+# register by register, and one from the reset with the registers free. For a difference that
+# shows only after a long run, such as a register read through the clock crossing, the first ends
+# INCONCLUSIVE or with a run from an unreset power-up, depending on its threads, and the second
+# finds the run from the reset.
 RTL_EQUIVALENCE_SYNTH := tools/synth_keep.tcl
 RTL_EQUIVALENCE_JOBS := registers:tools/eqcheck_rtl.yaml reset:tools/eqcheck_rtl_reset.yaml
 RTL_EQUIVALENCE_INPUTS := $(RTL_EQUIVALENCE_SYNTH) tools/eqcheck_rtl.yaml tools/eqcheck_rtl_reset.yaml tools/checks.mk
