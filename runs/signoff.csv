@@ -77,3 +77,18 @@ loksa_bf_revb,setup_slack_ns,0.155184
 loksa_bf_revb,synth_cells,16012
 loksa_bf_revb,timed_endpoints,14816
 loksa_bf_revb,wire_length_um,1.84295e+06
+loksa_bf_revc,bench_window_cycles,32768
+loksa_bf_revc,cell_area_um2,244924
+loksa_bf_revc,core_area_um2,4.80989e+06
+loksa_bf_revc,die_area_um2,4.90935e+06
+loksa_bf_revc,die_aspect,2.00005
+loksa_bf_revc,excepted_endpoints,1688
+loksa_bf_revc,exceptions,8
+loksa_bf_revc,hold_slack_ns,0.079086
+loksa_bf_revc,max_delays_ns,51.764
+loksa_bf_revc,period_ns,11.764
+loksa_bf_revc,power_mw,62.8745
+loksa_bf_revc,setup_slack_ns,0.322656
+loksa_bf_revc,synth_cells,15965
+loksa_bf_revc,timed_endpoints,14311
+loksa_bf_revc,wire_length_um,1.82767e+06
