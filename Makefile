@@ -179,6 +179,7 @@ signoff: final views eco-reva1 views-reva1 eco-flag eco-revb views-revb g100-fin
 	step "latency of rev C, final netlist" $(MAKE) --no-print-directory revc-check-latency-netlist; \
 	step "first-output latency of rev C against rev A1" $(MAKE) --no-print-directory revc-check-first-latency; \
 	step "macro clocks, half-cycle captures and gate enables of rev C" $(MAKE) --no-print-directory revc-macro-clocks; \
+	step "macro clock verdict on a late port 1 clock, which must fail" $(MAKE) --no-print-directory revc-macro-clocks-cases; \
 	step "clock trees of rev C" $(MAKE) --no-print-directory revc-check-clocks; \
 	step "floorplan and scan targets of rev C" $(MAKE) --no-print-directory revc-check-floorplan; \
 	step "metal density of rev C" $(MAKE) --no-print-directory revc-check-density; \

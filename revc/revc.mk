@@ -187,7 +187,9 @@ revc-cts-cases: $(REVC_FLOW_BUILD)/5_detail_place.odb $(REVC_SCRIPTS) $(wildcard
 
 # Macro clock arrivals of both ports through their gates, the half-cycle captures of the read data
 # and the port gates' enables, on a routed layout with sign-off's parasitics, at ss and at ff.
-# A late macro clock (negative lead) or a negative slack fails.
+# A negative slack fails, and so does a port 1 clock later than its capture registers at the pins.
+# Port 0's reads are captured by the control port's response register, away from the pins, so its
+# lead is printed for the record and only its slack is judged.
 MACRO_CLOCKS_LAYOUT ?= $(REVC_FLOW_BUILD)
 MACRO_CLOCKS_SDC ?= $(REVC_SDC)
 MACRO_CLOCKS_SPEF_DIR ?= $(SIGNOFF_OUT)/revc_full/parasitics
@@ -203,11 +205,21 @@ revc-macro-clocks: scripts/macro_clocks.tcl
 		$(call pnr_on,$(PNR_CPUS),scripts/macro_clocks.tcl,$(MACRO_CLOCKS_OUT)/$$corner.log) || { tail -5 $(MACRO_CLOCKS_OUT)/$$corner.log; exit 1; }; \
 		grep '^macro_clocks: [a-z]' $(MACRO_CLOCKS_OUT)/$$corner.log | grep -v -E 'at (ss|ff)_|wrote'; \
 	done
-	@awk -F'\t' 'FNR > 1 { for (field = 6; field <= 10; field++) if ($$field != "" && $$field + 0 < 0) { print "revc-macro-clocks: " $$1 " port " $$2 " column " field " is " $$field; bad++ } } \
-		END { if (bad) { print "revc-macro-clocks: FAIL"; exit 1 } print "revc-macro-clocks: PASS, every lead and slack is positive" }' \
-		$(MACRO_CLOCKS_OUT)/ss_100C_1v60.tsv $(MACRO_CLOCKS_OUT)/ff_n40C_1v95.tsv
+	@$(call macro_clocks_verdict,$(MACRO_CLOCKS_OUT)/ss_100C_1v60.tsv $(MACRO_CLOCKS_OUT)/ff_n40C_1v95.tsv)
 
-.PHONY: revc-macro-clocks
+# Judge the tables: $(call macro_clocks_verdict,TABLES)
+macro_clocks_verdict = awk -F'\t' 'FNR == 1 { tables++ } FNR > 1 { rows++; for (field = ($$2 == 1 ? 6 : 7); field <= 10; field++) \
+	if ($$field != "" && $$field + 0 < 0) { print "revc-macro-clocks: " $$1 " port " $$2 " column " field " is " $$field; bad++ } } \
+	END { if (rows != 14 * tables) { print "revc-macro-clocks: " rows " rows in " tables " tables, not 14 each"; exit 1 } \
+	if (bad) { print "revc-macro-clocks: FAIL"; exit 1 } print "revc-macro-clocks: PASS, every port 1 lead and every slack is positive" }' $(1)
+
+# The verdict on a written table in which one port 1 clock arrives after its capture registers
+revc-macro-clocks-cases: tests/cases/revc_macro_clocks_late.tsv
+	@if $(call macro_clocks_verdict,tests/cases/revc_macro_clocks_late.tsv); then \
+		echo "revc-macro-clocks-cases: the late port 1 clock was not caught"; exit 1; fi
+	@echo "revc-macro-clocks-cases: the late port 1 clock failed"
+
+.PHONY: revc-macro-clocks revc-macro-clocks-cases
 
 # Setup slack of the placed layout at ss, read from the placement's report by class of path: every
 # class must be met, and the logic-bound classes must keep the slack that the clock tree's skew takes
@@ -244,7 +256,7 @@ revc-ci-bench: $(REVC_BENCH)
 	signoff run signoff/loksa_bf_revc.toml --only lock,design,bench --out $(SIGNOFF_OUT)/revc_bench
 
 revc-ci: revc-ci-bench revc-check-gates-cases revc-check-bench-patch-cases revc-place
-	@$(MAKE) --no-print-directory revc-placed-slack revc-early revc-cts-cases
+	@$(MAKE) --no-print-directory revc-placed-slack revc-early revc-cts-cases revc-macro-clocks-cases
 	@echo "revc-ci: all checks passed"
 
 .PHONY: revc-early revc-ci revc-ci-bench

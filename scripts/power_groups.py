@@ -54,7 +54,7 @@ def read_run(folder):
     for pin, rate in rates.items():
         match = re.match(r"^(.*)\.u_macro\.clk([01])$", pin)
         if match:
-            duty[(match.group(1), int(match.group(2)))] = rate / rates["clk"]
+            duty[(match.group(1).replace("\\", ""), int(match.group(2)))] = rate / rates["clk"]
     if len(duty) != 14:
         fail(f"{activity} has the activity of {len(duty)} macro clock pins, not 14")
 
