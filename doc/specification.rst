@@ -579,7 +579,8 @@ Clock trees and gating
 ----------------------
 
 There is one tree per clock, and the core tree also clocks both ports of
-each macro. A macro's port 1 clock must arrive no later than the capture
+each macro. In rev C each macro port has a clock gate of its own (section Rev
+C, gated macro ports). A macro's port 1 clock must arrive no later than the capture
 registers at its pins, because the read data already uses half of the cycle.
 You should measure that skew on each routed layout.
 
@@ -1615,7 +1616,8 @@ parasitics). The flag stage is rev A1 with the overflow flag, the stepping that 
 SoC integrator asked for, and rev B adds the rounding to it. Each has its own
 database, built by make from rev A and the patches in ``eco/``, and its own
 sign-off. Software tells them apart by ID.REVISION (*Loksa-BF interface*,
-section Overflow flag).
+section Overflow flag). Rev C is not among them: it is an all-layer stepping
+with rev A1's function and files of its own (section Rev C, gated macro ports).
 
 .. list-table:: Revisions
    :header-rows: 1
@@ -2516,6 +2518,10 @@ and a missing result of shift mode at ff. Both run in ``make signoff``.
    * - Loksa-BF-100
      - current
      - the 100 MHz grade
+   * - Rev C
+     - current
+     - the 85 MHz all-layer stepping with rev A1's function and gated macro
+       ports, for a new tapeout
 
 Rev B1
 ------
@@ -2530,3 +2536,178 @@ mend. For a later change to the flag path, the free spare gates within 90 um
 of each of its nets are listed in the run record: the first seven nets have
 four to sixteen, the next twelve one between them (an inverter 85 um away),
 and only the last two have a ``buf_2`` within reach.
+
+Rev C, gated macro ports
+========================
+
+Rev C is the 85 MHz block's all-layer stepping with rev A1's function, the
+zone check included, written in RTL. It differs in one respect: each of the
+14 macro ports is clocked only at the edges that use it. The kit's SRAM view
+charges 13.8 pJ at every rising edge of a macro clock pin, selected or not,
+so in rev A1 the 14 clock pins take about 33 mW of the 87.27 mW that the
+block draws at the workload, while only about four ports work in a streaming
+cycle. Rev C drops into rev A's place in the SoC as Loksa-BF-100 does: same
+ports, pin positions and pin order, outline and met5 straps, frozen to rev A's
+final DEF, with the seven macros where rev A has them. It reads ID.REVISION =
+0x0C. Its files are its own (``revc/``, ``constraints/loksa_bf_revc.sdc``,
+``signoff/loksa_bf_revc.toml``), so rev A's files stay as released.
+
+Port gates
+----------
+
+Each macro port has a ``clock_gate`` of its own inside ``sram_512x32``
+(``u_port0_gate`` and ``u_port1_gate``), and the gate's output is the only
+load of the macro clock pin. The gate's enable is the port's select for the
+coming edge, the same term that drives the chip select low, with every
+requester of the port in it.
+
+.. list-table:: Gate enables
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Port
+     - Select
+     - Extra edges
+   * - Corner-turn port 0
+     - control port access to the bank, or a writer store into it
+     - none
+   * - Corner-turn port 1
+     - a sequencer read of the bank
+     - the edge after each read, every edge under core reset
+   * - Coefficient port 0
+     - control port access to the bank
+     - none
+   * - Coefficient port 1
+     - an issue (every lane reads at each issue)
+     - the edge after each issue, every edge under core reset
+
+The testbench records each port 1 enable and address as the macro sampled
+them at its last rising edge, and checks the records after every falling edge
+of ``clk``. A gate that closed after a read would leave the read in the record.
+The port 1 gate therefore also opens at the edge after each selected edge, so
+the macro samples its chip select high once after every read, and at every
+edge while the core reset is asserted. A register beside the gate
+(``selected1``, cleared by the core reset) holds the select of the last edge.
+Port 0 has no such edge, because no check reads what port 0 sampled.
+
+The gate's latch passes the enable while ``clk`` is low, so the enable must be
+settled before the gate's own clock rises, which is earlier than the macro pin
+by the gate's delay. The enable is the chip select's term, so its path is no
+longer than the chip select's.
+
+The macros hold no scan state. The macro gates take their test enable low, and
+their enable is forced low while ``scan_en`` is 1, so no macro clock pulses in
+shift and shifting makes no random access. In capture the gates follow their
+selects. The lane, ZONE, CTRL and east queue gates keep their test enable on
+``scan_en`` as in rev A.
+
+Clock tree and layout
+---------------------
+
+Rev A's clock tree stage takes the macro clock pins off the tree and drives
+each from a ``clkbuf_16`` on a tap, and passes over clock gates. Rev C has a
+stage of its own (``revc/flow/cts.tcl``). It takes the 14 port gates off the
+core clock before the tree is built, chooses each macro's tap as rev A's stage
+does (the net above the leaf buffers of the macro's port 1 capture registers,
+moved up the tree while the macro clock's lead over those registers is under
+0.15 ns), and drives each gate's clock pin from a ``clkbuf_16`` beside the
+tap's driver. It fails if a macro clock pin is not driven by its own gate
+alone, or if a gate stands more than 60 um from its pin.
+
+The port 1 gates stand in the band beside the clock pins and the port 0 gates
+in the outer channels, 1 um past the halo. They are put there after global
+placement with the cells that drive their enables alone, back through buffers.
+Held there during global placement, the gates drew their enable logic and its
+registers apart and the tree grew three levels deeper. Left free after it, the
+enable cells followed the chip select nets that they share to the macros'
+sides, out of reach of the spare cells. Detailed placement holds the spare
+cells while it improves the placement, because the improvement pulled one
+cluster's flop and tie cell 80 um towards the flop's scan neighbours.
+
+Rev C keeps rev A's spare-cell plan, the eight scan chains and the floorplan
+check, and takes rev A's pins from rev A's committed abstract.
+
+Checks
+------
+
+.. list-table:: Checks of rev C
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Check
+     - Does
+   * - Testbench
+     - Rev A1's, with rev C's ID value by a patch of one line
+       (``revc/bench.patch``), which ``make revc-check-bench-patch`` holds to
+       that line
+   * - Gate check (``tests/revc_macro_gate_check.sv``)
+     - At every core edge, each macro port's clock pulses exactly when its
+       select is active, at its deselect edge or under reset, and never while
+       ``scan_en`` is 1. A select without a pulse is a lost access, any other
+       pulse lost power.
+   * - Lane gate check (``tests/revc_lane_gate_check.sv``)
+     - Rev A's rules for the three gates named ``u_clock_gate`` under
+       ``lanes[N]``
+   * - Equivalence
+     - The final netlist against rev C's RTL, and rev C's RTL against rev
+       A1's patched RTL with REVISION set to 0x0C, register by register where
+       the gating leaves the logic alone
+   * - Scan shift
+     - Every chain, with every macro clock pin still during the shift
+   * - Clock tree stage cases
+     - The stage fails on a gate moved 200 um from its pin and on a macro
+       clock pin left on the core clock
+   * - Macro clocks (``make revc-macro-clocks``)
+     - Arrival of both ports' clocks at the pins through the gates, the lead
+       over the capture registers, the half-cycle captures and the gate enables
+       at ss and ff with sign-off's parasitics
+
+The gate and lane gate checks fail on a corner-turn port 0 gate held open and
+a lane gate held open, which the testbench alone passes, and on a port 1 gate
+held shut (``make revc-check-gates-cases``).
+
+Measured figures
+----------------
+
+.. list-table:: Rev C against rev A1 at sign-off (run record 2026-12-25 rev C)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Rev A1
+     - Rev C
+   * - Power at the workload, tt
+     - 87.27 mW
+     - 62.87 mW (goal at most 66.0)
+   * - Macro clock pins
+     - 32.87 mW
+     - 8.25 mW
+   * - Port duty, coefficient port 1 / corner-turn port 1
+     - 1
+     - 0.843 / 0.231 each
+   * - Port duty, coefficient port 0 / corner-turn port 0
+     - 1
+     - 0.003 / 0.013 each
+   * - Setup at ss / tt / ff
+     - +0.322 / +0.998 / +1.259 ns
+     - +0.323 / +1.000 / +1.259 ns
+   * - Hold at ss / tt / ff
+     - +0.376 / +0.170 / +0.103 ns
+     - +0.308 / +0.178 / +0.079 ns
+   * - Port 1 clock lead over its capture registers, ss / ff
+     - at least 0.15 ns by the stage's rule
+     - 0.389 to 0.680 / 0.18 to 0.28 ns
+   * - Gate enable setup at ss, worst
+     -
+     - 3.729 ns
+   * - Clock skew of clk
+     - 0.310 ns
+     - 0.399 ns
+   * - Cells after synthesis
+     - 15,792
+     - 15,965
+
+The power report shows no other register group that is worth a gate: the
+corner-turn capture registers of all four banks take 0.39 mW, and gating the
+three that are not read would save about 0.3 mW while changing their contents
+at the edges without a read. They stay on the free clock.
