@@ -305,15 +305,19 @@ faster clock (section Loksa-BF-100, the 100 MHz grade).
      - 100 MHz
 
 *Loksa-BF interface* gives the exact rules of the zone check, the flag and the
-rounding. Take rev A1 by default. Its east stream is rev A's, which the
+rounding. Rev C (section Rev C, gated macro ports) has rev A1's column in
+every row but ID.REVISION, which reads 0x0C. Take rev A1 by default. Its east stream is rev A's, which the
 detector's CFAR thresholds were tuned on, and it reports a zone field that
 changes inside a window, which rev A passes silently. Rev A is superseded by
 rev A1: it stays buildable and signed off, and its views' figures are still
 printed (section Parasitics), but take it only where firmware must see
 exactly rev A's SEQ_ERR. Take rev B where the overflow flag and the rounding
 are wanted, once the detector team approves the rounding, and Loksa-BF-100
-for the 100 MHz variant. The current steppings, whose views the views' timing
-check holds at every corner, are rev A1, rev B and Loksa-BF-100. The flag
+for the 100 MHz variant. For a new tapeout at 85 MHz with rev A1's function,
+take rev C, which draws 62.87 mW at the workload against rev A1's 87.27 mW;
+take rev A1 for silicon on rev A's base masks. The current steppings, whose
+views the views' timing check holds at every corner, are rev A1, rev B,
+Loksa-BF-100 and rev C. The flag
 stage, the overflow flag without the rounding, is built and signed off as the
 step between rev A1 and rev B, but it has no hand-off views and the check does
 not cover it; build its views before taking it.
@@ -652,3 +656,31 @@ its own logic lies, and their planned centres are listed in
 grade, which sets SEQ_ERR as rev A does. The check reaches the grade later as
 a metal change made from the grade's own spares, with a REVISION value of its
 own.
+
+Rev C, gated macro ports
+========================
+
+Rev C is an all-layer stepping of the 85 MHz block with rev A1's function. It
+drops into rev A's place: its pins are copied from rev A's committed abstract
+with their layer, shape and position, and its pin order, outline and met5
+straps are rev A's, so Placement, Power, Port budgets, Clocks and resets and
+Pin order above apply to it as written. Its seven macros stand where rev A's
+do. Software tells it from rev A1 by ID.REVISION = 0x0C (ID 0x4C420C03).
+
+Each macro port is clocked only at the edges that use it, so the block draws
+62.87 mW at the workload at tt against rev A1's 87.27 mW (4 mW of analysis
+load a macro in both). Use 62.9 mW for the block in the SoC's power budget and
+its static drop analysis. The block's own drop at that power is 0.51% of VDD
+and 0.50% of VSS, fed at the met5 strap ends.
+
+For scan, rev C shifts as the other revisions do. The macro clocks are held
+off while ``scan_en`` is 1, so a shift makes no macro access and the macros
+keep their contents through it. In capture the macros see their selects as in
+functional use.
+
+Rev C's views are in ``build/views/revc``, with the same set and file names as
+rev A's, and the abstract and the three Liberty views are committed under
+``views/revc`` (``make views-commit-revc``). Their constraints come from
+``constraints/loksa_bf_revc.sdc``, which has rev A's clocks and budgets. With
+its views' SPEF and SDC rev C is a current stepping of the views' timing check.
+
