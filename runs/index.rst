@@ -432,6 +432,50 @@ and utilization counts cells, taps and macros over the core.
      - 0 (router and DRC deck)
      - 242,903 / 242,903 / 243,838 / 245,355 / 273,973 um2
      - not read
+   * - Rev C, gates held in global placement
+     - 2026-12-25
+     - 1b93f76
+     - Global route: one gcell over capacity after timing repair; tree of 10 levels, 97 hold buffers
+     - +0.255 (tree)
+     - 0.000
+     - +0.121 (ff, tree)
+     - 1
+     - not routed
+     - not read
+     - not read
+   * - Rev C, first sign-off
+     - 2026-12-25
+     - 05877f1
+     - Stopped: ``frozen`` failed on 195 pins and 174 pin order positions against rev A
+     - +0.086 (flow)
+     - 0.000
+     - +0.091 (ff, flow)
+     - 0
+     - 0
+     - not read
+     - not read
+   * - Rev C, rev A's pins
+     - 2026-12-25
+     - 6bcef0d
+     - All checks passed but ``rebuilt`` and ``record``; floorplan check failed ``spares.reach`` (525 um) and ``spares.clusters`` (69 um)
+     - +0.339
+     - 0.000
+     - +0.097 (ff)
+     - 0
+     - 0
+     - 243,560 um2
+     - 47.4%
+   * - Rev C, record run
+     - 2026-12-25
+     - c775566
+     - SIGNOFF PASS, 62.875 mW against 66.0; floorplan check passed
+     - +0.323
+     - 0.000
+     - +0.079 (ff)
+     - 0
+     - 0 (router and DRC deck)
+     - 244,924 um2
+     - 47.5%
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` run and
 holds the figures that later runs are compared with.
@@ -442,6 +486,8 @@ The records of checks that are not layout runs:
   tests added for three survivors.
 * ``2026-12-25-gating-checks``: checks of the lane clock gates and the port 1
   bank reads, and the mutant survivors that they catch.
+* ``2026-12-25-rev-c``: rev C's gated macro ports, its three layouts, power by
+  group against rev A1, port duty and the macro clocks at ss.
 * ``2026-12-25-hand-off-parasitics``: the cause of rev B's loss on its release
   1.3 views, the views' extraction moved to sign-off's extractor with each
   corner's own cut resistances, and the views' timing check of each stepping.
