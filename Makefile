@@ -115,7 +115,7 @@ SIGNOFF_RUNS := reva:$(SIGNOFF_CONFIG):$(SIGNOFF_FULL):0-4:1 \
 	g100:signoff/loksa_bf_100.toml:$(SIGNOFF_OUT)/g100_full:5-9:2 \
 	revc:signoff/loksa_bf_revc.toml:$(SIGNOFF_OUT)/revc_full:10-14:2
 
-signoff: final views eco-reva1 views-reva1 eco-flag eco-revb views-revb g100-final views-g100 revc-final views-revc
+signoff: final views eco-reva1 views-reva1 eco-flag eco-revb views-revb g100-final views-g100 revc-sources revc-final views-revc
 	@echo "signoff: whole sign-off of rev A, rev A1, the flag stage, rev B, Loksa-BF-100 and rev C at $$(date +%T)"
 	@failed=0; passed=0; \
 	step() { echo "signoff: $$1 at $$(date +%T)"; shift; if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: failed: $$*"; fi; }; \
