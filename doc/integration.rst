@@ -681,6 +681,8 @@ functional use.
 Rev C's views are in ``build/views/revc``, with the same set and file names as
 rev A's, and the abstract and the three Liberty views are committed under
 ``views/revc`` (``make views-commit-revc``). Their constraints come from
-``constraints/loksa_bf_revc.sdc``, which has rev A's clocks and budgets. With
-its views' SPEF and SDC rev C is a current stepping of the views' timing check.
+``constraints/loksa_bf_revc.sdc``, which has rev A's clocks and budgets. Rev C
+is a current stepping of the views' timing check, and with its views' SPEF and
+SDC it keeps +0.319 ns of setup slack at ss and +0.080 ns of hold slack at ff
+(run record 2026-12-25 release 1.5).
 

@@ -476,6 +476,28 @@ and utilization counts cells, taps and macros over the core.
      - 0 (router and DRC deck)
      - 244,924 um2
      - 47.5%
+   * - Release 1.5, first clean run
+     - 2026-12-25
+     - 7b27db0
+     - Clean checkout, ``--release`` of all six: rev C's sign-off failed for want of its testbench, which make had not built; 61 steps passed, 2 failed
+     - +0.322 / +0.322 / +0.322 / +0.139 / +1.585 / +0.323
+     - 0.000
+     - +0.103 / +0.103 / +0.102 / +0.105 / +0.093 / +0.079 (ff)
+     - 0
+     - 0 (router and DRC deck)
+     - as release 1.4; rev C 244,924 um2
+     - not read
+   * - Release 1.5, clean run
+     - 2026-12-25
+     - 9421bdb
+     - Clean checkout, ``--release`` of all six: SIGNOFF PASS for all six, 63 steps passed, none failed; rev C 62.875 mW against 66.0
+     - +0.322 / +0.322 / +0.322 / +0.139 / +1.585 / +0.323
+     - 0.000
+     - +0.103 / +0.103 / +0.102 / +0.105 / +0.093 / +0.079 (ff)
+     - 0
+     - 0 (router and DRC deck)
+     - as release 1.4; rev C 244,924 um2
+     - not read
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` run and
 holds the figures that later runs are compared with.
@@ -486,6 +508,7 @@ The records of checks that are not layout runs:
   tests added for three survivors.
 * ``2026-12-25-gating-checks``: checks of the lane clock gates and the port 1
   bank reads, and the mutant survivors that they catch.
+* ``2026-12-25-release-1.5``: the clean runs of release 1.5, rev C among them.
 * ``2026-12-25-rev-c``: rev C's gated macro ports, its three layouts, power by
   group against rev A1, port duty and the macro clocks at ss.
 * ``2026-12-25-hand-off-parasitics``: the cause of rev B's loss on its release
