@@ -7,7 +7,8 @@ beam lanes, which leave on the east AXI4-Stream port. An AHB-Lite slave on its o
 the mode, the status, the range-zone table and access to all seven SRAM banks. The block is one
 flat level in sky130hd with seven `sky130_sram_2kbyte_1rw1r_32x512_8` macros and about 15,800
 cells, for 85 MHz at the slow corner. Loksa-BF-100 is its 100 MHz grade, with the same function,
-pins and outline, for the SoC's faster variant.
+pins and outline, for the SoC's faster variant, and rev C is an 85 MHz stepping with rev A1's
+function whose macro ports are clocked only when they are used, for a new tapeout.
 
 ![Routed layout](runs/routed.png)
 
@@ -17,41 +18,51 @@ straps (blue) that run across the block for the SoC's grid to continue.
 
 ## Targets and results
 
-**Release 1.4.** The hand-off views of every stepping now describe the layout that sign-off judged,
-at each corner's own cut resistances, and a check holds each current stepping to its views. Up to
-release 1.3 the views' SPEF came from the router's own extractor, which, with the same rules and
-cut resistances, gives the nets a median 18% more capacitance than sign-off's extractor, so rev B's
-overflow flag path read -0.082 ns at ss with its views against +0.139 ns at sign-off (record
-`runs/2026-12-25-hand-off-parasitics.rst`). The views' SPEF is now extracted by sign-off's
-extractor from the final DEF, with the kit's RC rules and the cut resistances of the kit's
-technology LEF of the same corner (max at ss, nominal at tt, min at ff), and every stepping's views
-were rebuilt. `make views-timing-check` times each current stepping with its own views' SPEF and
-SDC in func and shift at ss, tt and ff, and fails on a negative slack, a missing corner or mode or
-an unannotated net; `make views-timing-cases` shows it failing on rev B's views of release 1.3.
-Every current stepping meets it, so no metal change was needed: rev B1 and rev A2 were not built.
-No layout changed: rev A's release 1.2 DEF and GDS checksums hold and every ECO patch applies with
-no offset.
+**Release 1.5** adds rev C, an all-layer stepping of the 85 MHz block with rev A1's function and a
+clock gate on each of the 14 SRAM ports, opened only at the edges that select the port (and, for
+port 1, at the edge after each read and under reset, so that the locked testbench sees the macro
+deselect). It drops into rev A's place in the SoC with rev A's pins, pin order, outline, met5
+straps and macro places, and has files of its own (`revc/`, `constraints/loksa_bf_revc.sdc`,
+`signoff/loksa_bf_revc.toml`). At the workload it draws 62.87 mW at tt against rev A1's 87.27 mW
+and the specification's 66.0 mW: the macro clock pins fall from 32.87 to 8.25 mW, and on the mean
+3.51 of the 14 ports work in a cycle (record `runs/2026-12-25-rev-c.rst`). Rev C has its own clock
+tree stage, which hangs each gate on its macro's tap and fails on a macro pin not driven by its
+own gate, a gate check bound into the design, its own lane gate check, equivalence of its netlist
+with its RTL and of its RTL with rev A1's (ID.REVISION set to rev C's 0x0C), and its own views.
+No earlier layout changed: rev A's release 1.2 DEF and GDS checksums hold and every ECO patch
+applies with no offset.
 
-One clean checkout of commit 2cf0ca8 ran `make signoff SIGNOFF_RELEASE=1` in 66 minutes, with the
-lock compared: it built rev A, rev A1, the flag stage, rev B and Loksa-BF-100 to GDS with their
-views, ran the five sign-off configurations with `--release` in two waves, and then the project's
-own checks: 42 steps passed and none failed, the views' timing check of every current stepping and
-its bad inputs among them (record `runs/2026-12-25-release-1.4.rst`). The verdicts are:
+One clean checkout of commit 9421bdb ran `make signoff SIGNOFF_RELEASE=1` in 90 minutes, with the
+lock compared: it built rev A, rev A1, the flag stage, rev B, Loksa-BF-100 and rev C to GDS with
+their views, ran the six sign-off configurations with `--release` in two waves, and then the
+project's own checks: 63 steps passed and none failed (record `runs/2026-12-25-release-1.5.rst`; a
+first run of 7b27db0 failed rev C's sign-off, because make had not yet built rev C's testbench).
+The verdicts are:
 
     SIGNOFF PASS loksa_bf: 31 passed; not applicable: frozen, levels, faults
     SIGNOFF PASS loksa_bf_reva1: 32 passed; not applicable: levels, faults
     SIGNOFF PASS loksa_bf_flag: 31 passed; not applicable: rebuilt, levels, faults
     SIGNOFF PASS loksa_bf_revb: 32 passed; not applicable: levels, faults
     SIGNOFF PASS loksa_bf_100: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS loksa_bf_revc: 32 passed; not applicable: levels, faults
 
-CI (`.ci/run` in a clean clone, with no HOME and only PATH and `PYTHON_EXE` set) passed at 2cf0ca8
-in 5 minutes, and again at abccf53, which adds the views' timing verdict cases to it.
+CI (`.ci/run` in a clean clone, with no HOME and only PATH and `PYTHON_EXE` set) passed at b3583cf
+in 8 minutes, rev C's checks of every landing among them.
+
+**Release 1.4** made the hand-off views of every stepping describe the layout that sign-off judged:
+their SPEF is extracted by sign-off's extractor from the final DEF, with each corner's own cut
+resistances, and `make views-timing-check` times each current stepping with its own views' SPEF and
+SDC in func and shift at ss, tt and ff. Up to release 1.3 the router's own extractor wrote it, with
+a median 18% more capacitance than sign-off's, and rev B's overflow flag path read -0.082 ns at ss
+with its views (records `runs/2026-12-25-hand-off-parasitics.rst` and
+`runs/2026-12-25-release-1.4.rst`).
 
 Which stepping the SoC takes:
 
 | Function and grade | Stepping | Views |
 |---|---|---|
-| 85 MHz, rev A's east stream, with the zone check (default) | rev A1 | `views/reva1` |
+| 85 MHz, rev A's east stream, with the zone check, on rev A's base masks (default) | rev A1 | `views/reva1` |
+| 85 MHz, rev A1's function, for a new tapeout (62.87 mW against 87.27 mW) | rev C | `views/revc` |
 | 85 MHz, overflow flag and rounded, saturated east stream | rev B | `views/revb` |
 | 100 MHz | Loksa-BF-100 | `views/g100` |
 | superseded by rev A1 | rev A | `views/reva`, figures printed by the check |
@@ -68,49 +79,53 @@ flow stay as released (record `runs/2026-12-25-release-1.3.rst`).
 Each revision and the grade have their own database and sign-off, and each stepping its views
 (`doc/integration.rst`).
 
-| Target | Specification | Rev A | Rev A1 | Flag stage | Rev B | Loksa-BF-100 |
-|---|---|---|---|---|---|---|
-| Core clock | 85 MHz (11.764 ns), 100 MHz for the grade | 85 MHz | 85 MHz | 85 MHz | 85 MHz | 100 MHz (10.0 ns) |
-| Sign-off verdict, release bars | SIGNOFF PASS | PASS, 31 checks | PASS, 32 checks | PASS, 31 checks | PASS, 32 checks | PASS, 32 checks |
-| Setup at ss, 5% OCV, 0.35 ns uncertainty | slack >= 0 | +0.322 ns | +0.322 ns | +0.322 ns | +0.139 ns | +1.585 ns |
-| Hold at ss / ff, worst of func and shift | slack >= 0 | +0.377 / +0.103 ns | +0.376 / +0.103 ns | +0.380 / +0.102 ns | +0.380 / +0.105 ns | +0.479 / +0.093 ns |
-| Setup at ff, setup and hold at tt | slack >= 0 | +1.259 ns, +0.998 / +0.170 ns | +1.259 ns, +0.998 / +0.170 ns | +1.259 ns, +0.998 / +0.172 ns | +1.259 ns, +0.998 / +0.172 ns | +4.142 ns, +3.497 / +0.183 ns |
-| Stepping | | superseded by rev A1 | current, default at 85 MHz | no views, not handed off | current | current |
-| Setup at ss / tt / ff with the views' SPEF and SDC, func | slack >= 0 | +0.319 / +0.999 / +1.261 ns | +0.319 / +0.999 / +1.261 ns | | +0.119 / +0.999 / +1.261 ns | +1.580 / +3.499 / +4.145 ns |
-| Hold at ss / tt / ff with the views' SPEF and SDC, func | slack >= 0 | +0.382 / +0.169 / +0.102 ns | +0.382 / +0.169 / +0.102 ns | | +0.385 / +0.171 / +0.103 ns | +0.477 / +0.182 / +0.093 ns |
-| Clock skew of clk at sign-off | aim 0.19 ns for the grade | 0.310 ns | 0.310 ns | 0.310 ns | 0.309 ns | 0.330 ns |
-| Throughput | at most 34,816 cycles a window | 32,768 | 32,768 | 32,768 | 32,768 | 32,768 |
-| Latency, last channel read to transfer | at most 11 cycles | 11 | unchanged RTL path | unchanged RTL path | unchanged RTL path | 11 on RTL and final netlist |
-| Size after synthesis | 32,000 cells (35,000 for the grade) | 15,744 | 15,792 | 15,943 | 16,012 | 16,683 |
-| Standard-cell area, final layout | | 242,903 um2 | | | | 273,973 um2 |
-| ECO size | at most 200 cells added or moved | | 0 (17 spares taken) | 102 added, 0 moved | 188 added, 0 moved | |
-| Outline | 4.88 to 4.91 mm2, aspect 1.9 to 2.1 | 4.909 mm2, 2.000:1 | frozen | frozen | frozen | 4.909 mm2, 2.000:1, pins and met5 frozen to rev A |
-| Static IR drop, fed at the met5 strap ends | 3% per rail, 4 mW per macro (4.7 mW for the grade) | 0.69% VDD, 0.68% VSS | 0.69%, 0.68% | 0.69%, 0.68% | 0.69%, 0.68% | 0.84% VDD, 0.84% VSS |
-| Power and leakage at the workload, tt | | 87.27 / 0.124 mW | 87.27 / 0.124 mW | 87.30 / 0.124 mW | 87.32 / 0.124 mW | 108.45 / 0.124 mW |
-| Slew, capacitance, fanout | Liberty and SDC limits | met | met | met | met | met |
-| Spare cells | about 2% in clusters within 150 um of the logic | 332 in 46 clusters, reach 142.5 um | 17 taken | 5 more taken | 5 more taken, 2 freed again | rev A's plan, floorplan check passes |
-| Scan | full scan, clock gating | 8 chains, shift check passes | passes | passes | passes | 8 chains, shift check passes |
-| DRC, LVS | clean | clean | clean | clean | clean | clean |
-| Equivalence | final netlist equal to the RTL | proved | proved to the patched RTL | proved to the patched RTL | proved to the patched RTL | proved; `east_tx` proved equal to rev A's |
-| Coverage, mutants | 90% lines and branches; 85% of mutants | passed | passed | passed | passed | passed |
+| Target | Specification | Rev A | Rev A1 | Flag stage | Rev B | Loksa-BF-100 | Rev C |
+|---|---|---|---|---|---|---|---|
+| Core clock | 85 MHz (11.764 ns), 100 MHz for the grade | 85 MHz | 85 MHz | 85 MHz | 85 MHz | 100 MHz (10.0 ns) | 85 MHz |
+| Sign-off verdict, release bars | SIGNOFF PASS | PASS, 31 checks | PASS, 32 checks | PASS, 31 checks | PASS, 32 checks | PASS, 32 checks | PASS, 32 checks |
+| Setup at ss, 5% OCV, 0.35 ns uncertainty | slack >= 0 | +0.322 ns | +0.322 ns | +0.322 ns | +0.139 ns | +1.585 ns | +0.323 ns |
+| Hold at ss / ff, worst of func and shift | slack >= 0 | +0.377 / +0.103 ns | +0.376 / +0.103 ns | +0.380 / +0.102 ns | +0.380 / +0.105 ns | +0.479 / +0.093 ns | +0.308 / +0.079 ns |
+| Setup at ff, setup and hold at tt | slack >= 0 | +1.259 ns, +0.998 / +0.170 ns | +1.259 ns, +0.998 / +0.170 ns | +1.259 ns, +0.998 / +0.172 ns | +1.259 ns, +0.998 / +0.172 ns | +4.142 ns, +3.497 / +0.183 ns | +1.259 ns, +1.000 / +0.178 ns |
+| Stepping | | superseded by rev A1 | current, default at 85 MHz | no views, not handed off | current | current | current, for a new tapeout |
+| Setup at ss / tt / ff with the views' SPEF and SDC, func | slack >= 0 | +0.319 / +0.999 / +1.261 ns | +0.319 / +0.999 / +1.261 ns | | +0.119 / +0.999 / +1.261 ns | +1.580 / +3.499 / +4.145 ns | +0.319 / +1.000 / +1.261 ns |
+| Hold at ss / tt / ff with the views' SPEF and SDC, func | slack >= 0 | +0.382 / +0.169 / +0.102 ns | +0.382 / +0.169 / +0.102 ns | | +0.385 / +0.171 / +0.103 ns | +0.477 / +0.182 / +0.093 ns | +0.305 / +0.178 / +0.080 ns |
+| Clock skew of clk at sign-off | aim 0.19 ns for the grade | 0.310 ns | 0.310 ns | 0.310 ns | 0.309 ns | 0.330 ns | 0.399 ns |
+| Throughput | at most 34,816 cycles a window | 32,768 | 32,768 | 32,768 | 32,768 | 32,768 | 32,768 |
+| Latency, last channel read to transfer | at most 11 cycles | 11 | unchanged RTL path | unchanged RTL path | unchanged RTL path | 11 on RTL and final netlist | 11 on RTL and final netlist, first outputs as rev A1's |
+| Size after synthesis | 32,000 cells (35,000 for the grade) | 15,744 | 15,792 | 15,943 | 16,012 | 16,683 | 15,965 |
+| Standard-cell area, final layout | | 242,903 um2 | | | | 273,973 um2 | 244,924 um2 |
+| ECO size | at most 200 cells added or moved | | 0 (17 spares taken) | 102 added, 0 moved | 188 added, 0 moved | |  |
+| Outline | 4.88 to 4.91 mm2, aspect 1.9 to 2.1 | 4.909 mm2, 2.000:1 | frozen | frozen | frozen | 4.909 mm2, 2.000:1, pins and met5 frozen to rev A | 4.909 mm2, 2.000:1, pins and met5 frozen to rev A |
+| Static IR drop, fed at the met5 strap ends | 3% per rail, 4 mW per macro (4.7 mW for the grade) | 0.69% VDD, 0.68% VSS | 0.69%, 0.68% | 0.69%, 0.68% | 0.69%, 0.68% | 0.84% VDD, 0.84% VSS | 0.51% VDD, 0.50% VSS |
+| Power and leakage at the workload, tt | at most 66.0 mW for rev C | 87.27 / 0.124 mW | 87.27 / 0.124 mW | 87.30 / 0.124 mW | 87.32 / 0.124 mW | 108.45 / 0.124 mW | 62.87 / 0.124 mW |
+| Slew, capacitance, fanout | Liberty and SDC limits | met | met | met | met | met | met |
+| Spare cells | about 2% in clusters within 150 um of the logic | 332 in 46 clusters, reach 142.5 um | 17 taken | 5 more taken | 5 more taken, 2 freed again | rev A's plan, floorplan check passes | rev A's plan, floorplan check passes |
+| Scan | full scan, clock gating | 8 chains, shift check passes | passes | passes | passes | 8 chains, shift check passes | 8 chains, shift check passes with every macro clock still |
+| DRC, LVS | clean | clean | clean | clean | clean | clean | clean |
+| Equivalence | final netlist equal to the RTL | proved | proved to the patched RTL | proved to the patched RTL | proved to the patched RTL | proved; `east_tx` proved equal to rev A's | proved; RTL proved equal to rev A1's register by register |
+| Coverage, mutants | 90% lines and branches; 85% of mutants | passed | passed | passed | passed | passed | passed |
 
-The sign-off figures are those of the release 1.4 run; setup at ss equals release 1.2's for the 85
-MHz revisions (record run of ef7e9d9, rev B's release run at 74dcffc) and release 1.3's for the
-grade, since no layout changed. The hold at ss of the 85 MHz revisions was given as the shift
-mode's (+0.481 ns for rev A) up to release 1.3; the row now takes the worse of both modes. The
-figures with the views' SPEF and SDC come from the views' timing check of the release 1.4 run; scan
-shift keeps at least +11.7 ns of setup with them, and +0.105 ns of hold (+0.093 ns in the grade).
-The grade's skew misses its aim of 0.19 ns (record `runs/2026-12-25-g100-clock-tree.rst`). Records:
-`runs/2026-12-25-release-1.4.rst` and `runs/2026-12-25-hand-off-parasitics.rst` for this release,
-`runs/2026-12-25-release-1.3.rst`, `runs/2026-12-25-g100-first-placement.rst` and
-`runs/2026-12-25-g100-rtl.rst` for the grade, `runs/2026-12-25-release-1.2.rst` and earlier for the
-85 MHz revisions. Timing and power through the SRAM macros rest on their typical-only model and are
-estimates.
+The sign-off figures are those of the release 1.5 run. The earlier steppings' equal release 1.4's,
+since none of their layouts changed; setup at ss equals release 1.2's for the 85 MHz revisions and
+release 1.3's for the grade. The figures with the views' SPEF and SDC come from the views' timing
+check of the release 1.5 run; scan shift keeps at least +11.7 ns of setup with them, and +0.080 ns
+of hold (rev C). The grade's skew misses its aim of 0.19 ns (record
+`runs/2026-12-25-g100-clock-tree.rst`). Records: `runs/2026-12-25-release-1.5.rst` and
+`runs/2026-12-25-rev-c.rst` for this release, `runs/2026-12-25-release-1.4.rst` and
+`runs/2026-12-25-hand-off-parasitics.rst` for the views, `runs/2026-12-25-release-1.3.rst`,
+`runs/2026-12-25-g100-first-placement.rst` and `runs/2026-12-25-g100-rtl.rst` for the grade,
+`runs/2026-12-25-release-1.2.rst` and earlier for the 85 MHz revisions. Timing and power through
+the SRAM macros rest on their typical-only model and are estimates.
 
 ![Loksa-BF-100, routed](runs/g100-routed.png)
 
 The grade's routed layout keeps rev A's floorplan; the port 0 capture registers stand in the outer
 channels beside each bank's read pins.
+
+![Rev C, routed](runs/revc-routed.png)
+
+Rev C keeps rev A's floorplan and macro places. Its port 1 gates stand in the band beside each
+macro's port 1 clock pin, and its port 0 gates in the outer channels beside the port 0 clock pins.
 
 ## Using the repository
 
@@ -131,7 +146,10 @@ the floorplan, scan and spare check, the floorplan, views, density, lane gate an
 on their bad inputs, the verdict of the views' timing check on written good and bad results, sign-off's design and bench checks of rev A1 on its patched RTL, and for the
 100 MHz grade sign-off's lock, design and bench checks, the latency check on its RTL with its bad
 input, the ECO patch check, the equivalence of its east transmitter with rev A's with its bad input,
-and its flow to detailed placement with the placed slack check. Routing, the ECO stages and their
+and its flow to detailed placement with the placed slack check, and for rev C sign-off's lock, design
+and bench checks, the gate checks and the testbench patch check on their bad inputs, and its flow to
+detailed placement with the placed slack check, the early sign-off, the clock tree stage on its bad
+inputs and the macro clock verdict on its bad input. Routing, the ECO stages and their
 layouts, the grade's routing, all views, the views' timing check and its bad inputs, the
 comparison of the extractions, the release 1.2 layout check and the whole sign-off run only in
 `make signoff`.
@@ -139,7 +157,12 @@ Other targets:
 
 | Target | Does |
 |---|---|
-| `make signoff` | rev A, rev A1, both ECO stages, Loksa-BF-100 and their views to GDS, the five sign-off configurations and the project's own checks, the views' timing check among them (`SIGNOFF_RELEASE=1` for the release bars) |
+| `make signoff` | rev A, rev A1, both ECO stages, Loksa-BF-100, rev C and their views to GDS, the six sign-off configurations and the project's own checks, the views' timing check among them (`SIGNOFF_RELEASE=1` for the release bars) |
+| `make revc-final`, `make views-revc` | rev C from synthesis to GDS in `build/revc`, and its views |
+| `make revc-sim -j4`, `make revc-ci` | the testbench on rev C's RTL, and rev C's checks of every landing |
+| `make revc-check-gates`, `make revc-check-gates-cases` | rev C's macro port and lane gate checks in the testbench, and on wrong designs |
+| `make revc-equivalence`, `make revc-equivalence-reference` | rev C's final netlist against its RTL, and its RTL against rev A1's with rev C's ID.REVISION, each with its failing case (`-cases`) |
+| `make revc-macro-clocks`, `make revc-power-groups` | rev C's macro clocks, half-cycle captures and gate enables at ss and ff, and power by group against rev A1 (after `make signoff`) |
 | `make g100-final`, `make views-g100` | Loksa-BF-100 from synthesis to GDS in `build/g100`, and its views |
 | `make g100-sim -j4`, `make g100-ci` | the testbench on the grade's RTL at 10 ns, and the grade's checks of every landing |
 | `make g100-check-latency`, `make g100-check-latency-netlist`, `make g100-check-first-latency` | latency of the grade's RTL and final netlist, and each window's first-output latency against rev A's |
@@ -171,23 +194,47 @@ its inputs changes.
 | `rtl/` | the RTL, one module per file |
 | `tb/` | the testbench, the reference model and simulation models of the SRAM and clock gate |
 | `tests/` | the project's own check benches and their bad inputs |
-| `constraints/` | the timing constraints of both modes, rev A's and the grade's |
+| `constraints/` | the timing constraints of both modes, rev A's, the grade's and rev C's |
 | `flow/` | the layout stages and their settings |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | the floorplan, scan shift, clock, views and views' timing checks, the extraction comparison, the GDS merge, the pin order, the table generator |
 | `eco/` | the RTL patches of rev A1 and the two ECOs, their make rules and the scripts that apply them to the routed databases |
 | `views/` | the committed abstract and timing views of each revision and of the grade, held equal to the rebuilt ones |
 | `grade100/` | Loksa-BF-100's own RTL, design description, layout settings and scripts, and make rules |
-| `signoff/` | the sign-off configurations of rev A, rev A1, the two ECO stages and Loksa-BF-100, and the specification's locked limits |
+| `revc/` | rev C's own RTL, design description, testbench patch, layout settings and scripts, and make rules |
+| `signoff/` | the sign-off configurations of rev A, rev A1, the two ECO stages, Loksa-BF-100 and rev C, and the specification's locked limits |
 | `doc/` | the specification, the interface, the integration notes, the design review |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Open items
 
-Nothing of the specification is open, and `signoff/pending` is empty. Release 1.4 closed the
-hand-off parasitics: every current stepping meets its views' timing at each corner and mode, and
-the metal changes that the plan held for a shortfall (rev B1, and rev A2 if rev A1 was short) were
-not needed and not built. These weaknesses stand in Loksa-BF-100:
+Nothing of the specification is open, and `signoff/pending` is empty. Release 1.5 closed rev C's
+power goal with 3.1 mW to spare. These weaknesses stand in rev C:
+
+- No register other than the macro ports was gated. The power report's largest candidates are the
+  corner-turn capture registers (0.39 mW for all four banks), the west receiver's entries
+  (0.36 mW) and the control port's bank registers (0.30 mW); gating the three capture banks that
+  are not read would save about 0.3 mW.
+- Its clock skew at sign-off is 0.399 ns against rev A1's 0.310 ns, and its cause was not traced.
+  Setup and hold are met at every corner with it, and the port register check keeps 0.231 ns
+  against 0.5.
+- The 14 `clkbuf_16` that drive the gates run the free clock to each gate beside its pin, 0.83 mW.
+- Port 0's clock of coefficient bank 1 arrives 0.017 ns after the control port's response
+  register at ss; that capture keeps +2.213 ns of setup, and only port 1's lead is held to be
+  positive.
+- The testbench has no scan shift run, so the gate check never sees `scan_en` at 1; the scan shift
+  check holds every macro clock pin still through the shift instead.
+- The lane gate copy binds to the gate cell and picks the three lane gates by instance path,
+  because Verilator refuses a bind to an instance path.
+- The proof of rev C's RTL against rev A1's leaves the 14 macro clock pins and the `selected1`
+  registers out, tied off by Yosys in both designs before the proof; the testbench, the gate check
+  and sign-off's equivalence of the netlist with rev C's RTL cover the gating. Its failing case on
+  rev A1's unchanged RTL needs the second, from-reset proof, because the register-by-register
+  proof's search varies between runs there (`tools/README.rst`).
+
+Release 1.4 closed the hand-off parasitics: every current stepping meets its views' timing at each
+corner and mode, and the metal changes that the plan held for a shortfall (rev B1, and rev A2 if
+rev A1 was short) were not needed and not built. These weaknesses stand in Loksa-BF-100:
 
 - Its clock skew at sign-off is 0.330 ns (rev A 0.310 ns), and its register clock arrivals
   spread over 0.283 ns at ss (rev A 0.325 ns), against the plan's aim of 0.19 ns. The tree
