@@ -249,6 +249,8 @@ For scan shift, set ``test_mode`` = 1 and ``scan_en`` = 1 and hold ``rst_n`` and
 ``scan_in[n]`` to ``scan_out[n]``, at up to 25 MHz. For capture, set
 ``scan_en`` = 0 and keep ``test_mode`` = 1, which passes ``rst_n`` straight to
 the core registers. In functional use tie ``scan_en`` and ``test_mode`` to 0.
+In rev A, rev A1, the flag stage, rev B and Loksa-BF-100 a shift can write the
+SRAM macros, so load the coefficient banks again after scan test.
 
 Revisions
 =========

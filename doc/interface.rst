@@ -4,11 +4,14 @@ Loksa-BF interface
 
 ``loksa_bf`` has two AXI4-Stream ports on the core clock ``clk``, an AHB-Lite
 slave on the fabric clock ``hclk``, and test ports. The two clocks are
-asynchronous. Every output comes from a flop, except ``scan_out``, which is
-tied to 0 in the RTL and stitched after placement. This document describes the
-block with ``LANES`` = 3, the only value that is built. The data formats, the
-writer's rules and the minimum reset lengths are given in
-*Loksa-BF specification*, sections Number formats, Writer rules and Resets.
+asynchronous. ``clk`` runs at its grade's frequency (85 MHz, or 100 MHz for
+Loksa-BF-100), and ``hclk`` at 50 MHz or lower, at any phase to ``clk``. You
+may stop ``hclk`` while no AHB access is in progress. Every output comes from a
+flop, except ``scan_out``, which is tied to 0 in the RTL and stitched after
+placement. This document describes the block with ``LANES`` = 3, the only value
+that is built. The data formats, the writer's rules and the minimum reset
+lengths are given in *Loksa-BF specification*, sections Number formats, Writer
+rules and Resets.
 
 
 Ports
@@ -701,11 +704,12 @@ either order can occur and both outcomes are correct.
        serves it.
    * - Core reset (``rst_n``) during stream traffic
      - Transfers at the first two ``clk`` edges after ``rst_n`` falls still
-       complete, and west samples taken at them are lost. After the second
-       edge ``west_tready`` and ``east_tvalid`` are 0 until after release.
-       The beam bin in the east port register and all results behind it are
-       discarded. This is the only case in which ``east_tvalid`` falls
-       without a transfer.
+       complete, and west samples taken at them are lost. Such a sample, like
+       one already in the skid, may or may not have been written into the
+       corner-turn buffer. After the second edge ``west_tready`` and
+       ``east_tvalid`` are 0 until after release. The beam bin in the east
+       port register and all results behind it are discarded. This is the
+       only case in which ``east_tvalid`` falls without a transfer.
    * - Core reset during an AHB access
      - The access gets ERROR if its request reaches the core while
        ``core_reset_n`` is low, or if it was being served when
@@ -725,10 +729,11 @@ either order can occur and both outcomes are correct.
        of ``rst_n``. An access sampled earlier gets ERROR and has no effect,
        or is served.
    * - West samples in the first cycles after core reset
-     - ``west_tready`` rises after release. RUN is 0, so the skid takes two
-       samples and ``west_tready`` falls until RUN is set. The writer is in
-       sync state, and it drops all samples before channel 0, bin 0 with
-       SEQ_ERR.
+     - ``west_tready`` rises at the third ``clk`` edge after ``rst_n`` rises,
+       or at the fourth when the synchronizer misses the first. RUN is 0, so
+       the skid takes two samples and ``west_tready`` falls until RUN is set.
+       The writer is in sync state, and it drops all samples before channel
+       0, bin 0 with SEQ_ERR.
    * - Both resets together
      - Each behaves as above. An access whose address phase comes at or after
        the later of the two releases is served.

@@ -295,9 +295,11 @@ kw = kr and j >= 1985 + b (position 1984 + b, channel 31 of bin b, has been
 written or counted as written). Before channel 0 of each step it checks that
 the bin is written and that it holds at least ``LANES`` output credits. When
 both hold, it issues the 32 channels of the step on 32 consecutive cycles.
-Otherwise it waits. At the first issue of a window (bin 0, step 0, channel 0)
-it latches invR = ZONE[zone] for the zone in store entry kr[0] and keeps it for
-the whole window. A ZONE write performed before that cycle is used.
+Otherwise it waits. How soon it issues a bin once the bin is written is free,
+within the throughput limit. At the first issue of a window (bin 0, step 0,
+channel 0) it latches invR = ZONE[zone] for the zone in store entry kr[0] and
+keeps it for the whole window. A ZONE write performed before that cycle is
+used.
 
 Output credits start at 2 x ``LANES``, drop by ``LANES`` at each step start and
 return one at a time as ``east_tx`` moves a result from its queue into the east
